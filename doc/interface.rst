@@ -1,0 +1,182 @@
+Tieke-DCG interface
+===================
+
+The block has a streaming sample input, a wide cell-code output, a register port and
+test pins. Sample and code ports are in ``clk_core``, the register port is in
+``clk_csr``. The function behind them is in ``spec.rst``.
+
+Top-level ports
+---------------
+
+=====================  =====  ======  ========  ==================================================
+Port                   Dir    Width   Edge      Description
+=====================  =====  ======  ========  ==================================================
+``clk_core``           in     1       west      core clock, 888.8 ps, pin at mid height
+``clk_csr``            in     1       north     register-port clock, 4.0 ns, asynchronous
+``rst_core_n``         in     1       north     core-domain reset, asynchronous, low-active
+``rst_csr_n``          in     1       north     register-port reset, asynchronous, low-active
+``iq_i``               in     128     west      I samples, lane l at bits 16l+15 to 16l
+``iq_q``               in     128     west      Q samples, lane l at bits 16l+15 to 16l
+``cell_code``          out    2176    east      cell codes, lane l at bits 272l+271 to 272l
+``csr_req``            in     1       north     access request
+``csr_write``          in     1       north     1 for a write, 0 for a read
+``csr_addr``           in     4       north     register word address
+``csr_wdata``          in     32      north     write data
+``csr_ack``            out    1       north     access complete
+``csr_error``          out    1       north     access refused, valid while ``csr_ack`` is high
+``csr_rdata``          out    32      north     read data, valid while ``csr_ack`` is high
+``scan_mode``          in     1       north     static test mode, 0 in functional operation
+``scan_enable``        in     1       north     scan shift enable
+``scan_in``            in     9       north     scan chain inputs
+``scan_out``           out    9       south     scan chain outputs
+=====================  =====  ======  ========  ==================================================
+
+Each lane's I/Q pins lie on the west edge beside its tile. The ``cell_code`` pins lie on
+the east edge in index order from north to south, which is the DAC array's cell order.
+
+Timing at the ports
+-------------------
+
+Budgets count from the mean clock arrival at the registers, because the interpolator
+and the DAC array balance to our insertion delay.
+
+================================  ===========  ===============================
+Ports                             Clock        Budget
+================================  ===========  ===============================
+``iq_i``, ``iq_q``                ``clk_core``  input delay 400 ps
+``cell_code``                     ``clk_core``  output delay 311 ps
+``csr_*`` inputs and outputs      ``clk_csr``   2.0 ns each way
+================================  ===========  ===============================
+
+Samples are taken on every rising edge of ``clk_core``. There is no valid strobe, so a
+sample is captured in every cycle and 8 samples per cycle go in and 8 codes per cycle
+come out. A sample captured at edge n appears on ``cell_code`` after edge n+15 and
+stays until edge n+16.
+
+Register port
+-------------
+
+The port is a four-phase request/acknowledge handshake. Every signal is sampled on the
+rising edge of ``clk_csr``.
+
+1. The initiator drives ``csr_write``, ``csr_addr`` and ``csr_wdata`` and raises
+   ``csr_req``. They must stay stable while ``csr_req`` is high.
+2. The block performs the access and raises ``csr_ack``. ``csr_error`` and
+   ``csr_rdata`` are valid while ``csr_ack`` is high. ``csr_rdata`` is 0 for a write
+   and for a refused access.
+3. The initiator lowers ``csr_req``.
+4. The block lowers ``csr_ack``. The initiator may raise ``csr_req`` for the next
+   access in any cycle after it has seen ``csr_ack`` low.
+
+One access is in progress at a time. An access normally completes within 12 ``clk_csr``
+cycles of the request.
+
+Register map
+------------
+
+Addresses are word addresses on ``csr_addr``. Unused bits read as 0 and ignore writes.
+
+=======  ==================  ======  ======================================================  ===========
+Address  Name                Access  Fields                                                  Reset
+=======  ==================  ======  ======================================================  ===========
+0x0      ``CTRL``            RW      bit 0 ``MUTE``                                          0x00000001
+0x1      ``STATUS``          RO      bit 0 ``MUTED``                                         0x00000001
+0x2      ``TABLE_ADDR``      RW      bits 7:0 word address {sector, bin}, bits 10:8 copy     0x00000000
+                                     selected for reads
+0x3      ``TABLE_WDATA_LO``  RW      staged word bits 31:0 (c1, c0)                          0x00000000
+0x4      ``TABLE_WDATA_HI``  RW      staged word bits 63:32 (c3, c2)                         0x00000000
+0x5      ``TABLE_WRITE``     WO      any write commits the staged word                       none
+0x6      ``TABLE_RDATA_LO``  RO      a read fetches a word and returns its bits 31:0         none
+0x7      ``TABLE_RDATA_HI``  RO      bits 63:32 of the last fetched word                     0x00000000
+0x8      ``INFO``            RO      bits 4:0 ``COEF_WIDTH``, bits 15:8 latency in cycles    constant
+                                     (15), bits 31:16 0xDC60
+=======  ==================  ======  ======================================================  ===========
+
+Writing ``TABLE_WRITE`` writes the staged 64-bit word to address ``TABLE_ADDR[7:0]`` of
+all eight table copies. The access is acknowledged after the last copy is written.
+
+Reading ``TABLE_RDATA_LO`` reads address ``TABLE_ADDR[7:0]`` of copy
+``TABLE_ADDR[10:8]``, returns bits 31:0 and keeps bits 63:32 in ``TABLE_RDATA_HI``.
+
+Refused accesses
+----------------
+
+A refused access completes with ``csr_error`` high and ``csr_rdata`` 0, and has no
+effect on any register or table.
+
+=====================================================  =========================================
+Access                                                 Outcome
+=====================================================  =========================================
+Any address from 0x9 to 0xF                            refused
+Write to ``STATUS``, ``TABLE_RDATA_LO``,               refused
+``TABLE_RDATA_HI`` or ``INFO``
+Read of ``TABLE_WRITE``                                refused
+Write to ``TABLE_WRITE`` or read of ``TABLE_RDATA_LO``  refused, and the table is not touched
+while ``STATUS.MUTED`` is 0
+Any access while the core domain is in reset           refused
+Access outstanding when the core domain enters reset   ends once with ``csr_error``, and a
+                                                       later completion is ignored; after a
+                                                       table write the addressed word is
+                                                       undefined in every copy
+=====================================================  =========================================
+
+Staging registers, ``TABLE_ADDR`` and ``CTRL`` can be written at any time outside core
+reset.
+
+Where requests meet
+-------------------
+
+=====================================================  ==================================================
+Case                                                   Outcome
+=====================================================  ==================================================
+Table write against a tile's read of the same copy     the write wins the SRAM port. The tile's sample is
+                                                       not live while muted, so it uses zero coefficients
+                                                       and the lane keeps the muted code
+Table read against a tile's read                       the register read wins. The tile's sample is not
+                                                       live, as above
+Write of ``CTRL.MUTE`` = 0 after a table write         cannot overtake it: the write is acknowledged only
+                                                       after all eight copies are written
+``CTRL.MUTE`` = 0 while a flush is in progress         the flush ends, ``STATUS.MUTED`` stays 0 and the
+                                                       next captured sample is live
+``CTRL.MUTE`` = 1 while already muted                  no change
+``rst_csr_n`` during an access                         the access is dropped without acknowledge. A
+                                                       register write or table write may or may not have
+                                                       taken effect, and is never repeated
+``rst_core_n`` during an access                        see the table above
+Two accesses                                           cannot meet: the handshake carries one at a time
+=====================================================  ==================================================
+
+Test pins
+---------
+
+In functional operation ``scan_mode`` and ``scan_enable`` are 0 and ``scan_in`` is
+ignored. ``scan_out`` is then undefined. In scan shift both clocks run at 10 ns.
+Chains 0 to 7 run through the tiles in order and then through the top's ``clk_core``
+registers. Chain 8 holds the top's ``clk_csr`` registers. ``scan_mode`` holds the
+SRAM chip and write enables off.
+
+Tile ports
+----------
+
+The tile is hardened and placed eight times. Its ports connect only to the top.
+
+==================  =====  ======  ======  ===================================================
+Port                Dir    Width   Edge    Description
+==================  =====  ======  ======  ===================================================
+``clk_core``        in     1       west    core clock, pin at the middle of the edge
+``rst_core_n``      in     1       north   synchronous core reset from the top, low-active
+``scan_enable``     in     1       north   scan shift enable
+``scan_in``         in     8       north   scan chain inputs
+``scan_out``        out    8       south   scan chain outputs
+``iq_i``, ``iq_q``  in     16      west    sample from the top's port registers (edge 0)
+``iq_live``         in     1       west    the sample is live
+``iq_run``          in     1       west    the sample is a run sample
+``tbl_addr``        out    8       west    table address (edge 3)
+``tbl_read``        out    1       west    the table read at edge 4 is needed (run sample)
+``tbl_coef``        in     64      west    table word from the SRAM, read at edge 4
+``dwa_count_a``,    out    7       west    counts of slots a and b (edge 9)
+``dwa_count_b``
+``dwa_start_a``,    in     7       west    start pointers of slots a and b (edge 12)
+``dwa_start_b``
+``cell_code``       out    272     east    lane code (edge 15), bit 0 at the north end
+==================  =====  ======  ======  ===================================================

@@ -1,0 +1,420 @@
+Tieke-DCG specification
+=======================
+
+Tieke-DCG turns eight I/Q samples per core clock into cell codes for a multiphase
+Cartesian RF-DAC. It runs at 1.125 GHz, so it handles 9 GS/s. Eight identical tiles
+(``dcg_tile``, instances ``u_tile_0`` to ``u_tile_7``) each form one polyphase lane.
+The top (``tieke_dcg``) holds the input feeders, eight copies of the correction table
+in ``fakeram_256x64`` macros, the data-weighted-averaging (DWA) pointer logic and the
+register port. The tile is hardened once and placed eight times.
+
+This document gives the function, the timing plan, the floorplan and the clocking.
+The ports and registers, with every access outcome, are in ``interface.rst``.
+
+Levels, clocks and modes
+------------------------
+
+=========================  ===========================================================
+Item                       Value
+=========================  ===========================================================
+Top level                  ``tieke_dcg``
+Hardened tile              ``dcg_tile``, 8 instances ``u_tile_0`` to ``u_tile_7``
+Core clock                 ``clk_core``, 888.8 ps (1.125 GHz) in ``func``
+Register-port clock        ``clk_csr``, 4.0 ns, asynchronous to ``clk_core``
+Modes                      ``func``, and ``shift`` with both clocks at 10 ns
+Resets                     ``rst_core_n``, ``rst_csr_n``, asynchronous, low-active
+Setup and hold uncertainty 27 ps and 8 ps, both modes, both levels
+Corners                    setup at SS (0.63 V, 100 C), hold at SS and FF
+=========================  ===========================================================
+
+Every register is a scan flip-flop without asynchronous reset, since ASAP7 has no
+scan flip-flop with one. Each reset input therefore passes through a reset
+synchronizer and the logic uses synchronous reset. Both clocks must run while a reset
+is asserted. Every clock gate is held open while its domain's synchronized reset is
+asserted, so reset reaches every register behind a gate.
+
+``scan_mode`` is a static test input. It is 0 in ``func`` and 1 through scan shift and
+capture. ``scan_enable`` selects shift and is the test enable of every clock gate.
+
+Lane function
+-------------
+
+Each lane takes one sample per core cycle, a pair of 16-bit two's-complement values
+(I, Q). All arithmetic below is exact integer arithmetic.
+
+Sector
+~~~~~~
+
+Phase vector k (k = 0 to 15) points at 22.5k degrees. Sector k lies between vectors k
+and (k+1) mod 16. A point on vector k (k = 1 to 15) belongs to sector k-1. A point on
+vector 0 (I > 0, Q = 0) and the point (0, 0) belong to sector 0.
+
+The 22.5 degree boundaries use the constant T = 27146, which is round(tan 22.5 deg x
+2^16). The decision rotates the point into one of four quadrants, each of which covers
+a half-open range of angles, and then compares within the quadrant.
+
+======================  =============================  ============  ============
+Quadrant q              Condition                      u             v
+======================  =============================  ============  ============
+0, angles (0, 90]       I >= 0 and Q > 0               I             Q
+1, angles (90, 180]     I < 0 and Q >= 0               Q             -I
+2, angles (180, 270]    I <= 0 and Q < 0               -I            -Q
+3, angles (270, 360)    I > 0 and Q < 0                -Q            I
+======================  =============================  ============  ============
+
+Points with Q = 0 and I >= 0, including (0, 0), take sector 0 directly. Otherwise u >= 0
+and v > 0, and the sector is 4q + j, where j is the first row of this table whose test
+holds:
+
+===  ==============================
+j    Test
+===  ==============================
+0    v x 65536 <= u x T
+1    v <= u
+2    u x 65536 >= v x T
+3    always
+===  ==============================
+
+Because u and v are |I| and |Q| in swapped order in quadrants 1 and 3, the strictness
+of each comparison on |I| and |Q| depends on the quadrant. In hardware the three
+comparisons are made on |I| and |Q| and their products with T, and the quadrant
+selects the strict or non-strict result. The only exact ties with the tan 22.5
+boundaries in range are at |I|, |Q| = 32768 and 13573 (in either order). I = 0 with
+Q < 0 lies on vector 12 and so in sector 11.
+
+Examples that verification must reproduce:
+
+===============  ======
+(I, Q)           Sector
+===============  ======
+(1000, 0)        0
+(0, 0)           0
+(1000, 1000)     1
+(0, 1000)        3
+(-1000, 1000)    5
+(-1000, 0)       7
+(-32768, 13573)  6
+(-32768, -13573) 8
+(0, -1000)       11
+(1000, -1000)    13
+(32767, -1)      15
+(-32768, -32768) 9
+(13573, -32768)  12
+===============  ======
+
+Bin
+~~~
+
+m = min(max(\|I\|, \|Q\|), 32767) and bin = m[14:11]. The clamp keeps -32768 from
+wrapping to bin 0, so a full-scale negative sample falls in bin 15.
+
+Table and coefficients
+~~~~~~~~~~~~~~~~~~~~~~
+
+The table address is {sector, bin}, eight bits, sector in the upper four. A table word
+holds four signed 16-bit coefficients:
+
+==========  ===========
+Word bits   Coefficient
+==========  ===========
+15:0        c0
+31:16       c1
+47:32       c2
+63:48       c3
+==========  ===========
+
+The coefficients are the inverse of the matrix of the two adjacent phase vectors,
+with the per-sector, per-bin correction folded in, in Q2.13 format (8192 is 1.0). The
+table format does not depend on the coefficient width.
+
+``COEF_WIDTH`` (13 to 16) sets how many upper bits of each field the tile uses. The
+tile clears the low 16 - ``COEF_WIDTH`` bits of every field, so a coefficient keeps its
+scale at every width. For example c0 = 0x2001 is used as 0x2000 at ``COEF_WIDTH`` = 13.
+
+A sample that is not live (muted, or forced to zero during a flush) uses zero
+coefficients, whatever the table returns. An unwritten table word therefore never
+reaches the products.
+
+Change of basis, rounding and saturation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With c0 to c3 the coefficients as used::
+
+    A = c0 x I + c1 x Q
+    B = c2 x I + c3 x Q
+
+A and B are exact (34-bit signed is enough). Each is shifted right by 16 with
+rounding half up and saturated to 12 bits::
+
+    a = clamp(floor((A + 32768) / 65536), 0, 4095)
+    b = clamp(floor((B + 32768) / 65536), 0, 4095)
+
+With c0 = 8192 and I = 32767 the result saturates at 4095, so full scale reaches every
+unary cell.
+
+Codes
+~~~~~
+
+For each vector slot (a, then b) the tile forms:
+
+- count = value[11:5], 0 to 127, as a thermometer of 127 lines (line i lit when
+  i < count)
+- the binary LSBs value[4:0]
+- a 4-bit phase index, the sector k for slot a and (k + 1) mod 16 for slot b
+
+The 127 thermometer lines are rotated by the slot's start pointer p (below). Unary cell
+c of a slot is lit when (c - p) mod 127 < count. The lit cells are therefore p, p+1,
+... p+count-1, modulo 127.
+
+Each lane's 272-bit code is laid out as follows. Lane l occupies ``cell_code`` bits
+272l+271 down to 272l.
+
+==========  ===============================
+Lane bits   Field
+==========  ===============================
+126:0       unary cells of slot a, cell c at bit c
+131:127     binary LSBs of slot a
+135:132     phase index of slot a
+262:136     unary cells of slot b, cell c at bit 136+c
+267:263     binary LSBs of slot b
+271:268     phase index of slot b
+==========  ===============================
+
+The muted code of a lane is the code of the sample (0, 0): no unary or binary cell on,
+phase indexes 0 and 1. Only lane bit 268 is set.
+
+Data-weighted averaging
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each slot has its own running pointer rp (0 to 126), cleared by core reset. The
+samples that the eight lanes capture on one clock edge form a group. For a group with
+slot counts n_0 to n_7, lane l starts at
+
+    p_l = (rp + n_0 + ... + n_(l-1)) mod 127
+
+and rp then advances to (rp + n_0 + ... + n_7) mod 127 for the next group. Every
+group advances rp, forced-zero ones included, but their counts are zero. Groups are
+taken in the order in which they reach the port registers.
+
+Modulo 127 is one's-complement addition on seven bits. The hardware adds with an
+end-around carry and maps the result 127 to 0.
+
+Pipeline and latency
+--------------------
+
+Edges are counted from the clock edge that captures a sample at the top's port
+registers (edge 0). A sample captured at edge n is on ``cell_code`` from edge n+15
+until edge n+16. The latency is 15 cycles, fixed, for every sample, whatever the data,
+mute or table state.
+
+=====  ========  ===================================================================
+Edge   Place     Registered result
+=====  ========  ===================================================================
+0      top       I/Q port registers beside the west pins, mute forcing
+1      tile      input registers
+2      tile      \|I\|, \|Q\|, quadrant, and \|I\| x T, \|Q\| x T
+3      tile      sector and bin, the table address at the tile's west edge
+4      top       table address captured by the SRAM (read data 218 ps later,
+                 240 ps with the 10% derate on its typical-only view)
+5      tile      coefficient registers (zero for a sample that is not live)
+6      tile      Booth partial products
+7      tile      partial-product compression
+8      tile      final adds for A and B
+9      tile      round and saturate, counts registered at the tile's west edge
+10     top       counts of all eight lanes, registered beside the pointer logic
+11     top       prefix sums of the counts and their total, mod 127
+12     top       lane start pointers p_l and running pointers rp
+13     tile      start pointers, thermometer decode of the held values
+14     tile      rotator levels 1 to 4
+15     tile      rotator levels 5 to 7, into the output registers at the east edge
+=====  ========  ===================================================================
+
+The counts travel up to about 3.5 tile pitches (about 220 um) to the pointer logic at
+mid height. A nine-operand modulo-127 add after that wire misses the period at SS, so
+the wire gets its own cycle (edge 10), the prefix sums and the total are precomputed
+(edge 11), and the loop itself is a two-operand modulo-127 add beside the rp register
+(edge 12). rp still advances every cycle by the total of that cycle's group.
+
+The limit on latency is 20 cycles. We keep the other 5 cycles for repairs found in
+layout (an added wire stage). Each one used will be recorded here.
+
+Mute and flush
+--------------
+
+The mute bit (``CTRL.MUTE``) is set by core reset and changed only by register writes.
+While it is set, the feeders force I and Q to zero from the next captured sample on.
+The forced-zero samples travel through every stage, the count and pointer stages
+included, with their stage enables on.
+
+The status bit ``STATUS.MUTED`` rises 16 core cycles after ``CTRL.MUTE`` is set. By
+then every lane shows the muted code on ``cell_code``, every count is zero and the
+pointers hold. The stage clocks then stop. Clearing ``CTRL.MUTE`` clears
+``STATUS.MUTED`` on the same edge, and the next captured sample is live. A mute write
+takes effect in the core domain before its access is acknowledged, so the change of
+samples lies between the request and the acknowledge of that write.
+
+Core reset sets ``CTRL.MUTE`` and ``STATUS.MUTED`` and loads the muted code into every
+output register, so the block comes out of reset muted, with rp at zero. Only a
+register write clears mute.
+
+Table writes and table reads through the register port are accepted only while
+``STATUS.MUTED`` is set. A table write goes to one address of all eight copies and is
+acknowledged after the last copy is written, so a later unmute can never overtake it.
+A table access steals the SRAM port from the tile's read. That read returns a wrong
+word, but its sample is not live, so it uses zero coefficients and the lane keeps the
+muted code.
+
+Valid and live samples
+----------------------
+
+Each sample carries two flags along the pipeline.
+
+- live: the sample was taken from the ports, not forced to zero. Only a live sample
+  uses the table's coefficients.
+- run: the sample must travel to the outputs. Live samples and the forced-zero
+  samples of a flush are run samples. A sample captured while ``STATUS.MUTED`` is set
+  is not.
+
+A stage is enabled while the sample arriving or the sample it holds is a run sample.
+After a flush the last run sample is a zero sample, so every stage holds the code of
+(0, 0) and the stage clocks stop with the outputs at the muted code.
+
+Resets
+------
+
+Each reset alone acts as follows.
+
+``rst_core_n`` clears every register in the ``clk_core`` domain except the core half
+of the register-port bridge. Control registers take their reset values
+(``CTRL.MUTE`` = 1, ``STATUS.MUTED`` = 1), the staging and address registers clear,
+the pipelines clear, rp clears and the output registers load the muted code. While the
+core domain is in reset the bridge's core half answers every request with
+``csr_error`` and no effect. If the core domain enters reset while an accepted access
+is outstanding (a table write or read that has not completed), the bridge ends that
+access with ``csr_error`` and ignores any later completion. After such an error on a
+table write, the addressed table word is undefined in every copy and must be
+rewritten.
+
+``rst_csr_n`` clears the ``clk_csr`` half of the bridge and, through its own
+synchronizer in the ``clk_core`` domain, the core half. It leaves the core registers,
+the tables and the pipeline alone. An access in progress is dropped without an
+acknowledge. After reset each half accepts a new request only once it has seen the
+other half idle, so a request that was pending when the reset came is never executed
+again.
+
+Minimum lengths, with both clocks running:
+
+=============  ======================  ===============================================
+Reset          Minimum asserted time   Reason
+=============  ======================  ===============================================
+``rst_core_n`` 8 ``clk_core`` cycles   two-stage synchronizer, the distribution
+                                       register to the tiles and one cycle of reset
+                                       at every register, with margin
+``rst_csr_n``  6 ``clk_csr`` cycles    two-stage synchronizer in ``clk_csr`` and one
+                                       in ``clk_core``, so both halves of the bridge
+                                       are in reset together for at least one
+                                       ``clk_csr`` cycle
+=============  ======================  ===============================================
+
+A reset released after its minimum length leaves every register of its domain in its
+reset value, from any start state. The first register access may start in the first
+``clk_csr`` cycle after ``rst_csr_n`` rises. An access that arrives while the core
+domain is still in reset, including the cycles of synchronizer delay after
+``rst_core_n`` rises, ends with ``csr_error``.
+
+Clock-domain crossings
+----------------------
+
+The register port's bridge is the only crossing. The ``clk_csr`` half holds the
+address, the write data and a request level. The core half sees the request level
+through a two-stage synchronizer, takes the address and data (stable while the level
+is high), performs the access and returns an acknowledge level, the read data and the
+error flag, which the ``clk_csr`` half sees through another two-stage synchronizer.
+The read data and error flag are stable while the acknowledge level is high. The
+handshake is four-phase in both directions. Each reset input has its own synchronizer
+for each domain that it resets.
+
+Clock gating and scan
+---------------------
+
+Every register group is behind an integrated clock gate (wrapper ``dcg_clock_gate``
+around the kit's ICG cell). The test enable is ``scan_enable``. The enable is the
+group's load condition, forced on while the domain's synchronized reset is asserted.
+Datapath stages are enabled by the run flags above, control registers by their write
+strobes.
+
+Each tile has eight scan chains (``scan_in[7:0]`` on its north edge, ``scan_out[7:0]``
+on its south edge). The top strings chain k through the tiles from tile 0 to tile 7,
+adds its own ``clk_core`` registers to those chains, and puts the ``clk_csr``
+registers on a ninth chain of their own, so no chain crosses domains. No chain ends on
+the first stage of a synchronizer. During scan test ``scan_mode`` holds the SRAM chip
+and write enables off, so neither shift nor capture ever writes a table.
+
+Floorplan
+---------
+
+The tiles form one column on the east side of the die, tile 0 at the north, all in R0
+so every lane has the same pin order. The feeders, the SRAMs and the rest of the top
+logic form a strip on the west side. Data flows west to east in every lane.
+
+::
+
+    north: register port, resets, scan in       clk_csr logic and bridge
+    +-----------+------------------------------+
+    | SRAM 0    |  tile 0                      |-> cell_code lane 0
+    | feeder 0  |                              |
+    +-----------+------------------------------+  channel up to 12 um
+    |   ...     |   ...                        |
+    | pointer logic at mid height, clk_core pin on the west edge
+    |   ...     |   ...                        |
+    | SRAM 7    |  tile 7                      |-> cell_code lane 7
+    +-----------+------------------------------+
+    south: scan out
+
+Plan sizes, to be replaced by figures from the first synthesis:
+
+- Tile. 22,000 cells at about 0.1 um2 give 2,200 um2 of cells. At 52% utilization
+  that is 4,230 um2, about 92 x 46 um at 2:1.
+- Column. 8 x 46 um plus 7 channels of 10 um give 438 um. With the north and south
+  bands the die is about 470 um high, and 3.5:1 gives about 134 um of width.
+- SRAM. 16.72 x 42 um, mirrored so that its pins (all on one edge) face its tile.
+- Cell-code pins. 2,176 pins on a 470 um edge need about 0.22 um each, on M4 and M6.
+  A strip of a few microns between the tiles' east edges and the die edge holds the
+  port buffers.
+- Inside the tile the output registers lie along the east edge, the count and address
+  registers along the west edge, and the rotators between the thermometer decoders
+  and the output registers.
+
+Tile pins are by side: ``clk_core`` at the middle of the west edge, samples, the
+table address and coefficients, the counts and the start pointers on the west edge,
+``cell_code`` on the east edge in bit order from north to south, scan inputs and reset
+on the north edge and scan outputs on the south edge.
+
+Clock tree
+----------
+
+Insertion delay from ``clk_core`` to every register and SRAM clock pin is at most
+595 ps and skew at most 100 ps, at SS. We budget 300 ps for the top's tree from the
+west pin at mid height to the eight tile clock pins, 230 ps inside the tile and 65 ps
+of margin. SRAM and top register clock pins are balanced to the mean of the tiles'
+registers. The SRAM clock pins are kept off the macro tree that the tree builder makes
+for the tiles and are hung on the register tree, so they are not clocked early. The
+tile's Liberty model carries its internal insertion delay.
+
+Power grid
+----------
+
+Tiles have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top
+has M8 and M9 straps over the whole die, tied to the tile pins through M7, and the same
+lower grid in the west strip. The top's supply pins are its M9 straps. The 3% static
+IR-drop limit is shared as 1.0% for the tile and 2.0% for the top, with 3 mW for each
+SRAM. The top's analysis loads each tile's supply pins with the power measured in the
+tile's own sign-off run, and fails if that load is missing.
+
+Signal routing stops at M6 in the tile and at M7 at the top.
+
+Threshold voltage
+-----------------
+
+Synthesis maps to LVT and RVT. SLVT is used only by timing repair, and a project script
+counts SLVT cells at each level and in all against the limit of 25%.

@@ -1,0 +1,21 @@
+kind = "block"
+kit = "asap7"
+cells = 44000
+
+[[timing.clock]]
+name = "clk_core"
+modes = ["func"]
+period_ns = 0.8888
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.027]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
