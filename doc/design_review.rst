@@ -1,0 +1,136 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by working
+concrete cases through it: ordinary operation, limits and mode changes, and the
+timing, area, clock and power budgets. Each finding below was shown with a failing
+case, and the specification was corrected for it. A second reading of the plan added
+findings R-1 to R-4. The last column names the test or run that covers the finding,
+or says that it is not covered yet.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Every register has synchronous reset behind a clock gate whose enable is a
+       strobe or a valid flag. No strobe fires during reset, so mute, the flags and the
+       output registers keep their power-up values (all ones gives an all-ones code).
+     - high
+     - Every clock gate is forced open while its domain's synchronized reset is
+       asserted.
+     - bench runs with resets from random starts, gate-level simulation from all ones
+       and random starts
+   * - DR-2
+     - Forced-zero samples carried valid low, so no gated stage loaded them, and the
+       outputs kept the last live code while muted.
+     - high
+     - Forced-zero samples are run samples until they reach the outputs. The muted
+       code is the code of (0, 0), phase indexes 0 and 1.
+     - bench mute run (exact muted code, pointers unchanged over the mute)
+   * - DR-3
+     - A core reset during a register transfer clears the core half of the bridge, so
+       the request is seen again (a commit is repeated) or a read returns zero
+       without an error.
+     - high
+     - The core half is reset only by ``rst_csr_n``. Requests that arrive while the
+       core is in reset end with ``csr_error``.
+     - bench core-reset run (reset in each cycle of a read and of a commit, access in
+       the first cycle after reset)
+   * - DR-4
+     - SRAM enables held off by ``scan_enable`` alone, which is low in capture, so a
+       pattern can write all eight tables.
+     - medium
+     - A static ``scan_mode`` holds chip and write enables off through shift and
+       capture.
+     - not covered yet: the scan shift and capture simulation comes with chain
+       stitching
+   * - DR-5
+     - I > 0, Q = 0 lies between sectors 15 and 0. The two readings put the magnitude
+       in different slots, so the DWA pointers diverge from the model for good.
+     - medium
+     - Vector 0 and (0, 0) belong to sector 0, vector k (k = 1 to 15) to sector k-1.
+     - sector boundary cases in ``tests/cases``
+   * - DR-6
+     - Folding to absolute values reverses the angle order in quadrants 2 and 4, so one
+       tie polarity gives (-1000, 1000) sector 6 instead of 5 and (0, -1000) sector 12
+       instead of 11.
+     - high
+     - The sector rule is stated per quadrant on rotated coordinates, and I = 0 with
+       Q < 0 lies on vector 12.
+     - sector boundary cases, all 16 directions at several radii and the exact
+       tan 22.5 ties
+   * - DR-7
+     - The kit's SRAM model ORs each write into the old word, so a rewrite with fewer
+       ones reads back wrong in the project's own simulations.
+     - high
+     - The project's model of the macro overwrites the word, with the kit's ports and
+       read timing.
+     - bench table run (rewrite with fewer ones, readback and outputs)
+   * - DR-8
+     - Zero samples times an unwritten (X) table word give X counts, and rp stays X
+       after the table is loaded.
+     - high
+     - Samples that are not live use zero coefficients.
+     - four-state simulation from reset through table load and unmute
+   * - DR-9
+     - Taking the upper coefficient bits with a fixed shift scales the output, so at
+       ``COEF_WIDTH`` = 13 a full-scale sample gives count 16 instead of 127.
+     - medium
+     - The tile clears the low 16 - ``COEF_WIDTH`` bits of each field. The model takes
+       the width as a parameter.
+     - bench full-scale case (count 127) at the chosen width
+   * - DR-10
+     - A nine-operand modulo-127 add after about 220 um of wire needs 940 to 970 ps at
+       SS against 888.8 ps.
+     - high
+     - Counts are registered beside the pointer logic, prefix sums and total are
+       precomputed, and the loop is a two-operand add. Latency becomes 15.
+     - placed timing of the top, and the bench's latency figure of 15
+   * - DR-11
+     - An even split of the 3% IR-drop limit gives the top 1.5%, while its grid
+       carries the whole block's current and is estimated at 1.9 to 3.9%.
+     - medium
+     - 1.0% for the tile and 2.0% for the top, fed over its M9 straps.
+     - not covered yet: IR-drop analysis at both levels comes with routing
+   * - R-1
+     - The channel is muted and a table write has been handed to the write engine.
+       ``rst_core_n`` alone clears the engine, and the bridge, which that reset does
+       not clear, waits for a completion that never comes, so ``csr_ack`` never rises.
+     - high
+     - The core half ends an outstanding access with ``csr_error`` when the core
+       domain enters reset and ignores any later completion. The addressed word is
+       then undefined and must be rewritten.
+     - bench core-reset run (reset during an outstanding table write and read)
+   * - R-2
+     - Mute had no reset value. After power-up the channel could unmute itself and
+       drive the DAC from random table words, and the RTL and model could disagree on
+       the code after reset.
+     - high
+     - Core reset sets ``CTRL.MUTE`` and ``STATUS.MUTED`` and loads the muted code into
+       the output registers. Only a register write clears mute.
+     - bench reset runs (code and status checked before any access)
+   * - R-3
+     - A ``rst_csr_n`` pulse of two ``clk_csr`` cycles ends the core half's reset before
+       the ``clk_csr`` half clears its request, so the core half executes the stale
+       request again, possibly with cleared address or data.
+     - high
+     - Minimum ``rst_csr_n`` of 6 ``clk_csr`` cycles, and each half accepts a request
+       only after it has seen the other half idle.
+     - bench minimum-length reset run (``rst_csr_n`` in each cycle of a transfer)
+   * - R-4
+     - At the top each tile is a macro with no stated power, so the top's IR-drop
+       analysis sees only its own cells and the SRAMs and passes 2.0% with a grid that
+       drops far more.
+     - medium
+     - The top's analysis loads each tile with the power of the tile's own sign-off
+       run and fails without it.
+     - not covered yet: IR-drop analysis at the top comes with routing
