@@ -1,0 +1,90 @@
+// One copy of the correction table, shared by its tile and the table engine.
+module dcg_table
+  import dcg_pkg::*;
+(
+  input  logic                        clk_core,
+  input  logic                        reset_n,
+  input  logic                        scan_enable,
+  input  logic                        scan_mode,
+  input  logic [TABLE_ADDR_WIDTH-1:0] tile_addr,
+  input  logic                        tile_read,
+  output logic [TABLE_WORD_WIDTH-1:0] tile_coef,
+  input  logic                        command_valid,
+  input  logic                        command_select,   // this copy takes part
+  input  logic                        command_write,
+  input  logic [TABLE_ADDR_WIDTH-1:0] command_addr,
+  input  logic [TABLE_WORD_WIDTH-1:0] command_wdata
+);
+
+  logic                        access_held;
+  logic                        write_held;
+  logic [TABLE_ADDR_WIDTH-1:0] addr_held;
+  logic [TABLE_WORD_WIDTH-1:0] wdata_held;
+  logic                        selected;
+
+  logic flag_clk;
+  logic command_clk;
+
+  logic [TABLE_ADDR_WIDTH-1:0] ram_addr;
+  logic                        ram_enable;
+  logic                        ram_write;
+  logic [TABLE_WORD_WIDTH-1:0] ram_data;
+
+  assign selected = command_valid & command_select;
+
+  // CLOCK GATES
+  dcg_clock_gate u_flag_gate (
+    .clk         (clk_core),
+    .enable      (command_valid | access_held | !reset_n),
+    .test_enable (scan_enable),
+    .gated_clk   (flag_clk)
+  );
+
+  dcg_clock_gate u_command_gate (
+    .clk         (clk_core),
+    .enable      (selected | !reset_n),
+    .test_enable (scan_enable),
+    .gated_clk   (command_clk)
+  );
+
+  // LOCAL COMMAND STAGE
+  always_ff @(posedge flag_clk) begin
+    if (!reset_n) begin
+      access_held <= 1'b0;
+      write_held <= 1'b0;
+    end else begin
+      access_held <= selected;
+      write_held <= command_write;
+    end
+  end
+
+  always_ff @(posedge command_clk) begin
+    if (!reset_n) begin
+      addr_held <= '0;
+      wdata_held <= '0;
+    end else begin
+      addr_held <= command_addr;
+      wdata_held <= command_wdata;
+    end
+  end
+
+  // SRAM PORT
+  // An engine access takes the port from the tile. Engine accesses are only accepted
+  // while STATUS.MUTED is set, when no sample the tile reads is live, so the lost read
+  // only feeds zero coefficients.
+  assign ram_addr = access_held ? addr_held : tile_addr;
+  assign ram_enable = !scan_mode & (access_held | tile_read);
+  assign ram_write = !scan_mode & access_held & write_held;
+
+  fakeram_256x64 u_ram (
+    .rd_out  (ram_data),
+    .addr_in (ram_addr),
+    .we_in   (ram_write),
+    .wd_in   (wdata_held),
+    .clk     (clk_core),
+    .ce_in   (ram_enable)
+  );
+
+  assign tile_coef = ram_data;
+
+endmodule
