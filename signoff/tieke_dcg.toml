@@ -1,0 +1,49 @@
+include = "signoff/tieke_dcg.limits.toml"
+design = "designs/tieke_dcg.json"
+patience = 4
+
+[files]
+synth = "build/flow_top/results/asap7/tieke_dcg/base/1_2_yosys.v"
+odb = "build/flow_top/results/asap7/tieke_dcg/base/6_final.odb"
+gds = "build/flow_top/results/asap7/tieke_dcg/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tieke_dcg/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tieke_dcg/shift.sdc"]
+
+# The kit's view ORs each write into the old word, so the project's own model stands in.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "dcg_tile"
+lef = "build/flow/views/dcg_tile.lef"
+gds = "build/flow/results/asap7/dcg_tile/base/6_final.gds"
+lib = { slow = "build/flow/views/dcg_tile_ss.lib", fast = "build/flow/views/dcg_tile_ff.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_csr_n"]
+modes = ["func"]
+reason = "outside reset pins, each taken into its domains through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_csr.request_level", "u_bridge_core.acknowledge_level"]
+reason = "the register-port bridge's request and acknowledge levels, one two-flop synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_csr.request_write", "u_bridge_csr.request_addr", "u_bridge_csr.request_wdata", "u_bridge_core.acknowledge_error", "u_bridge_core.acknowledge_rdata"]
+reason = "held stable while the synchronized request or acknowledge level that qualifies them is high"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and their chains stitched after synthesis"
