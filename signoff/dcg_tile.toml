@@ -24,3 +24,54 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and their chains stitched after synthesis"
+
+# Tile port budgets, derived from the pipeline in constraints/dcg_tile/func.sdc
+[[timing.port]]
+name = "iq_*"
+input_ns = [0.0, 0.150]
+against = "mean"
+
+[[timing.port]]
+name = "tbl_coef*"
+input_ns = [0.0, 0.280]
+against = "mean"
+
+[[timing.port]]
+name = "tbl_*"
+output_ns = [-0.040, 0.300]
+against = "mean"
+
+[[timing.port]]
+name = "dwa_start_*"
+input_ns = [0.0, 0.400]
+against = "mean"
+
+[[timing.port]]
+name = "dwa_count_*"
+output_ns = [0.0, 0.400]
+against = "mean"
+
+[[timing.port]]
+name = "cell_code*"
+output_ns = [0.0, 0.381]
+against = "mean"
+
+[[timing.port]]
+name = "rst_core_n"
+input_ns = [0.0, 0.400]
+against = "mean"
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.400]
+against = "mean"
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.400]
+against = "mean"
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 4

@@ -1,0 +1,47 @@
+export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
+TILE_FLOW = $(PROJECT_ROOT)/flow/dcg_tile
+
+export DESIGN_NAME = dcg_tile
+export DESIGN_NICKNAME = dcg_tile
+export PLATFORM = asap7
+
+# SYNTHESIS
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/dcg_pkg.sv \
+                       $(PROJECT_ROOT)/rtl/common/dcg_clock_gate.sv \
+                       $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
+export SDC_FILE = $(PROJECT_ROOT)/constraints/dcg_tile/flow.sdc
+export TILE_FUNC_SDC = $(PROJECT_ROOT)/constraints/dcg_tile/func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888.8
+
+# Synthesis maps at the slow corner. The first flavour gives the flops and clock buffers.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT
+
+# The stock adder map (FAx1, HAxp5) and ABC's quick pass give slow carry chains at this period.
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export SYNTH_HIERARCHICAL = 0
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# FLOORPLAN
+export CORE_UTILIZATION = 52
+export CORE_ASPECT_RATIO = 0.5
+export CORE_MARGIN = 1.08
+export FOOTPRINT_TCL = $(TILE_FLOW)/pins.tcl
+export POST_FLOORPLAN_TCL = $(TILE_FLOW)/post_floorplan.tcl
+export PDN_TCL = $(TILE_FLOW)/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# PLACEMENT
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl

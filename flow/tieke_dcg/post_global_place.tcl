@@ -1,0 +1,83 @@
+source $::env(FLOW_COMMON)/scan.tcl
+
+# The clock port that reaches a register's clock pin, through clock gates and buffers.
+proc clock_port {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} break
+    set gate [$driver getInst]
+    set input [$gate findITerm CLK]
+    if {$input eq "NULL"} { set input [$gate findITerm A] }
+    if {$input eq "NULL"} break
+    set net [$input getNet]
+  }
+  error "scan: no clock port found for [$inst getName]"
+}
+
+proc stitch_chain {net flops} {
+  foreach entry $flops {
+    set inst [lindex $entry 0]
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} { $scan_input disconnect }
+    $scan_input connect $net
+    set net [scan_output_net [ord::get_db_block] [$inst findITerm QN]]
+  }
+  return $net
+}
+
+# A chain must never end on the first stage of a synchronizer, so such a flop gives up
+# the last place to its neighbour.
+proc keep_synchronizer_inside {flops} {
+  set last [lindex $flops end]
+  if {[llength $flops] > 1 && [string match *first_stage* [[lindex $last 0] getName]]} {
+    set flops [lreplace $flops end-1 end $last [lindex $flops end-1]]
+  }
+  return $flops
+}
+
+# REGISTERS BY DOMAIN
+set block [ord::get_db_block]
+set core_flops {}
+set csr_flops {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  lassign [$inst getLocation] x y
+  switch [clock_port $inst] {
+    clk_core { lappend core_flops [list $inst $x $y] }
+    clk_csr  { lappend csr_flops [list $inst $x $y] }
+    default  { error "scan: [$inst getName] is clocked by neither clk_core nor clk_csr" }
+  }
+}
+
+# CHAINS 0 TO 7
+# Each chain leaves tile 7 and takes every eighth core register counted from the south.
+# It runs north on half of them and comes back south on the rest, so its last register,
+# which times against the scan_out budget in func, lies near the south edge.
+set chains 8
+set core_flops [lsort -integer -index 2 $core_flops]
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set north {}
+  set south {}
+  for {set index $chain} {$index < [llength $core_flops]} {incr index [expr {2 * $chains}]} {
+    lappend north [lindex $core_flops $index]
+    if {$index + $chains < [llength $core_flops]} {
+      lappend south [lindex $core_flops [expr {$index + $chains}]]
+    }
+  }
+  set order [keep_synchronizer_inside [concat $north [lreverse $south]]]
+  set tile_out [[$block findInst u_tile_7] findITerm "scan_out\[$chain\]"]
+  set net [stitch_chain [$tile_out getNet] $order]
+  scan_drive_output $block "scan_out\[$chain\]" $net
+  puts "scan: chain $chain holds 8 tile segments and [llength $order] top registers"
+}
+
+# CHAIN 8
+set csr_flops [keep_synchronizer_inside [lsort -integer -decreasing -index 2 $csr_flops]]
+set net [stitch_chain [scan_input_net $block "scan_in\[8\]"] $csr_flops]
+scan_drive_output $block "scan_out\[8\]" $net
+puts "scan: chain 8 holds [llength $csr_flops] clk_csr registers"
+
+estimate_parasitics -placement

@@ -1,0 +1,64 @@
+TOP_CONFIG := $(CURDIR)/flow/tieke_dcg/config.mk
+TOP_BUILD := $(CURDIR)/build/flow_top
+TOP_CORES := 4
+TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
+	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
+TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
+
+.PHONY: top-views top-synth top-floorplan top-place top-report top-image
+
+# TILE VIEWS
+# The newest database of the tile flow is abstracted, one corner a session.
+TILE_VIEW_DB ?= $(firstword $(wildcard $(addprefix $(TILE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
+TILE_VIEWS := $(TOP_BUILD)/tile_views
+
+top-views:
+	test -f "$(TILE_VIEW_DB)"
+	rm -f $(TILE_VIEWS)/dcg_tile.lef $(TILE_VIEWS)/dcg_tile_ss.lib $(TILE_VIEWS)/dcg_tile_ff.lib
+	for corner in slow fast; do \
+		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
+			WORK_HOME=$(TOP_BUILD)/tile_session NUM_CORES=$(TOP_CORES) CORNERS=$$corner \
+			run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner \
+			VIEW_DB=$(TILE_VIEW_DB) VIEW_SDC=$(CURDIR)/constraints/dcg_tile/flow.sdc VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+	done
+	test -s $(TILE_VIEWS)/dcg_tile.lef
+	test -s $(TILE_VIEWS)/dcg_tile_ss.lib
+	test -s $(TILE_VIEWS)/dcg_tile_ff.lib
+	echo "$(TILE_VIEW_DB)" > $(TILE_VIEWS)/source.txt
+
+# TOP STAGES
+top-synth:
+	test -s $(TILE_VIEWS)/dcg_tile_ss.lib
+	$(TOP_ORFS) clean_synth
+	$(TOP_ORFS) synth
+
+top-floorplan:
+	test -f $(TOP_RESULTS)/1_synth.odb
+	$(TOP_ORFS) clean_floorplan
+	$(TOP_ORFS) do-floorplan
+
+top-place:
+	test -f $(TOP_RESULTS)/2_floorplan.odb
+	$(TOP_ORFS) clean_place
+	$(TOP_ORFS) do-place
+
+# TOP REPORTS
+TOP_REPORT_DIR := $(TOP_BUILD)/tieke_dcg
+
+top-report:
+	rm -f $(TOP_REPORT_DIR)/func/summary.txt $(TOP_REPORT_DIR)/congestion.rpt
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/report_place.tcl RUN_LOG_NAME_STEM=report_func \
+		REPORT_DB=$(TOP_RESULTS)/3_place.odb REPORT_DIR=$(TOP_REPORT_DIR)/func \
+		REPORT_SDC=$(CURDIR)/constraints/tieke_dcg/func.sdc
+	test -s $(TOP_REPORT_DIR)/func/summary.txt
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/congestion.tcl RUN_LOG_NAME_STEM=congestion \
+		CONGESTION_DB=$(TOP_RESULTS)/3_place.odb CONGESTION_DIR=$(TOP_REPORT_DIR)
+	grep -q GRT-0096 $(TOP_LOGS)/congestion.log
+
+top-image:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/placement_image.tcl RUN_LOG_NAME_STEM=image \
+		IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_CSV=$(TOP_REPORT_DIR)/placed_cells.csv
+	IMAGE_CSV=$(TOP_REPORT_DIR)/placed_cells.csv IMAGE_PNG=$(TOP_REPORT_DIR)/placed.png \
+		python3 $(CURDIR)/flow/common/placement_image.py
