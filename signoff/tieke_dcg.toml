@@ -2,6 +2,9 @@ include = "signoff/tieke_dcg.limits.toml"
 design = "designs/tieke_dcg.json"
 patience = 4
 
+[vars]
+tile_views = "build/flow/views"
+
 [files]
 synth = "build/flow_top/results/asap7/tieke_dcg/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/tieke_dcg/base/6_final.odb"
@@ -22,9 +25,9 @@ model = ["tb/models/fakeram_256x64.sv"]
 
 [[macro]]
 name = "dcg_tile"
-lef = "build/flow/views/dcg_tile.lef"
+lef = "$tile_views/dcg_tile.lef"
 gds = "build/flow/results/asap7/dcg_tile/base/6_final.gds"
-lib = { slow = "build/flow/views/dcg_tile_ss.lib", fast = "build/flow/views/dcg_tile_ff.lib" }
+lib = { slow = "$tile_views/dcg_tile_ss.lib", typical = "$tile_views/dcg_tile_tt.lib", fast = "$tile_views/dcg_tile_ff.lib" }
 
 [[crossing]]
 scheme = "reset"
@@ -47,3 +50,33 @@ hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flip-flops are swapped in and their chains stitched after synthesis"
+
+# Port budgets that the locked limits leave open: scan ports, shift mode, drivers and loads
+[[timing.port]]
+name = "*"
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "iq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "cell_*"
+modes = ["shift"]
+output_ns = [0.0, 0.311]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]

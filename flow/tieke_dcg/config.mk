@@ -8,11 +8,11 @@ export PLATFORM = asap7
 
 # MACROS
 # The tile's views come from its own placed or routed database, written one corner a session.
-export TILE_VIEWS ?= $(PROJECT_ROOT)/build/flow_top/tile_views
+export TILE_VIEW_DIR ?= $(PROJECT_ROOT)/build/flow_top/tile_views
 FAKERAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 FAKERAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
-export ADDITIONAL_LEFS = $(TILE_VIEWS)/dcg_tile.lef $(FAKERAM_LEF)
-export ADDITIONAL_LIBS = $(TILE_VIEWS)/dcg_tile_ss.lib $(FAKERAM_LIB)
+export ADDITIONAL_LEFS = $(TILE_VIEW_DIR)/dcg_tile.lef $(FAKERAM_LEF)
+export ADDITIONAL_LIBS = $(TILE_VIEW_DIR)/dcg_tile_ss.lib $(FAKERAM_LIB)
 
 # SYNTHESIS
 # The tile and the SRAM come in as Liberty cells. With the tile's RTL listed too, its
@@ -35,8 +35,8 @@ export SYNTH_HIERARCHICAL = 0
 # CORNERS
 # The SRAM has a typical view only, so both corners read it.
 export CORNERS = slow fast
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/dcg_tile_ss.lib $(FAKERAM_LIB)
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/dcg_tile_ff.lib $(FAKERAM_LIB)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/dcg_tile_ss.lib $(FAKERAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEW_DIR)/dcg_tile_ff.lib $(FAKERAM_LIB)
 
 # FLOORPLAN
 export PRE_FLOORPLAN_TCL = $(TOP_FLOW)/outline.tcl

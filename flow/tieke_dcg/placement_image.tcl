@@ -36,6 +36,7 @@ foreach inst [concat $macros $cells] {
     [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]]
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   foreach pin [$bterm getBPins] {
     set box [$pin getBBox]
     puts $out [format "pin:%s,%.3f,%.3f,%.3f,%.3f" [$bterm getName] \

@@ -9,7 +9,6 @@ set ::plan_channel 10.0        ;# least space between tiles, before snapping
 set ::plan_north_band 10.0     ;# register port, resets and scan inputs
 set ::plan_south_band 5.0      ;# scan outputs
 set ::plan_east_strip 5.0      ;# tile east edge to die edge, for the cell_code port buffers
-set ::plan_sram_gap 8.0        ;# SRAM pins to tile west edge, for the table mux and hold buffers
 set ::plan_y_grid 2.16
 set ::plan_x_grid 0.432        ;# sites (0.054) and M5 tracks (0.048)
 
@@ -45,12 +44,14 @@ proc plan_tile_origin {lane} {
   return [list $x $y]
 }
 
-# Lower left corner of SRAM l, mirrored so that its pins face the tile, centred beside it.
+# Lower left corner of SRAM l, centred beside its tile against the west core edge. The
+# whole west strip east of the SRAMs is then one band of logic, with the SRAM pins on
+# one side and the tile pins on the other.
 proc plan_sram_origin {lane} {
-  lassign [plan_master_size dcg_tile] tile_width tile_height
-  lassign [plan_master_size fakeram_256x64] width height
-  lassign [plan_tile_origin $lane] tile_x tile_y
-  set x [plan_snap_down [expr {$tile_x - $::plan_sram_gap - $width}] $::plan_x_grid]
+  set tile_height [lindex [plan_master_size dcg_tile] 1]
+  set height [lindex [plan_master_size fakeram_256x64] 1]
+  set tile_y [lindex [plan_tile_origin $lane] 1]
+  set x $::plan_margin
   set y [plan_snap_down [expr {$tile_y + ($tile_height - $height) / 2.0}] 0.048]
   return [list $x $y]
 }

@@ -17,10 +17,15 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 if {$unswapped} { error "scan: $unswapped registers left out of the chains" }
-puts "scan: [llength [lsearch -all [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] SDFH*]] scan flops"
+set scan_flops 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} { incr scan_flops }
+}
+puts "scan: $scan_flops scan flops"
 
-# CONSTRAINTS AGAIN
-# Destroying the flops empties every exception that names them, and an exception with no
-# objects left covers every path. The canonical SDC is therefore read afresh.
+# CONSTRAINTS
+# Destroying the flops leaves every exception that names them with an empty -from or -to,
+# and the SDC written after the floorplan then fails to read (STA-0560). The canonical
+# SDC is therefore read afresh.
 sta::clear_sta
 read_sdc $::env(RESULTS_DIR)/1_synth.sdc

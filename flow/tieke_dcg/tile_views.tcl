@@ -21,7 +21,6 @@ rename set_driving_cell {}
 rename skipped_set_driving_cell set_driving_cell
 
 # PARASITICS AND CLOCKS
-# A placed tile has no tree yet, so its clock stays ideal and the model has no insertion delay.
 set stem [file rootname [file tail $::env(VIEW_DB)]]
 set spef [file rootname $::env(VIEW_DB)].spef
 if {[file exists $spef]} {
@@ -29,15 +28,33 @@ if {[file exists $spef]} {
 } else {
   estimate_parasitics -placement
 }
-if {[scan $stem %d stage] == 1 && $stage >= 4} {
+set propagated [expr {[scan $stem %d stage] == 1 && $stage >= 4}]
+if {$propagated} {
   set_propagated_clock [all_clocks]
 }
 set_clock_latency -source 0 [all_clocks]
 
 # VIEWS
 set design $::env(DESIGN_NAME)
-set suffix [dict get {slow ss fast ff} $corner]
-write_timing_model -scene $corner -library_name ${design}_$suffix $view_dir/${design}_$suffix.lib
+set suffix [dict get {slow ss typical tt fast ff} $corner]
+set lib_file $view_dir/${design}_$suffix.lib
+write_timing_model -scene $corner -library_name ${design}_$suffix $lib_file
+
+# Without a tree, write_timing_model still gives the unbuffered clock net's delay as the
+# insertion delay (870 ps at SS), and an ideal clock at the top then takes it off every
+# arc. The arcs were timed with the ideal clock, so the tree paths are set to zero.
+if {!$propagated} {
+  set in [open $lib_file]
+  set text [read $in]
+  close $in
+  set pattern {(timing_type : (?:max|min)_clock_tree_path;\s+cell_rise\(scalar\) \{\s+values\(")[-0-9.]+("\);\s+\}\s+cell_fall\(scalar\) \{\s+values\(")[-0-9.]+}
+  if {[regsub -all $pattern $text {\10.00000\20.00000} text] != 2} {
+    error "tile views: clock tree paths not found in $lib_file"
+  }
+  set out [open $lib_file w]
+  puts -nonewline $out $text
+  close $out
+}
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
 }

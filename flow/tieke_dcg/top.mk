@@ -1,36 +1,42 @@
 TOP_CONFIG := $(CURDIR)/flow/tieke_dcg/config.mk
 TOP_BUILD := $(CURDIR)/build/flow_top
 TOP_CORES := 4
+
+# The tile views default to the abstract below. Point TOP_TILE_VIEWS at the tile flow's
+# own views once the tile is routed.
+TOP_TILE_VIEWS ?= $(TOP_BUILD)/tile_views
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) \
+	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TILE_VIEW_DIR=$(abspath $(TOP_TILE_VIEWS)) \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-image
+.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-check
 
 # TILE VIEWS
 # The newest database of the tile flow is abstracted, one corner a session.
 TILE_VIEW_DB ?= $(firstword $(wildcard $(addprefix $(TILE_RESULTS)/,6_final.odb 5_route.odb 4_cts.odb 3_place.odb)))
-TILE_VIEWS := $(TOP_BUILD)/tile_views
+ABSTRACT_VIEWS := $(TOP_BUILD)/tile_views
 
 top-views:
 	test -f "$(TILE_VIEW_DB)"
-	rm -f $(TILE_VIEWS)/dcg_tile.lef $(TILE_VIEWS)/dcg_tile_ss.lib $(TILE_VIEWS)/dcg_tile_ff.lib
-	for corner in slow fast; do \
+	rm -f $(ABSTRACT_VIEWS)/dcg_tile.lef $(ABSTRACT_VIEWS)/dcg_tile_*.lib
+	for corner in slow typical fast; do \
 		$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TILE_CONFIG) \
 			WORK_HOME=$(TOP_BUILD)/tile_session NUM_CORES=$(TOP_CORES) CORNERS=$$corner \
+			TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' \
 			run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/tile_views.tcl RUN_LOG_NAME_STEM=tile_views_$$corner \
-			VIEW_DB=$(TILE_VIEW_DB) VIEW_SDC=$(CURDIR)/constraints/dcg_tile/flow.sdc VIEW_DIR=$(TILE_VIEWS) || exit 1; \
+			VIEW_DB=$(TILE_VIEW_DB) VIEW_SDC=$(CURDIR)/constraints/dcg_tile/flow.sdc VIEW_DIR=$(ABSTRACT_VIEWS) || exit 1; \
 	done
-	test -s $(TILE_VIEWS)/dcg_tile.lef
-	test -s $(TILE_VIEWS)/dcg_tile_ss.lib
-	test -s $(TILE_VIEWS)/dcg_tile_ff.lib
-	echo "$(TILE_VIEW_DB)" > $(TILE_VIEWS)/source.txt
+	test -s $(ABSTRACT_VIEWS)/dcg_tile.lef
+	test -s $(ABSTRACT_VIEWS)/dcg_tile_ss.lib
+	test -s $(ABSTRACT_VIEWS)/dcg_tile_tt.lib
+	test -s $(ABSTRACT_VIEWS)/dcg_tile_ff.lib
+	echo "$(TILE_VIEW_DB)" > $(ABSTRACT_VIEWS)/source.txt
 
 # TOP STAGES
 top-synth:
-	test -s $(TILE_VIEWS)/dcg_tile_ss.lib
+	test -s $(TOP_TILE_VIEWS)/dcg_tile_ss.lib
 	$(TOP_ORFS) clean_synth
 	$(TOP_ORFS) synth
 
@@ -62,3 +68,8 @@ top-image:
 		IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_CSV=$(TOP_REPORT_DIR)/placed_cells.csv
 	IMAGE_CSV=$(TOP_REPORT_DIR)/placed_cells.csv IMAGE_PNG=$(TOP_REPORT_DIR)/placed.png \
 		python3 $(CURDIR)/flow/common/placement_image.py
+
+top-check:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/check_chains.tcl RUN_LOG_NAME_STEM=check_chains \
+		CHECK_DB=$(TOP_RESULTS)/3_place.odb
+	grep -q "^chains: pass" $(TOP_LOGS)/check_chains.log

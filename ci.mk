@@ -1,0 +1,22 @@
+# LANDING CHECKS
+# Function at the top with mutants, the tile through placement with its checks, the
+# top synthesized against views of the placed tile, and early sign-off of both levels.
+CI_OUT := build/ci
+
+.PHONY: ci ci-function ci-tile ci-top ci-early
+
+ci: ci-function ci-tile ci-top ci-early
+
+ci-function:
+	signoff run signoff/tieke_dcg.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-tile: tile-ci
+
+ci-top:
+	$(MAKE) --no-print-directory top-views TILE_VIEW_DB=$(TILE_RESULTS)/3_place.odb
+	$(MAKE) --no-print-directory top-synth
+
+ci-early:
+	signoff run signoff/dcg_tile.toml --early build/flow/results/asap7/dcg_tile/base/3_place.odb --out $(CI_OUT)/tile_early
+	signoff run signoff/tieke_dcg.toml --early build/flow_top/results/asap7/tieke_dcg/base/1_2_yosys.v -D tile_views=build/flow_top/tile_views \
+		--out $(CI_OUT)/top_early
