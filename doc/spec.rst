@@ -371,16 +371,20 @@ logic form a strip on the west side. Data flows west to east in every lane.
     +-----------+------------------------------+
     south: scan out
 
-Plan sizes, to be replaced by figures from the first synthesis:
+Sizes, from the first synthesis at ``COEF_WIDTH`` = 16 and the macros' LEFs:
 
-- Tile. 22,000 cells at about 0.1 um2 give 2,200 um2 of cells. At 52% utilization
-  that is 4,230 um2, about 92 x 46 um at 2:1.
-- Column. 8 x 46 um plus 7 channels of 10 um give 438 um. With the north and south
-  bands the die is about 470 um high, and 3.5:1 gives about 134 um of width.
-- SRAM. 16.72 x 42 um, mirrored so that its pins (all on one edge) face its tile.
-- Cell-code pins. 2,176 pins on a 470 um edge need about 0.22 um each, on M4 and M6.
-  A strip of a few microns between the tiles' east edges and the die edge holds the
-  port buffers.
+- Tile. 14,897 cells and 1,914.6 um2 at synthesis. At 52% utilization the core is
+  85.8 x 42.7 um and the die 88.0 x 45.1 um, about 2:1. The plan had 22,000 cells and
+  92 x 46 um.
+- Column. The tile pitch is 56.16 um, which leaves channels of 11.09 um between tiles.
+  With the north and south bands the die is 455.76 um high and 130.46 um wide (3.49:1).
+- SRAM. 16.72 x 42 um, mirrored (MY) so that its pins, all on one edge, face its tile,
+  and centred beside it against the west core edge.
+- West strip. Between the SRAMs and the tiles an 18.6 um band holds the feeders, the
+  table command registers and the pointer logic at mid height.
+- Cell-code pins. 2,176 pins on the east edge, each level with the tile pin that drives
+  it, on M4 and M6. A strip of 5.3 um between the tiles' east edges and the die edge
+  holds the port buffers.
 - Inside the tile the output registers lie along the east edge, the count and address
   registers along the west edge, and the rotators between the thermometer decoders
   and the output registers.
