@@ -160,6 +160,13 @@ Tile ports
 
 The tile is hardened and placed eight times. Its ports connect only to the top.
 
+The tile registers ``rst_core_n`` once before use, so its registers take their reset
+values at the second rising edge after ``rst_core_n`` is sampled low, and leave reset
+one edge after it is sampled high. A non-run sample is loaded by a stage only while
+that stage still holds a run sample, and its data and live flag are used as they are
+(a live non-run sample takes the word on ``tbl_coef``). The top sends non-run samples
+only with zero data.
+
 ==================  =====  ======  ======  ===================================================
 Port                Dir    Width   Edge    Description
 ==================  =====  ======  ======  ===================================================

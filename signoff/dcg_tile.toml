@@ -75,3 +75,9 @@ against = "mean"
 name = "*"
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 4
+
+# Drives the tile's own ports, including non-run samples with nonzero data that the top never sends.
+[[extra_bench]]
+top = "dcg_tile_tb"
+files = ["model/dcg_model_pkg.sv", "tb/dcg_tile_tb.sv"]
+plusargs = ["+test=stream", "+test=mixed", "+test=gaps", "+test=gaps +seed=2", "+test=gaps_live +seed=3", "+test=reset", "+test=reset +seed=2"]
