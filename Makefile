@@ -13,7 +13,8 @@ TILE_RESULTS := $(FLOW_BUILD)/results/asap7/dcg_tile/base
 TILE_LOGS := $(FLOW_BUILD)/logs/asap7/dcg_tile/base
 TILE_REPORTS := $(FLOW_BUILD)/reports/asap7/dcg_tile/base
 
-.PHONY: tile-synth tile-floorplan tile-place tile-report tile-check tile-ci
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
+.PHONY: tile-report tile-final-report tile-check tile-ci
 
 # TILE STAGES
 tile-synth:
@@ -30,6 +31,46 @@ tile-place:
 	$(TILE_ORFS) clean_place
 	$(TILE_ORFS) do-place
 
+tile-cts:
+	test -f $(TILE_RESULTS)/3_place.odb
+	$(TILE_ORFS) clean_cts
+	$(TILE_ORFS) do-cts
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_clock_tree.tcl RUN_LOG_NAME_STEM=report_cts \
+		REPORT_DB=$(TILE_RESULTS)/4_cts.odb REPORT_DIR=$(FLOW_BUILD)/dcg_tile/cts \
+		REPORT_SDC=$(CURDIR)/constraints/dcg_tile/func.sdc
+
+# Detailed routing starts only after route_gate.py has passed the global route.
+tile-route:
+	test -f $(TILE_RESULTS)/4_cts.odb
+	$(TILE_ORFS) clean_route
+	$(TILE_ORFS) do-5_1_grt
+	GATE_JSON=$(TILE_LOGS)/5_1_grt.json GATE_LOG=$(TILE_LOGS)/5_1_grt.log python3 $(CURDIR)/flow/common/route_gate.py
+	$(TILE_ORFS) do-5_2_route
+
+tile-final:
+	test -f $(TILE_RESULTS)/5_2_route.odb
+	$(TILE_ORFS) clean_finish
+	$(TILE_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TILE_ORFS) do-finish
+	$(TILE_ORFS) do-gds
+
+# VIEWS FOR THE TOP
+TILE_VIEWS := $(FLOW_BUILD)/views
+VIEW_RUN = $(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
+	VIEW_SDC=$(CURDIR)/constraints/dcg_tile/views.sdc
+
+tile-views:
+	test -f $(TILE_RESULTS)/6_final.odb
+	mkdir -p $(TILE_VIEWS)
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_ss VIEW_CORNER=slow VIEW_LIBRARY=dcg_tile_ss \
+		VIEW_LIB=$(TILE_VIEWS)/dcg_tile_ss.lib VIEW_LEF=$(TILE_VIEWS)/dcg_tile.lef
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=fast VIEW_LIBRARY=dcg_tile_ff \
+		VIEW_LIB=$(TILE_VIEWS)/dcg_tile_ff.lib
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_tt VIEW_CORNER=typical VIEW_LIBRARY=dcg_tile_tt \
+		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' VIEW_LIB=$(TILE_VIEWS)/dcg_tile_tt.lib
+	cp $(TILE_RESULTS)/6_final.v $(TILE_VIEWS)/dcg_tile.v
+
 # TILE REPORTS AND CHECKS
 tile-report:
 	for mode in func flow; do \
@@ -41,6 +82,15 @@ tile-report:
 		IMAGE_DB=$(TILE_RESULTS)/3_place.odb IMAGE_CSV=$(FLOW_BUILD)/dcg_tile/placed_cells.csv
 	IMAGE_CSV=$(FLOW_BUILD)/dcg_tile/placed_cells.csv IMAGE_PNG=$(FLOW_BUILD)/dcg_tile/placed.png \
 		klayout -zz -r $(CURDIR)/flow/common/placement_image.py
+
+tile-final-report:
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_clock_tree.tcl RUN_LOG_NAME_STEM=report_final \
+		REPORT_DB=$(TILE_RESULTS)/6_final.odb REPORT_SPEF=$(TILE_RESULTS)/6_final.spef \
+		REPORT_DIR=$(FLOW_BUILD)/dcg_tile/final REPORT_SDC=$(CURDIR)/constraints/dcg_tile/func.sdc
+	sed -n '/Final congestion report/,/Total wirelength/p' $(TILE_LOGS)/5_1_grt.log \
+		> $(FLOW_BUILD)/dcg_tile/final/congestion.txt
+	IMAGE_GDS=$(TILE_RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		IMAGE_PNG=$(FLOW_BUILD)/dcg_tile/routed.png klayout -zz -r $(CURDIR)/flow/common/layout_image.py
 
 # Every mode's SDC is read against the placed tile, and the session logs are searched
 # for names that match nothing, since OpenSTA only warns about those.
@@ -60,3 +110,6 @@ tile-check:
 		CHECK_DB=$(TILE_RESULTS)/3_place.odb SYNTH_STAT=$(TILE_REPORTS)/synth_stat.txt CHAINS=8
 
 tile-ci: tile-synth tile-floorplan tile-place tile-check
+
+include flow/tieke_dcg/top.mk
+include ci.mk

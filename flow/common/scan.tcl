@@ -48,7 +48,6 @@ proc scan_drive_output {block port_name net} {
   }
   if {$old eq $net} return
   if {$old ne "NULL"} { $sink disconnect }
-  $sink connect $net
 
   # Drop the tie that held the output low in the RTL once nothing else reads it.
   if {$old ne "NULL" && [llength [$old getBTerms]] == 0} {
@@ -67,6 +66,23 @@ proc scan_drive_output {block port_name net} {
       odb::dbNet_destroy $old
     }
   }
+
+  # A tied output got no port buffer from buffer_ports, so the chain gets one of its own
+  # beside its last flop, where detailed placement legalizes it.
+  if {$sink eq $bterm} {
+    set stem [string map {[ _ ] {}} $port_name]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${stem}_buffer"]
+    set port_net [odb::dbNet_create $block "${stem}_port"]
+    $bterm connect $port_net
+    [scan_signal_iterm $buffer out] connect $port_net
+    set sink [scan_signal_iterm $buffer in]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      $buffer setLocation {*}[[$iterm getInst] getLocation]
+      $buffer setPlacementStatus PLACED
+    }
+  }
+  $sink connect $net
 }
 
 proc scan_output_net {block iterm} {

@@ -45,3 +45,22 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
+
+# CLOCK TREE
+# The builder's own choice, BUFx24, gave 265 ps of insertion at SS and BUFx12f 239 ps.
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
+
+# Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the SDC again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TILE_FLOW)/post_cts.tcl
+export TILE_FLOW_SDC = $(PROJECT_ROOT)/constraints/dcg_tile/flow.sdc
+
+# Hold inside the tile reads 4 to 6 ps worse in flat timing at the top, and placement
+# estimates differ a few ps from the extracted wires.
+export HOLD_SLACK_MARGIN = 12
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
