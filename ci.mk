@@ -1,14 +1,17 @@
 # LANDING CHECKS
-# Function at the top with mutants, the tile through placement with its checks, the
+# Function at the top with mutants, the four-state simulation, the tile through placement with its checks, the
 # top synthesized against views of the placed tile, and early sign-off of both levels.
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-tile ci-top ci-early
+.PHONY: ci ci-function ci-fourstate ci-tile ci-top ci-early
 
-ci: ci-function ci-tile ci-top ci-early
+ci: ci-function ci-fourstate ci-tile ci-top ci-early
 
 ci-function:
 	signoff run signoff/tieke_dcg.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+
+ci-fourstate:
+	bash scripts/fourstate.sh $(CI_OUT)/fourstate
 
 ci-tile: tile-ci
 
