@@ -1,0 +1,70 @@
+Runs
+====
+
+One row for each run that decided something. Slack figures are at SS for setup and at
+FF for hold, in ps. Overflow is the global router's total. DRC counts markers outside
+the classes that stock blocks also show.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis at COEF_WIDTH 13 to 16
+     - tile
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 1,777.7 to 1,914.6
+     - 001_size.rst
+   * - tile placement
+     - tile
+     - detailed placement
+     - +189.8
+     - 0
+     - -10.2 (ideal clocks)
+     - 0
+     - 
+     - 2,030.5
+     - 002_tile_place.rst
+   * - top placement on the tile's clock-tree abstract
+     - top
+     - detailed placement
+     - +19.3
+     - 0
+     - -11.6 (ideal clocks)
+     - 0
+     - 
+     - 1,491.8 of cells
+     - 003_top_place.rst
+   * - tile route, first sign-off run
+     - tile
+     - GDS, sign-off FAIL (electrical, mutants, record)
+     - +93.7
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 2,144.3
+     - 004_tile_route.rst
+   * - tile route after the scan-output fix, second sign-off run
+     - tile
+     - GDS, sign-off FAIL (mutants, record)
+     - +104.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,165
+     - 004_tile_route.rst
