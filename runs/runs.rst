@@ -68,3 +68,23 @@ the classes that stock blocks also show.
      - 0
      - 2,165
      - 004_tile_route.rst
+   * - top placement on the routed tile's views
+     - top
+     - detailed placement
+     - +20.1
+     - 0
+     - -18.1 (ideal clocks)
+     - 
+     - 
+     - 1,489.4 of cells
+     - 005_top_place_routed_tile.rst
+   * - tile sign-off with the tile-level bench, recorded
+     - tile
+     - SIGNOFF PASS
+     - +104.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,148.7
+     - 004_tile_route.rst, signoff.csv
