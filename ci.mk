@@ -1,5 +1,5 @@
 # LANDING CHECKS
-# Function at the top with mutants, the four-state simulation, the tile through placement with its checks, the
+# Function at the top with coverage and mutants, the four-state simulation, the tile through placement with its checks, the
 # top synthesized against views of the placed tile, and early sign-off of both levels.
 CI_OUT := build/ci
 
@@ -8,7 +8,7 @@ CI_OUT := build/ci
 ci: ci-function ci-fourstate ci-tile ci-top ci-early
 
 ci-function:
-	signoff run signoff/tieke_dcg.toml --only lock,design,bench,mutants --out $(CI_OUT)/function
+	signoff run signoff/tieke_dcg.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
 
 ci-fourstate:
 	bash scripts/fourstate.sh $(CI_OUT)/fourstate

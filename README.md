@@ -39,6 +39,7 @@ Figures below come from commit 8f864eb and the runs named beside them.
 | Tile power on the workload | | 2.09 mW | runs/004_tile_route.rst |
 | Mutants, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants, top |
 | Mutants, tile | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 with the tile-level bench (9 of 20 without it) | runs/004_tile_route.rst |
+| Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 470 lines, 97.6% of 168 branches | signoff coverage, top |
 | Coverage, tile | 90% lines and branches | 100% of 185 lines and 63 branches | tile sign-off run, runs/signoff.csv |
 
 ## Closed and open
@@ -60,7 +61,7 @@ Open, each listed in `signoff/pending`:
 - the project's own scripts for flat timing across both levels, insertion delay at
   every output-port register at SS and FF, the SLVT share and the scan shift
   simulation
-- RTL freeze, and coverage in CI, which follow the top's first full run
+- RTL freeze, which follows the top's first full run
 
 Known weaknesses:
 
