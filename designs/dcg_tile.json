@@ -60,9 +60,10 @@
       "+test=refusals",
       "+test=core_reset",
       "+test=csr_reset",
-      "+test=min_resets",
-      "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=min_resets +seed=1",
+      "+test=min_resets +seed=2",
+      "+test=random +seed=3",
+      "+test=flush +csr_period_ns=0.75"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile_0"

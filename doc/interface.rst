@@ -68,6 +68,9 @@ rising edge of ``clk_csr``.
 4. The block lowers ``csr_ack``. The initiator may raise ``csr_req`` for the next
    access in any cycle after it has seen ``csr_ack`` low.
 
+The handshake works at any ratio of the two clocks. Timing is closed with ``clk_csr`` at
+4.0 ns, and the testbench also runs the port faster than the flush, to reach its cases.
+
 One access is in progress at a time. An access normally completes within 12 ``clk_csr``
 cycles of the request.
 

@@ -1,4 +1,3 @@
-// Reference model of one lane and of the pointer arithmetic, functions only.
 package dcg_model_pkg;
 
   // SIZES

@@ -164,7 +164,7 @@ module tieke_dcg_tb;
   bit [15:0] bin_mask = 16'h0001;
   logic [15:0] fixed_i [LANES];
   logic [15:0] fixed_q [LANES];
-  logic [35:0] cases [0:1023];
+  logic [35:0] cases [0:2047];
   int case_count = 0;
   int case_cursor = 0;
   int case_shift = 0;
@@ -363,48 +363,45 @@ module tieke_dcg_tb;
     bit old_matched;
     bit late;
     group_edge = core_edge - LATENCY;
-    if (checking && !finished && core_edge >= reset_edge) begin
-      if (core_edge < reset_edge + RESET_SETTLE) begin
-        // outputs are undefined while the reset reaches the output registers
-      end else begin
-        if (!reset_applied) begin
-          reset_applied = 1'b1;
-          rp_a = 0;
-          rp_b = 0;
-          model_muted = 1'b1;
-          change_head = changes.size();
-        end
-
-        if (change_head < changes.size() && group_edge > changes[change_head].req_edge) begin
-          late = changes[change_head].acked && group_edge > changes[change_head].ack_edge;
-          old_matched = group_matches(group_edge, model_muted, rp_a, rp_b, next_a, next_b, bad_lane, expected_code);
-          matched = old_matched && !late;
-          if (!matched) begin
-            matched = group_matches(group_edge, changes[change_head].target, rp_a, rp_b, next_a, next_b, bad_lane,
-                                    expected_code);
-            if (matched) begin
-              model_muted = changes[change_head].target;
-              changes[change_head].switch_edge = group_edge;
-              changes[change_head].ambiguous = old_matched;
-              changes[change_head].resolved = 1'b1;
-              change_head++;
-            end
-          end
-        end else begin
-          matched = group_matches(group_edge, model_muted, rp_a, rp_b, next_a, next_b, bad_lane, expected_code);
-        end
-
-        if (!matched) begin
-          if (bad_lane >= 0) begin
-            report_mismatch(group_edge, bad_lane, expected_code);
-          end
-          fail($sformatf("cell_code mismatch for the group captured at edge %0d", group_edge));
-        end
-        rp_a = next_a;
-        rp_b = next_b;
-        codes_checked += LANES;
-        checked_groups++;
+    // Outputs are not judged while a core reset travels to the output registers.
+    if (checking && !finished && core_edge >= reset_edge + RESET_SETTLE) begin
+      if (!reset_applied) begin
+        reset_applied = 1'b1;
+        rp_a = 0;
+        rp_b = 0;
+        model_muted = 1'b1;
+        change_head = changes.size();
       end
+
+      if (change_head < changes.size() && group_edge > changes[change_head].req_edge) begin
+        late = changes[change_head].acked && group_edge > changes[change_head].ack_edge;
+        old_matched = group_matches(group_edge, model_muted, rp_a, rp_b, next_a, next_b, bad_lane, expected_code);
+        matched = old_matched && !late;
+        if (!matched) begin
+          matched = group_matches(group_edge, changes[change_head].target, rp_a, rp_b, next_a, next_b, bad_lane,
+                                  expected_code);
+          if (matched) begin
+            model_muted = changes[change_head].target;
+            changes[change_head].switch_edge = group_edge;
+            changes[change_head].ambiguous = old_matched;
+            changes[change_head].resolved = 1'b1;
+            change_head++;
+          end
+        end
+      end else begin
+        matched = group_matches(group_edge, model_muted, rp_a, rp_b, next_a, next_b, bad_lane, expected_code);
+      end
+
+      if (!matched) begin
+        if (bad_lane >= 0) begin
+          report_mismatch(group_edge, bad_lane, expected_code);
+        end
+        fail($sformatf("cell_code mismatch for the group captured at edge %0d", group_edge));
+      end
+      rp_a = next_a;
+      rp_b = next_b;
+      codes_checked += LANES;
+      checked_groups++;
     end
   end
 
@@ -435,6 +432,14 @@ module tieke_dcg_tb;
   bit csr_busy = 1'b0;
   bit csr_abort = 1'b0;
   bit csr_reset_window = 1'b1;
+
+  // The request fields are free while csr_req is low, so they are scrambled to show
+  // that the block holds its own copy.
+  task automatic scramble_request();
+    csr_write = random_word() % 2 == 1;
+    csr_addr = 4'(random_word());
+    csr_wdata = random_word();
+  endtask
 
   task automatic csr_access(input bit write, input logic [3:0] address, input logic [31:0] data, output access_t result);
     int cycles;
@@ -478,6 +483,7 @@ module tieke_dcg_tb;
     held_error = csr_error;
     held_rdata = csr_rdata;
     csr_req = 1'b0;
+    scramble_request();
 
     cycles = 0;
     forever begin
@@ -741,6 +747,7 @@ module tieke_dcg_tb;
     #0.5;
     rst_csr_n = 1'b0;
     csr_req = 1'b0;
+    scramble_request();
     csr_abort = 1'b1;
     csr_reset_window = 1'b1;
     repeat (cycles) @(negedge clk_csr);
@@ -801,11 +808,11 @@ module tieke_dcg_tb;
     bit [255:0] needed;
     case_count = 0;
     // (-1, -1) lies in sector 9, so sector 15 marks the end of the file
-    for (int index = 0; index < 1024; index++) begin
+    for (int index = 0; index < 2048; index++) begin
       cases[index] = 36'hFFFF_FFFF_F;
     end
     $readmemh("tests/cases/sector_cases.hex", cases);
-    while (case_count < 1024 && cases[case_count] !== 36'hFFFF_FFFF_F) begin
+    while (case_count < 2048 && cases[case_count] !== 36'hFFFF_FFFF_F) begin
       case_count++;
     end
     if (case_count < 100) begin
@@ -835,11 +842,12 @@ module tieke_dcg_tb;
     end
     unmute();
 
+    // every case through every lane
     case_cursor = 0;
-    case_shift = 0;
-    stream(STREAM_CASES, (case_count + LANES - 1) / LANES);
-    case_shift = 3;
-    stream(STREAM_CASES, (case_count + LANES - 1) / LANES);
+    for (int shift = 0; shift < LANES; shift++) begin
+      case_shift = shift;
+      stream(STREAM_CASES, (case_count + LANES - 1) / LANES);
+    end
     stream(STREAM_ZERO, LATENCY + 4);
   endtask
 
@@ -1017,6 +1025,7 @@ module tieke_dcg_tb;
 
       observed.delete();
       if (commit) begin
+        repeat (random_below(12)) @(negedge clk_core);
         csr_access(1'b1, ADDR_TABLE_WRITE, '0, result);
         observed.push_back(result);
       end

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
-"""Writes sector_cases.hex: boundary samples and their expected sectors."""
 
 import math
+import random
 from pathlib import Path
 
 TAN_CONSTANT = 27146
@@ -61,6 +61,17 @@ def samples():
                     a, b = -b, a
                 points.append((clip(a), clip(b)))
                 points.append((clip(b), clip(a)))
+
+    # random points next to the 22.5 and 67.5 degree boundaries
+    rng = random.Random(11)
+    for _ in range(400):
+        u = rng.randint(1, 32767)
+        a, b = u, u * TAN_CONSTANT // 65536 + rng.randint(0, 1)
+        if rng.randint(0, 1):
+            a, b = b, a
+        for _ in range(rng.randint(0, 3)):
+            a, b = -b, a
+        points.append((clip(a), clip(b)))
 
     # axes, diagonals and full scale
     for m in (1, 2, 32767, -1, -32768):

@@ -1,5 +1,4 @@
 #!/usr/bin/env python3
-"""Writes table_nominal.hex: the inverse phase-vector matrices with a per-bin gain."""
 
 import math
 import random
