@@ -88,3 +88,13 @@ the classes that stock blocks also show.
      - 0
      - 2,148.7
      - 004_tile_route.rst, signoff.csv
+   * - tile sign-off on the twelve-run bench
+     - tile
+     - SIGNOFF PASS, record within 2%
+     - +104.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,148.7
+     - signoff.csv

@@ -15,7 +15,9 @@ port on its own 250 MHz clock.
 The block is **not signed off**. The tile (`dcg_tile`) is routed to GDS and passes
 `signoff run signoff/dcg_tile.toml` in full (SIGNOFF PASS). The top is placed on the
 routed tile's views and has no clock tree, routing or GDS yet, so its sign-off is open.
-Figures below come from commit 8f864eb and the runs named beside them.
+Figures below come from commit 10349eb and the runs named beside them. The tile's full
+sign-off run on that commit gave SIGNOFF PASS with all 27 applicable checks, the figure
+record included.
 
 ## Targets and measured figures
 
@@ -37,7 +39,7 @@ Figures below come from commit 8f864eb and the runs named beside them.
 | SLVT share | at most 25% | no SLVT cell is used (synthesis and repair take LVT and RVT); the counting script is open | |
 | Static IR drop | tile 1.0%, top 2.0% | tile 0.182%, top open | runs/004_tile_route.rst |
 | Tile power on the workload | | 2.09 mW | runs/004_tile_route.rst |
-| Mutants, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | signoff mutants, top |
+| Mutants, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 at the default draw (25 of 30 at --seed 2) | signoff mutants, top |
 | Mutants, tile | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 with the tile-level bench (9 of 20 without it) | runs/004_tile_route.rst |
 | Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 470 lines, 97.6% of 168 branches | signoff coverage, top |
 | Coverage, tile | 90% lines and branches | 100% of 185 lines and 63 branches | tile sign-off run, runs/signoff.csv |
@@ -70,6 +72,11 @@ Known weaknesses:
   because the top sends non-run samples only with zero data. The third is in the
   thermometer decoder of slot b in lane 0 and is functional: the bench needs a count
   sweep over every lane and slot.
+- With another draw of mutants (`--seed 2`) the top bench catches 25 of 30, one short.
+  Two survivors flip one bit of the products with T in the sector stage, which 1,403
+  boundary cases through every lane did not reach. The others are not visible at the
+  ports: a live flag stuck at 1 on a forced-zero sample, and enables of the bridge
+  that the four-phase handshake recovers from.
 - At the tile the control mutants reach 17 of 20 only with the tile-level bench. At a
   release only the design's own bench counts, which catches 9 of 20.
 - The tile's latest clock pins arrive at 233.6 ps, 3.6 ps over its 230 ps share.
