@@ -113,3 +113,5 @@ tile-ci: tile-synth tile-floorplan tile-place tile-check
 
 include flow/tieke_dcg/top.mk
 include ci.mk
+include signoff.mk
+include scripts/scan_shift.mk

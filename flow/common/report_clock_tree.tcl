@@ -19,7 +19,7 @@ set summary [open $report_dir/clock_tree.txt w]
 foreach corner {slow fast} {
   puts $summary [format "%s: mean register clock arrival %.1f ps" $corner [mean_clock_arrival clk_core $corner]]
   foreach direction {max min} {
-    set path_end [lindex [find_timing_paths -path_delay $direction -corner $corner] 0]
+    set path_end [lindex [find_timing_paths -path_delay $direction -corner $corner -sort_by_slack] 0]
     puts $summary [format "%s: worst %s slack %.1f ps at %s" $corner $direction \
       [get_property $path_end slack] [get_full_name [get_property $path_end endpoint]]]
   }

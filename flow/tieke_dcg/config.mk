@@ -57,3 +57,24 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 
 # LATER STAGES
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
+
+# CLOCK TREE
+export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
+
+# Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the SDC again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
+export TOP_FLOW_SDC = $(PROJECT_ROOT)/constraints/tieke_dcg/flow.sdc
+export HOLD_SLACK_MARGIN = 12
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# GDS
+# The tile's own GDS goes into the merge. The SRAM has no layout in the kit.
+export TILE_GDS ?= $(PROJECT_ROOT)/build/flow/results/asap7/dcg_tile/base/6_final.gds
+export ADDITIONAL_GDS = $(TILE_GDS)

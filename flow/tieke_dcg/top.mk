@@ -11,7 +11,8 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
-.PHONY: top-views top-synth top-floorplan top-place top-report top-image top-check
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-report top-image top-check top-final-report
 
 # TILE VIEWS
 # The newest database of the tile flow is abstracted, one corner a session.
@@ -50,6 +51,29 @@ top-place:
 	$(TOP_ORFS) clean_place
 	$(TOP_ORFS) do-place
 
+top-cts:
+	test -f $(TOP_RESULTS)/3_place.odb
+	$(TOP_ORFS) clean_cts
+	$(TOP_ORFS) do-cts
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_clock_tree.tcl RUN_LOG_NAME_STEM=report_cts \
+		REPORT_DB=$(TOP_RESULTS)/4_cts.odb REPORT_DIR=$(TOP_BUILD)/tieke_dcg/cts \
+		REPORT_SDC=$(CURDIR)/constraints/tieke_dcg/func.sdc
+
+# Detailed routing starts only after route_gate.py has passed the global route.
+top-route:
+	test -f $(TOP_RESULTS)/4_cts.odb
+	$(TOP_ORFS) clean_route
+	$(TOP_ORFS) do-5_1_grt
+	GATE_JSON=$(TOP_LOGS)/5_1_grt.json GATE_LOG=$(TOP_LOGS)/5_1_grt.log python3 $(CURDIR)/flow/common/route_gate.py
+	$(TOP_ORFS) do-5_2_route
+
+top-final:
+	test -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) clean_finish
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+
 # TOP REPORTS
 TOP_REPORT_DIR := $(TOP_BUILD)/tieke_dcg
 
@@ -73,3 +97,12 @@ top-check:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/check_chains.tcl RUN_LOG_NAME_STEM=check_chains \
 		CHECK_DB=$(TOP_RESULTS)/3_place.odb
 	grep -q "^chains: pass" $(TOP_LOGS)/check_chains.log
+
+top-final-report:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/report_clock_tree.tcl RUN_LOG_NAME_STEM=report_final \
+		REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+		REPORT_DIR=$(TOP_BUILD)/tieke_dcg/final REPORT_SDC=$(CURDIR)/constraints/tieke_dcg/func.sdc
+	sed -n '/Final congestion report/,/Total wirelength/p' $(TOP_LOGS)/5_1_grt.log \
+		> $(TOP_BUILD)/tieke_dcg/final/congestion.txt
+	IMAGE_GDS=$(TOP_RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+		IMAGE_PNG=$(TOP_BUILD)/tieke_dcg/routed.png klayout -zz -r $(CURDIR)/flow/common/layout_image.py

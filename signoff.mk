@@ -1,0 +1,78 @@
+# FULL SIGN-OFF
+# make signoff rebuilds both levels from synthesis to GDS, writes the views, runs the
+# signoff command at each level and then the project's own checks. Every step runs even
+# after a failure, and the last line gives the verdict of all of them.
+SIGNOFF_OUT := build/signoff
+OWN_CHECKS := fourstate tile-check top-final-check flat-timing port-insertion slvt-share scan-shift-tile scan-shift-top
+
+.PHONY: signoff signoff-build signoff-run signoff-checks views tile-view-files top-view-files top-final-check fourstate
+
+signoff:
+	$(MAKE) --no-print-directory signoff-build
+	$(MAKE) --no-print-directory -k signoff-run signoff-checks
+
+signoff-build:
+	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final TOP_TILE_VIEWS=$(TILE_VIEWS)
+	$(MAKE) --no-print-directory views
+
+signoff-run:
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	signoff run signoff/dcg_tile.toml --out $(SIGNOFF_OUT)/dcg_tile > $(SIGNOFF_OUT)/dcg_tile.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_OUT)/dcg_tile.log; \
+	signoff run signoff/tieke_dcg.toml --out $(SIGNOFF_OUT)/tieke_dcg > $(SIGNOFF_OUT)/tieke_dcg.log 2>&1 || status=1; \
+	tail -3 $(SIGNOFF_OUT)/tieke_dcg.log; \
+	exit $$status
+
+signoff-checks:
+	mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	for check in $(OWN_CHECKS); do \
+		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+			echo "$$check: pass"; \
+		else \
+			echo "$$check: FAIL (see $(SIGNOFF_OUT)/$$check.log)"; status=1; \
+		fi; \
+	done | tee $(SIGNOFF_OUT)/checks.txt; \
+	! grep -q FAIL $(SIGNOFF_OUT)/checks.txt
+
+fourstate:
+	bash scripts/fourstate.sh build/fourstate
+
+# The top's chains are traced on its final database, after every repair has run.
+top-final-check:
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/check_chains.tcl RUN_LOG_NAME_STEM=check_chains_final \
+		CHECK_DB=$(TOP_RESULTS)/6_final.odb
+	grep -q "^chains: pass" $(TOP_LOGS)/check_chains_final.log
+
+# VIEWS
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, in build/views.
+VIEWS_OUT := build/views
+
+views: tile-view-files top-view-files
+
+tile-view-files: tile-views
+	mkdir -p $(VIEWS_OUT)/dcg_tile
+	cp $(TILE_VIEWS)/dcg_tile.lef $(TILE_VIEWS)/dcg_tile_ss.lib $(TILE_VIEWS)/dcg_tile_tt.lib \
+		$(TILE_VIEWS)/dcg_tile_ff.lib $(VIEWS_OUT)/dcg_tile/
+	cp $(TILE_RESULTS)/6_final.v $(VIEWS_OUT)/dcg_tile/dcg_tile.v
+	cp $(TILE_RESULTS)/6_final.gds $(VIEWS_OUT)/dcg_tile/dcg_tile.gds
+	cp $(TILE_RESULTS)/6_final.spef $(VIEWS_OUT)/dcg_tile/dcg_tile.spef
+	cp $(TILE_RESULTS)/6_final.sdc $(VIEWS_OUT)/dcg_tile/dcg_tile.sdc
+
+TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
+	VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+	VIEW_SDC=$(CURDIR)/constraints/tieke_dcg/views.sdc
+
+top-view-files:
+	test -f $(TOP_RESULTS)/6_final.odb
+	mkdir -p $(VIEWS_OUT)/tieke_dcg
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_ss VIEW_CORNER=slow VIEW_LIBRARY=tieke_dcg_ss \
+		VIEW_LIB=$(VIEWS_OUT)/tieke_dcg/tieke_dcg_ss.lib VIEW_LEF=$(VIEWS_OUT)/tieke_dcg/tieke_dcg.lef
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=fast VIEW_LIBRARY=tieke_dcg_ff \
+		VIEW_LIB=$(VIEWS_OUT)/tieke_dcg/tieke_dcg_ff.lib
+	cp $(TOP_RESULTS)/6_final.v $(VIEWS_OUT)/tieke_dcg/tieke_dcg.v
+	cp $(TOP_RESULTS)/6_final.gds $(VIEWS_OUT)/tieke_dcg/tieke_dcg.gds
+	cp $(TOP_RESULTS)/6_final.spef $(VIEWS_OUT)/tieke_dcg/tieke_dcg.spef
+	cp $(TOP_RESULTS)/6_final.sdc $(VIEWS_OUT)/tieke_dcg/tieke_dcg.sdc
