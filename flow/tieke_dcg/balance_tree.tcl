@@ -71,10 +71,10 @@ proc sinks_behind {net} {
 }
 
 # Delay one clock pin by a buffer of its own
-proc delay_pin {term name master} {
+proc delay_pin {term index master} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  set net [odb::dbNet_create $block $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] trim_clock_buffer_$index]
+  set net [odb::dbNet_create $block trim_clock_$index]
   $net setSigType CLOCK
   set source [$term getNet]
   $term disconnect
@@ -126,7 +126,7 @@ for {set round 0} {$round < 12} {incr round} {
       set last [expr {max($last, $sink_last)}]
     }
     if {$first >= $late - $trim_target_ps || $last + $trim_step_ps > $late} continue
-    delay_pin $term trim_clock_$added $trim_buffer
+    delay_pin $term $added $trim_buffer
     incr added
     incr moved
   }

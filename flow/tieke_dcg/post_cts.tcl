@@ -14,7 +14,7 @@ foreach entry $::sram_clock_pins {
   set box [$pin getBBox]
   set driver $source
   for {set index 0} {$index < $sram_delay_buffers} {incr index} {
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_${lane}_$index]
+    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_${lane}_$index]
     set net [odb::dbNet_create $block sram_clock_${lane}_$index]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $driver
