@@ -115,3 +115,4 @@ include flow/tieke_dcg/top.mk
 include ci.mk
 include signoff.mk
 include scripts/scan_shift.mk
+include scripts/flat_timing.mk

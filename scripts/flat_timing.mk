@@ -1,0 +1,129 @@
+FLAT_DIR := $(CURDIR)/build/flat_timing
+FLAT_TIMING := python3 $(CURDIR)/scripts/flat_timing.py
+SLVT_SHARE := python3 $(CURDIR)/scripts/slvt_share.py
+
+# Limits from the requirement. Tighter values can be passed on make's command line, and
+# looser ones never give a pass. FLAT_DEV=1 times the newest unrouted top
+# with estimated parasitics, which is never a sign-off figure.
+FLAT_LATENCY_LIMIT_PS ?= 595
+FLAT_SKEW_LIMIT_PS ?= 100
+FLAT_DEV ?=
+FLAT_OPTIONS = --latency-limit $(FLAT_LATENCY_LIMIT_PS) --skew-limit $(FLAT_SKEW_LIMIT_PS) $(if $(FLAT_DEV),--dev)
+
+.PHONY: flat-timing port-insertion slvt-share flat-timing-dev flat-timing-selftest
+
+# FLAT TIMING
+flat-timing:
+	$(FLAT_TIMING) all --out $(FLAT_DIR) $(FLAT_OPTIONS)
+
+port-insertion:
+	$(FLAT_TIMING) ports --out $(FLAT_DIR) $(FLAT_OPTIONS)
+
+slvt-share:
+	$(SLVT_SHARE) --out $(FLAT_DIR)/slvt_share.txt $(if $(FLAT_DEV),--dev)
+
+flat-timing-dev:
+	$(FLAT_TIMING) dev-netlist
+
+# SELFTEST
+# Every check is shown failing on a bad input while the same check passes on the good one.
+# The good input is the routed top, or the unrouted one until the routed top exists. Where
+# the good input itself has unmatched SPEF names, the bad one must show more of them.
+SELFTEST := $(FLAT_DIR)/selftest
+SELFTEST_TOP = $(if $(wildcard $(CURDIR)/build/flow_top/results/asap7/tieke_dcg/base/6_final.spef),,--dev)
+SELFTEST_TILE := $(CURDIR)/build/flow/results/asap7/dcg_tile/base
+
+flat-timing-selftest:
+	rm -rf $(SELFTEST)
+	mkdir -p $(SELFTEST)/inputs
+	$(if $(SELFTEST_TOP),test -s $(FLAT_DIR)/dev/tieke_dcg_dev.spef || $(FLAT_TIMING) dev-netlist)
+
+# Bad inputs
+	awk '/^\*D_NET/ { count++; skip = (count % 10 == 0) } !skip { print } /^\*END/ { skip = 0 }' \
+		$(SELFTEST_TILE)/6_final.spef | sed 's/^\*1 /*1 no_such_net_/' > $(SELFTEST)/inputs/tile_short.spef
+	sed 's/^module dcg_tile (/module dcg_tile_renamed (/' $(SELFTEST_TILE)/6_final.v > $(SELFTEST)/inputs/tile_renamed.v
+	grep -v cell_code $(CURDIR)/constraints/tieke_dcg/func.sdc > $(SELFTEST)/inputs/func_bad.sdc
+	echo 'set_case_analysis 1 [get_pins u_bridge_csr.u_control_gate.u_icg/SE]' >> $(SELFTEST)/inputs/func_bad.sdc
+	echo 'set unmatched [get_cells no_such_cell]' >> $(SELFTEST)/inputs/func_bad.sdc
+	sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' -e 's/^endmodule/ TAPCELL_ASAP7_75t_R selftest_tap ();\nendmodule/' \
+		$(SELFTEST_TILE)/6_final.v > $(SELFTEST)/inputs/tile_slvt.v
+
+# Sessions, four at a time
+	$(FLAT_TIMING) run --mode func --out $(SELFTEST)/base $(SELFTEST_TOP) > $(SELFTEST)/base.log 2>&1 & \
+	$(FLAT_TIMING) run --mode func --corner ss --out $(SELFTEST)/spef $(SELFTEST_TOP) \
+		--tile-spef $(SELFTEST)/inputs/tile_short.spef > $(SELFTEST)/spef.log 2>&1 & \
+	$(FLAT_TIMING) run --mode func --corner ss --out $(SELFTEST)/sdc $(SELFTEST_TOP) \
+		--sdc $(SELFTEST)/inputs/func_bad.sdc > $(SELFTEST)/sdc.log 2>&1 & \
+	wait
+	! $(FLAT_TIMING) run --mode func --corner ss --out $(SELFTEST)/link $(SELFTEST_TOP) \
+		--tile-netlist $(SELFTEST)/inputs/tile_renamed.v > $(SELFTEST)/link.log 2>&1
+	! $(FLAT_TIMING) run --mode func --corner ss --out $(SELFTEST)/missing $(SELFTEST_TOP) \
+		--top-spef $(SELFTEST)/inputs/no_such.spef > $(SELFTEST)/missing.log 2>&1
+	! $(FLAT_TIMING) run --mode func --corner ss --out $(SELFTEST)/timeout $(SELFTEST_TOP) \
+		--timeout 5 > $(SELFTEST)/timeout.log 2>&1
+
+# Good input passes what the bad ones fail
+	for line in 'missing_files 0 (== 0 pass)' 'unlinked_instances 0 (== 0 pass)' 'unannotated_drivers 0 (== 0 pass)' \
+		'sdc_unmatched 0 (== 0 pass)' 'held_gate_enables 0 (== 0 pass)' 'unconstrained_endpoints 0 (== 0 pass)' \
+		'unclocked_sinks 0 (== 0 pass)' 'timed_out 0 (== 0 pass)'; do \
+		grep -qF "$$line" $(SELFTEST)/base/func_ss/summary.txt || { echo "base lacks: $$line"; exit 1; }; \
+	done
+
+# Each bad input fails its check
+	grep -E '^missing_files 1 \(== 0 FAIL\)' $(SELFTEST)/missing/func_ss/summary.txt
+	grep -E '^unlinked_instances [1-9][0-9]* \(== 0 FAIL\)' $(SELFTEST)/link/func_ss/summary.txt
+	grep -E '^unannotated_drivers [1-9][0-9]* \(== 0 FAIL\)' $(SELFTEST)/spef/func_ss/summary.txt
+	for name in spef_unmatched partially_annotated_drivers; do \
+		good=$$(sed -n "s/^$$name \([0-9]*\) .*/\1/p" $(SELFTEST)/base/func_ss/summary.txt); \
+		bad=$$(sed -n "s/^$$name \([0-9]*\) (== 0 FAIL).*/\1/p" $(SELFTEST)/spef/func_ss/summary.txt); \
+		echo "$$name: good $$good, bad $$bad"; \
+		test -n "$$good" && test -n "$$bad" && test "$$bad" -gt "$$good" || exit 1; \
+	done
+	grep -E '^unconstrained_endpoints [1-9][0-9]* \(== 0 FAIL\)' $(SELFTEST)/sdc/func_ss/summary.txt
+	grep -E '^sdc_unmatched [1-9][0-9]* \(== 0 FAIL\)' $(SELFTEST)/sdc/func_ss/summary.txt
+	grep -E '^held_gate_enables 1 \(== 0 FAIL\)' $(SELFTEST)/sdc/func_ss/summary.txt
+	grep -E '^unclocked_sinks [1-9][0-9]* \(== 0 FAIL\)' $(SELFTEST)/sdc/func_ss/summary.txt
+	grep -E '^timed_out 1 \(== 0 FAIL\)' $(SELFTEST)/timeout/func_ss/summary.txt
+
+# Limits passed as variables, judged again on the good run
+	cp -r $(SELFTEST)/base $(SELFTEST)/tight
+	! $(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/tight \
+		--latency-limit 1 --skew-limit 1 --setup-slack 100000 --hold-slack 100000 > $(SELFTEST)/tight.log
+	grep -E '^clk_core\.latency_max_ps [0-9.]+ \(<= 1 FAIL\)' $(SELFTEST)/tight/func_ss/summary.txt
+	grep -E '^clk_core\.skew_ps [0-9.]+ \(<= 1 FAIL\)' $(SELFTEST)/tight/func_ss/summary.txt
+	grep -E '^setup_wns_ps -?[0-9.]+ \(>= 100000 FAIL\)' $(SELFTEST)/tight/func_ss/summary.txt
+	grep -E '^hold_wns_ps -?[0-9.]+ \(>= 100000 FAIL\)' $(SELFTEST)/tight/func_ss/summary.txt
+	! $(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/tight \
+		--latency-limit 100000 --skew-limit 100000 --setup-slack -100000 --hold-slack -100000 > $(SELFTEST)/loose.log
+	grep -E '^clk_core\.latency_max_ps [0-9.]+ \(<= 100000 pass\)' $(SELFTEST)/tight/func_ss/summary.txt
+	grep -E '^hold_wns_ps -?[0-9.]+ \(>= -100000 pass\)' $(SELFTEST)/tight/func_ss/summary.txt
+	grep -F 'FLAT TIMING FAIL' $(SELFTEST)/tight/func_ss/summary.txt
+
+# A missing or unreadable figure
+	cp -r $(SELFTEST)/base $(SELFTEST)/unparsed
+	sed -i -e '/^hold_wns_ps /d' -e 's/^clk_core\.skew_ps [^ ]*/clk_core.skew_ps nan/' $(SELFTEST)/unparsed/func_ss/figures.txt
+	! $(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/unparsed > $(SELFTEST)/unparsed.log
+	grep -F 'hold_wns_ps missing (>= 0 FAIL)' $(SELFTEST)/unparsed/func_ss/summary.txt
+	grep -F 'clk_core.skew_ps nan (<= 100 FAIL)' $(SELFTEST)/unparsed/func_ss/summary.txt
+
+# Output port registers: a port without a register, a port without its fast figure
+	-$(FLAT_TIMING) port-report --out $(SELFTEST)/base > $(SELFTEST)/ports_base.log
+	! grep -E '^failing: .*(has no|reached from)' $(SELFTEST)/base/port_insertion.txt
+	mkdir -p $(SELFTEST)/ports
+	cp -r $(SELFTEST)/base/func_ss $(SELFTEST)/base/func_ff $(SELFTEST)/ports/
+	sed -i '/^csr_ack,/d' $(SELFTEST)/ports/func_ff/port_registers.csv
+	sed -i 's/^csr_error,csr_error,.*/csr_error,csr_error,,none,,,,/' $(SELFTEST)/ports/func_ss/port_registers.csv \
+		$(SELFTEST)/ports/func_ff/port_registers.csv
+	! $(FLAT_TIMING) port-report --out $(SELFTEST)/ports > $(SELFTEST)/ports.log
+	grep -E '^failing: csr_ack .* has no ff figure' $(SELFTEST)/ports/port_insertion.txt
+	grep -F 'failing: csr_error has no launching register' $(SELFTEST)/ports/port_insertion.txt
+
+# SLVT share: SL cells and a tap in the tile, a missing top
+	! $(SLVT_SHARE) --tile $(SELFTEST)/inputs/tile_slvt.v $(SELFTEST_TOP) > $(SELFTEST)/slvt.txt
+	grep -E '^failing: tile SLVT share [0-9.]+% above 25%' $(SELFTEST)/slvt.txt
+	grep -F 'tile physical-only: TAPCELL_ASAP7_75t_R x1' $(SELFTEST)/slvt.txt
+	! $(SLVT_SHARE) --top $(SELFTEST)/inputs/no_such.v > $(SELFTEST)/slvt_missing.txt
+	grep -F 'failing: top netlist missing' $(SELFTEST)/slvt_missing.txt
+	-$(SLVT_SHARE) $(SELFTEST_TOP) > $(SELFTEST)/slvt_good.txt
+	! grep -F 'failing:' $(SELFTEST)/slvt_good.txt
+	@echo "flat-timing-selftest: every bad input failed its check"
