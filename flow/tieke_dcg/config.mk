@@ -59,14 +59,26 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 
 # CLOCK TREE
+# With the builder's own clustering the leaves of the DWA gates' trees reached 73 ps of
+# clock slew at TT, over the 60 ps that sign-off allows.
 export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+export CTS_CLUSTER_SIZE = 12
+export CTS_CLUSTER_DIAMETER = 30
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the SDC again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_FLOW_SDC = $(PROJECT_ROOT)/constraints/tieke_dcg/flow.sdc
-export HOLD_SLACK_MARGIN = 12
+# The first routed top lost 12 ps of setup from global route to extraction, and flat
+# timing read hold into the SRAM pins 7 ps worse than the flow did.
+export SETUP_SLACK_MARGIN = 15
+export HOLD_SLACK_MARGIN = 20
+
+# Repair overfixes slew and capacitance, since routed nets on the scan enable tree and
+# clock gate enables came out up to 11% over the limits of the placement estimate.
+export SLEW_MARGIN = 15
+export CAP_MARGIN = 15
 
 # ROUTING
 export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
