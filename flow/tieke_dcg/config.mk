@@ -70,10 +70,11 @@ export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW)/post_cts.tcl
 export TOP_FLOW_SDC = $(PROJECT_ROOT)/constraints/tieke_dcg/flow.sdc
-# The first routed top lost 12 ps of setup from global route to extraction, and flat
-# timing read hold into the SRAM pins 7 ps worse than the flow did.
+# The first routed top lost 12 ps of setup from global route to extraction. A hold
+# margin of 20 ps ran out of buffers (RSZ-0060) after 3,000, because every SRAM input
+# needs about 50 ps of hold, so the margin stays at 12 ps.
 export SETUP_SLACK_MARGIN = 15
-export HOLD_SLACK_MARGIN = 20
+export HOLD_SLACK_MARGIN = 12
 
 # Repair overfixes slew and capacitance, since routed nets on the scan enable tree and
 # clock gate enables came out up to 11% over the limits of the placement estimate.
