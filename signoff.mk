@@ -14,7 +14,7 @@ signoff:
 signoff-build:
 	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
 	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final TOP_TILE_VIEWS=$(TILE_VIEWS)
-	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory views TOP_TILE_VIEWS=$(TILE_VIEWS)
 
 signoff-run:
 	mkdir -p $(SIGNOFF_OUT)
@@ -48,7 +48,7 @@ top-final-check:
 
 # VIEWS
 # GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, in build/views.
-VIEWS_OUT := build/views
+VIEWS_OUT := $(CURDIR)/build/views
 
 views: tile-view-files top-view-files
 

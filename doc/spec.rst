@@ -400,10 +400,18 @@ Clock tree
 Insertion delay from ``clk_core`` to every register and SRAM clock pin is at most
 595 ps and skew at most 100 ps, at SS. We budget 300 ps for the top's tree from the
 west pin at mid height to the eight tile clock pins, 230 ps inside the tile and 65 ps
-of margin. SRAM and top register clock pins are balanced to the mean of the tiles'
-registers. The SRAM clock pins are kept off the macro tree that the tree builder makes
-for the tiles and are hung on the register tree, so they are not clocked early. The
-tile's Liberty model carries its internal insertion delay.
+of margin. The tile's Liberty model carries its internal insertion delay, which the
+tree builder uses to clock the tile pins ahead of the top's registers.
+
+- The builder balances each clock gate's input against the tiles but not the gate and
+  the short tree behind it, so after the build the top's gated registers are delayed
+  by a trim step: a buffer goes in front of each tile pin or gate whose registers are
+  early, until the spread at SS is under 85 ps or no early group can move without
+  passing the latest sink.
+- The SRAM clock pins are kept off the macro tree that the builder makes for the
+  tiles, where they would be clocked early. Each SRAM is clocked from the input of its
+  own table's command gate through three buffers, which place it in the middle of the
+  registers' arrivals.
 
 Power grid
 ----------
@@ -422,3 +430,11 @@ Threshold voltage
 
 Synthesis maps to LVT and RVT. SLVT is used only by timing repair, and a project script
 counts SLVT cells at each level and in all against the limit of 25%.
+
+RTL freeze
+----------
+
+The RTL under ``rtl/`` is frozen as of commit c656373, its last change. The first full
+pass through both levels (clock trees, routing, GDS and sign-off) called for no RTL
+change: every miss it found lies in the flow or the constraints. A later change to the
+RTL needs a reason from a report, a review or a failing test, written in its commit.

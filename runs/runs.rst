@@ -98,3 +98,33 @@ the classes that stock blocks also show.
      - 0
      - 2,148.7
      - signoff.csv
+   * - top clock tree and route, first run, first full top sign-off
+     - top
+     - GDS, sign-off FAIL (netlist unreadable, clock slew, slew, slack)
+     - -11.9
+     - -31.8
+     - -0.4
+     - 0
+     - 0
+     - 1,824.8 of cells
+     - 006_top_route.rst
+   * - top clock tree and route with the sign-off fixes, second full top sign-off
+     - top
+     - GDS, sign-off FAIL (hold, clock slew, slew)
+     - +0.5
+     - 0
+     - -7.0
+     - 0
+     - 0
+     - see 006
+     - 006_top_route.rst
+   * - tile sign-off rerun on eef68ca
+     - tile
+     - SIGNOFF PASS, record within 2%
+     - +104.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,148.7
+     - signoff.csv

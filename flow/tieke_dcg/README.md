@@ -110,6 +110,33 @@ placement, `post_detail_place.tcl` runs these steps:
   cycle.
 - It legalizes the moved cells again and connects the new cells to the supplies.
 
+## Clock tree
+
+The tree is built with BUFx12f_ASAP7_75t_L, leaf clusters of at most 12 sinks within
+30 um, and clock wires estimated on M5. The builder puts the tiles and every clock gate
+on one macro tree and reads the tiles' internal insertion delay from their Liberty view.
+
+- `pre_cts.tcl` takes the SRAM clock pins off the net before the build.
+- `post_cts.tcl` clocks each SRAM from the input net of its table's command gate through
+  three buffers, so it lands among the registers rather than with the tiles.
+- `balance_tree.tcl` then delays early tile pins and clock gates one buffer at a time
+  until the spread of the arrivals at SS is under 85 ps, or until no early group can
+  move without passing the latest sink. Each tile's registers count with its pin
+  arrival plus the Liberty view's minimum and maximum clock tree paths.
+- Setup is repaired with a margin of 15 ps and `scan_enable` held at 0, hold with a
+  margin of 20 ps and `scan_enable` free, so that scan paths are repaired too.
+
+On the first routed top the trim took the estimated spread from 124.6 ps to 94.7 ps;
+the latest group is the command registers of tables 2 to 7, which the trim cannot move.
+
+## Routing
+
+Signals route on M2 to M7. The stock repair after global routing runs with
+`scan_enable` held at 0 (`pre_global_route.tcl`), and `post_global_route.tcl` repairs
+hold once more with it free. Repair overfixes slew and capacitance by 15%. `make
+top-route` stops before detailed routing unless `flow/common/route_gate.py` passes the
+global route (no overflow, setup at least -20 ps, hold at least -5 ps).
+
 ## Make targets
 
 The project Makefile includes `top.mk`, which uses its FLOW_HOME, DONT_USE_CELLS,
@@ -123,6 +150,10 @@ own views take its place (`make top-synth top-floorplan top-place TOP_TILE_VIEWS
 | `top-synth` | `1_2_yosys.v` and `1_synth.odb` |
 | `top-floorplan` | `2_floorplan.odb` |
 | `top-place` | `3_place.odb` |
+| `top-cts` | `4_cts.odb` and the clock tree report in `build/flow_top/tieke_dcg/cts/` |
+| `top-route` | `5_route.odb`, after the route gate |
+| `top-final` | `6_final.odb`, `6_final.gds`, `6_final.spef`, `6_final.v` |
+| `top-final-report` | timing, congestion and the layout picture in `build/flow_top/tieke_dcg/final/` |
 | `top-report` | timing at SS and FF and global-route congestion in `build/flow_top/tieke_dcg/` |
 | `top-check` | scan chain trace |
 | `top-image` | `build/flow_top/tieke_dcg/placed.png` |
