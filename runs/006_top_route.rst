@@ -96,13 +96,19 @@ reached 0 violations in six passes (49 minutes). Final congestion from global ro
     M7              442920         12546            2.83%             0 /  0 /  0
     Total          3434533        332847            9.69%             0 /  0 /  0
 
-The full sign-off run on this layout is SIGNOFF_VERDICT. Every check passes except::
+The full sign-off run on this layout (commit eef68ca) read SIGNOFF FAIL, 10 passed, because
+16 pending rows from before the route had nothing left to fail. Those rows are removed,
+so every remaining miss is now on the pending list. Every check passes except::
 
     OPEN  slack        hold/func/FF: -7.0 ps, u_feeder_2.sample_q[10]/QN to u_table_engine.command_select[4]/SI; 7 of 4827 endpoints
     OPEN  clocks       slew/func/TT: 74.115 ps (at most 60), u_dwa.u_slot_b.prefix_held[24]/CLK; 29 of 1613 pins over
     OPEN  electrical   slew/func/SS: 33 pins over; worst u_feeder_3.sample_i[5]/SE 340.3 ps (at most 320)
     OPEN  record       no row for the top in runs/signoff.csv
-SIGNOFF_EXTRA
+
+DRC took 1,777 s on 129 of 644 windows with no marker outside the 16 stock classes, LVS
+traced every net, ``levels`` found the tile's own passing run on the same GDS, and the
+mutants passed (27 of 30 and 17 of 20). Power on the workload is 69.2 mW, with the
+top's standard cells at 1,826.9 um2.
 The netlist now reads, so equivalence, RTL, structure, crossings and gate simulation
 pass, with every net annotated. Static drop is 0.94% on VDD and 0.85% on VSS (limit
 2.0%), with each tile loaded by the 2.09 mW of its own run.

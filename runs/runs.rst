@@ -116,7 +116,7 @@ the classes that stock blocks also show.
      - -7.0
      - 0
      - 0
-     - see 006
+     - 1,826.9 of cells
      - 006_top_route.rst
    * - tile sign-off rerun on eef68ca
      - tile

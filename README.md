@@ -15,9 +15,9 @@ port on its own 250 MHz clock.
 The block is **not signed off**. Both levels are routed to GDS. The tile (`dcg_tile`)
 passes `signoff run signoff/dcg_tile.toml` in full (SIGNOFF PASS, 27 checks, rerun on
 commit eef68ca). The top (`tieke_dcg`) has run `signoff run signoff/tieke_dcg.toml` in
-full on its second routed layout (commit eef68ca): every check passes except hold at FF
-(-7.0 ps), clock-pin slew at TT, signal slew on the scan enable tree and the checks
-that follow from those. The project's own flat timing still misses the 100 ps skew
+full on its second routed layout (commit eef68ca): every check passes, DRC, LVS, IR
+and equivalence included, except hold at FF (-7.0 ps), clock-pin slew at TT, signal
+slew on the scan enable tree and the figure record, which waits for a passing run. The project's own flat timing still misses the 100 ps skew
 target by 4.5 ps and hold at FF by 7.0 ps. The RTL is frozen (`doc/spec.rst`). Figures
 below come from commit eef68ca and the runs named beside them.
 
@@ -44,6 +44,7 @@ below come from commit eef68ca and the runs named beside them.
 | Routing layers | tile M6, top M7, power M8 and M9 | tile M2 to M6, top M2 to M7, 0 overflow, 0 DRC beyond stock classes | runs/004, runs/006 |
 | SLVT share | at most 25% | 0% at both levels (0 of 136,820 cells) | `make slvt-share`, runs/006 |
 | Static IR drop | tile 1.0%, top 2.0% | tile 0.18%, top 0.94% (VDD) with each tile at 2.09 mW | runs/004, runs/006 |
+| Power on the workload | | tile 2.09 mW, whole block 69.2 mW | runs/004, runs/006 |
 | Scan shift, every chain | every flop on one chain | tile 8 chains, 2,061 flops; top 9 chains, 18,101 flops | `make scan-shift-tile scan-shift-top` |
 | Four-state simulation | no control output unknown after reset | pass | `make fourstate` |
 | Mutants, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 at the default draw (25 of 30 at --seed 2) | signoff mutants, top |
