@@ -156,6 +156,13 @@ Flat skew at SS               103.5 ps       104.5 ps
 Flat hold at FF               -7.2 ps        -7.0 ps
 ============================  =============  =============
 
+The bench and mutant steps of this run, and of the tile's rerun on the same commit,
+read a working copy of ``tb/tieke_dcg_tb.sv`` and ``tests/cases/sector_cases.hex`` that
+was being extended at the time with a count sweep, 593 sector cases near the products
+with T and a read of ``TABLE_RDATA_HI`` after a register-port reset. Those additions
+land in the next commit, where a run of lock, design, bench and coverage passes on
+them.
+
 What stays open and why:
 
 - The slew misses are on the scan enable tree. The stock repair after global routing

@@ -24,7 +24,8 @@ module tieke_dcg_tb;
     STREAM_RANDOM,
     STREAM_CASES,
     STREAM_FULLSCALE,
-    STREAM_FIXED
+    STREAM_FIXED,
+    STREAM_SWEEP
   } stream_t;
 
   typedef struct {
@@ -168,6 +169,7 @@ module tieke_dcg_tb;
   int case_count = 0;
   int case_cursor = 0;
   int case_shift = 0;
+  int sweep_step = 0;
   bit marker_request = 1'b0;
   int marker_edge = -1;
 
@@ -252,6 +254,10 @@ module tieke_dcg_tb;
         sample_i = fixed_i[lane];
         sample_q = fixed_q[lane];
       end
+      STREAM_SWEEP: begin
+        sample_i = 16'(8 * (32 * ((sweep_step + 16 * lane) % 128) + random_below(32)));
+        sample_q = 16'(8 * (32 * ((5 * sweep_step + 16 * lane + 7) % 128) + random_below(32)));
+      end
       default: begin
         sample_i = '0;
         sample_q = '0;
@@ -283,6 +289,9 @@ module tieke_dcg_tb;
     end
     if (stream_mode == STREAM_CASES) begin
       case_cursor = (case_cursor + LANES) % case_count;
+    end
+    if (stream_mode == STREAM_SWEEP) begin
+      sweep_step++;
     end
   end
 
@@ -914,6 +923,16 @@ module tieke_dcg_tb;
     end
     stream(STREAM_FIXED, 8);
     stream(STREAM_FULLSCALE, 100);
+
+    // every count in every lane and slot
+    // c0 = c3 = 1.0 in quadrant 0 makes value a = I / 8 and value b = Q / 8.
+    mute_and_wait(0);
+    for (int address = 0; address < 64; address++) begin
+      table_write(8'(address), {16'h2000, 16'h0000, 16'h0000, 16'h2000});
+    end
+    unmute();
+    sweep_step = 0;
+    stream(STREAM_SWEEP, 2 * 128);
   endtask
 
   task automatic run_table();
@@ -1230,6 +1249,8 @@ module tieke_dcg_tb;
         expect_register(ADDR_TABLE_ADDR, {21'b0, ~data[10:0]});
       end
       2: begin
+        // A table write fetches nothing, so the upper half of the last read must survive it.
+        expect_register(ADDR_RDATA_HI, mirror_rdata_hi);
         write_register(ADDR_WDATA_LO, ~value);
         table_read(0, address, word);
         if (word !== table_image[address] && word !== {mirror_hi, value}) begin

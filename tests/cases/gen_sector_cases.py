@@ -31,6 +31,38 @@ def clip(x):
     return max(-32768, min(32767, x))
 
 
+def near_products(per_weight=4):
+    # A product u x T that is off by 2^k changes the sector only when u x T lies within
+    # 2^k of v x 2^16. T / 2 is odd, so u x T mod 2^16 = 2 x (u x T/2 mod 2^15), and
+    # the u for each small remainder is found through the inverse of T / 2.
+    inverse = pow(TAN_CONSTANT // 2, -1, 1 << 15)
+    rng = random.Random(13)
+
+    def point(remainder, above, negative, swapped):
+        if above:
+            remainder = (1 << 15) - 1 - remainder
+        u = remainder * inverse % (1 << 15) or (1 << 15)
+        if u == 1 << 15 and not negative:
+            return None
+        v = u * TAN_CONSTANT // 65536 + above
+        a = -u if negative else u
+        b = -v if rng.randint(0, 1) else v
+        return (b, a) if swapped else (a, b)
+
+    shapes = [(above, negative, swapped) for above in (0, 1) for negative in (0, 1) for swapped in (0, 1)]
+    points = []
+    for weight in range(1, 17):
+        for shape in shapes:
+            for _ in range(per_weight):
+                points.append(point(rng.randrange(1 << (weight - 1)), *shape))
+
+    # Within 64 of a boundary every u is taken, because a low carry bit shows for few of them.
+    for remainder in range(32):
+        for shape in shapes:
+            points.append(point(remainder, *shape))
+    return [p for p in points if p is not None]
+
+
 def samples():
     points = [p for p, _ in SPEC_EXAMPLES]
 
@@ -77,6 +109,9 @@ def samples():
     for m in (1, 2, 32767, -1, -32768):
         points += [(m, 0), (0, m), (m, m), (m, -m if m != -32768 else 32767)]
     points += [(-32768, 32767), (32767, -32768), (32767, 32767), (-32768, 0), (0, -32768)]
+
+    # products with T within each bit weight of a boundary
+    points += near_products()
 
     unique = []
     for p in points:

@@ -47,8 +47,8 @@ below come from commit eef68ca and the runs named beside them.
 | Power on the workload | | tile 2.09 mW, whole block 69.2 mW | runs/004, runs/006 |
 | Scan shift, every chain | every flop on one chain | tile 8 chains, 2,061 flops; top 9 chains, 18,101 flops | `make scan-shift-tile scan-shift-top` |
 | Four-state simulation | no control output unknown after reset | pass | `make fourstate` |
-| Mutants, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 at the default draw (25 of 30 at --seed 2) | signoff mutants, top |
-| Mutants, tile | 26 of 30, 14 of 20 in control | 29 of 30, 17 of 20 with the tile-level bench (9 of 20 without it) | runs/004_tile_route.rst |
+| Mutants, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 at the default draw; 27 and 18 at --seed 2; 27 and 18 at --seed 3 | signoff mutants, top |
+| Mutants, tile | 26 of 30, 14 of 20 in control | 30 of 30, 16 of 20 with the tile-level bench (15 of 20 on a rerun; 8 of 20 without it) | signoff mutants, tile |
 | Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 470 lines, 97.6% of 168 branches | signoff coverage, top |
 | Coverage, tile | 90% lines and branches | 100% of 185 lines and 63 branches | signoff.csv |
 
@@ -74,9 +74,11 @@ Open, each listed in `signoff/pending` with its figure:
 - hold at FF at the top (-7.0 ps on scan-in paths), clock-pin slew at TT in the DWA
   gates' trees, signal slew on the scan enable tree, and the skew of 104.5 ps, which is
   set by the command registers of tables 2 to 7
-- a run of `make signoff` from a clean checkout: the flow files it uses are the ones
-  that built the figures above, but the whole chain from synthesis was not run in one
-  piece on this commit
+- a run of `make signoff` in one piece from a clean checkout. Its build half (`make
+  signoff-build`, synthesis to GDS at both levels) ran from a fresh clone at 4 threads
+  and reached GDS at both levels in about three hours; the sign-off runs and own checks
+  above were run on the 8-thread tile build and the top built on it, since runs repeat
+  exactly only at a fixed thread count
 
 Known weaknesses:
 
@@ -86,16 +88,19 @@ Known weaknesses:
   early groups. The latest group, the tables' command registers, sets the skew.
 - Hold repair needs about 2,700 buffers at the top, most of them on SRAM inputs, and a
   margin above 12 ps runs out of buffers (RSZ-0060).
-- At the top three mutants survive at the default draw. Two change only the run flags
-  that enable stage clocks in `dcg_stage_clock` and `dcg_feeder`, which the top's ports
-  cannot show because the top sends non-run samples only with zero data. The third is
-  in the thermometer decoder of slot b in lane 0.
-- With another draw of mutants (`--seed 2`) the top bench catches 25 of 30, one short.
-  Two survivors flip one bit of the products with T in the sector stage. The others are
-  not visible at the ports: a live flag stuck at 1 on a forced-zero sample, and enables
-  of the bridge that the four-phase handshake recovers from.
-- At the tile the control mutants reach 17 of 20 only with the tile-level bench. At a
-  release only the design's own bench counts, which catches 9 of 20.
+- At the top three mutants survive at the default draw, and none of them can be seen
+  at the ports. Two keep a stage's run flag or clock gate open, which the top cannot
+  show because every run ends with a zero flush and non-run samples carry only zero
+  data. The third (`dcg_thermometer`, `count_low > 7` on a 4-bit value) is equivalent,
+  since the comparison depends only on bit 3. A count sweep through every lane and
+  slot was added anyway.
+- The survivors at --seed 2 and 3 are of the same kinds, plus bridge enables whose
+  command values are held stable by the register-port protocol and one outcome at
+  `rst_csr_n` that the interface leaves open ("may or may not have taken effect").
+- At the tile the control mutants reach 16 of 20 with the tile-level bench, and one of
+  them (an equivalent stage-6 gate mutant) is set aside in some runs and survives in
+  others, so the figure moves between 15 and 16 of 20. At a release only the design's
+  own bench counts, which catches 8 of 20.
 - The tile's latest clock pins arrive at 233.6 ps, 3.6 ps over its 230 ps share.
 - Flat timing times shift mode with `scan_enable` held at the registers' SE pins, because
   OpenSTA passes no clock edge through a clock gate whose SE is held at 1.
