@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 30000
 
 [[timing.clock]]
 name = "clk_core"
@@ -19,3 +19,7 @@ ir_drop_pct = 1.0
 
 [routing]
 top_layer = "M6"
+
+[[goal]]
+figure = "die_area_um2"
+max = 3970

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 20000
+cells = 12500
 
 [[timing.clock]]
 name = "clk_core"
@@ -56,3 +56,7 @@ min = 8
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 20
+
+[[goal]]
+figure = "die_area_um2"
+max = 59500

@@ -38,7 +38,8 @@ below come from commit eef68ca and the runs named beside them.
 | Signal slew at SS, top (sign-off) | at most 320 ps | **340.3 ps**, 33 pins on the scan enable tree | runs/006_top_route.rst |
 | Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | signoff bench, top |
 | Throughput | 8 samples per cycle | 8 | signoff bench, top (workload run) |
-| Cells, 8 tiles and top | about 186,000 | about 125,300 synthesized at `COEF_WIDTH` 16 (136,820 in the final netlists) | runs/001_size.rst |
+| Cells, tile and top | plan from the first synthesis: tile 14,897, top 6,144 (sign-off bound 30,000 and 12,500) | tile 14,897, top 6,144 synthesized; 136,820 in the final netlists of all nine | runs/001_size.rst |
+| Die area | tile at most 3,970 um2, top at most 59,500 um2 | tile 3,964.6 um2, top 59,460.3 um2 (130.464 x 455.760 um) | runs/004, runs/003 |
 | Tile shape, starting utilization | about 2:1, 52% | 1.95:1, 52.3% | runs/002_tile_place.rst |
 | Outline | about 3.5:1, channels at most 12 um | 3.49:1, 11.09 um channels | runs/003_top_place.rst |
 | Routing layers | tile M6, top M7, power M8 and M9 | tile M2 to M6, top M2 to M7, 0 overflow, 0 DRC beyond stock classes | runs/004, runs/006 |
