@@ -17,7 +17,7 @@ ci-tile: tile-ci
 
 ci-top:
 	$(MAKE) --no-print-directory top-views TILE_VIEW_DB=$(TILE_RESULTS)/3_place.odb
-	$(MAKE) --no-print-directory top-synth
+	$(MAKE) --no-print-directory top-synth TOP_TILE_VIEWS=$(TOP_BUILD)/tile_views
 
 ci-early:
 	signoff run signoff/dcg_tile.toml --early build/flow/results/asap7/dcg_tile/base/3_place.odb --out $(CI_OUT)/tile_early

@@ -13,8 +13,8 @@ signoff:
 
 signoff-build:
 	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-final TOP_TILE_VIEWS=$(TILE_VIEWS)
-	$(MAKE) --no-print-directory views TOP_TILE_VIEWS=$(TILE_VIEWS)
+	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-eco top-final
+	$(MAKE) --no-print-directory views
 
 signoff-run:
 	mkdir -p $(SIGNOFF_OUT)

@@ -398,20 +398,52 @@ Clock tree
 ----------
 
 Insertion delay from ``clk_core`` to every register and SRAM clock pin is at most
-595 ps and skew at most 100 ps, at SS. We budget 300 ps for the top's tree from the
-west pin at mid height to the eight tile clock pins, 230 ps inside the tile and 65 ps
-of margin. The tile's Liberty model carries its internal insertion delay, which the
-tree builder uses to clock the tile pins ahead of the top's registers.
+595 ps and skew at most 100 ps, at SS. We aim at 90 ps of skew at SS and FF, so that a
+rebuild stays under 100 ps, and at 60 ps of slew on every clock pin at TT. All figures
+below are late arrivals at SS with the 5% derate.
 
-- The builder balances each clock gate's input against the tiles but not the gate and
-  the short tree behind it, so after the build the top's gated registers are delayed
-  by a trim step: a buffer goes in front of each tile pin or gate whose registers are
-  early, until the spread at SS is under 85 ps or no early group can move without
-  passing the latest sink.
-- The SRAM clock pins are kept off the macro tree that the builder makes for the
-  tiles, where they would be clocked early. Each SRAM is clocked from the input of its
-  own table's command gate through three buffers, which place it in the middle of the
-  registers' arrivals.
+The tree has two branches from the west pin, built so that every group of sinks ends at
+one target arrival:
+
+- Root. The builder balances the eight tile clock pins and one buffer,
+  ``clock_top_buffer``, to one arrival (``-no_insertion_delay``, so the tiles' own
+  insertion is not counted here).
+- Top branch. ``clock_top_buffer`` sits in the west strip level with the pin and drives
+  a binary spine of BUFx12f buffers down the strip (halves, quarters, then one tap level
+  with each tile), so every tap is three buffers and the same wire length from it. Each
+  top clock gate and ungated register hangs on the tap of its band. The builder then
+  builds a tree for each tap and for each gate's output, and nothing else, since the
+  spine is left out of its net list.
+- Leaves. Where the builder's leaf reaches registers more than 30 um apart (the DWA
+  gates' registers span 138 um of the column), the leaf is cut into runs of at most
+  24 um and 12 registers, each behind a buffer of its own.
+- SRAMs. The SRAM clock pins are kept off the tree while it is built and then clocked
+  from the net that feeds their own table's command gate, which lies beside them.
+- Balance. Each group (a tile clock pin with the tile's Liberty insertion behind it, a
+  clock gate, an SRAM pin or an ungated register) is a balance point. The target is the
+  later of the latest tile's centre and the median centre of the top's points, fixed at
+  the start. An early point gets a BUFx12f in front of it, and a late one is moved up one
+  level of the tree, one step a round, until every centre lies within 12 ps of the target.
+
+The groups' own spreads set the skew. Inside the tile the registers lie 157.5 to
+217.9 ps behind its pin in its Liberty view at SS (45 ps apart in flat timing). The
+top's gated groups spread by up to 35 ps (the DWA gates' trees) and are centred on the
+target within 12 ps, so they fall inside the tiles' window and the skew stays near the
+tiles' own spread plus the tile pins' mismatch.
+
+Insertion budget:
+
+============================================  ========  =========================
+Segment                                       Budget    Measured
+============================================  ========  =========================
+Pin to a tile clock pin, balance included     300 ps    see runs/007
+Tile clock pin to its latest register         240 ps    233.6 ps (runs/006, flat)
+Margin                                        55 ps
+Pin to any register or SRAM                   595 ps    see runs/007
+============================================  ========  =========================
+
+The tile's share was 230 ps in the first plan. Its routed tree reaches 233.6 ps, so the
+share is set to the measured figure rounded up, and the top's share stays at 300 ps.
 
 Power grid
 ----------

@@ -1,14 +1,13 @@
-# CLOCK TREE TRIM
-# The tree builder balances each clock gate's input against the tiles' insertion delay but
-# not the gate and the small tree behind it, so the gated registers land up to 90 ps after
-# the tiles' registers. The early groups are delayed here, one buffer at a time in front
-# of a tile's clock pin or a clock gate, until the spread over the tiles' and the top's
-# registers and the SRAMs fits the skew target. Removing delay buffers from the late
-# branches does not work, because the same leaves also clock the tiles.
+# CLOCK TREE BALANCE
+# The builder gives the tile clock pins and the top branch's buffer one arrival, and the
+# top branch's spine and taps give its clock gates another. Behind them the tiles add their own
+# tree (from their Liberty view) and the gates add the gate and a short tree of their own.
+# Each balance point (a tile clock pin, a clock gate input, an SRAM clock pin or an
+# ungated register) is delayed here, one buffer at a time, until the centre of its sinks'
+# window meets the target. A point that lands later than that is moved up one tree level.
 # Arrivals are at SS, midway between early and late.
-set trim_target_ps 85.0
-set trim_step_ps 20.0
-set trim_buffer BUFx12f_ASAP7_75t_L
+set balance_step_ps 20.0
+set balance_buffer BUFx12f_ASAP7_75t_L
 
 # Internal insertion of the tile, from its Liberty view
 set tile_lib [open $::env(TILE_VIEW_DIR)/dcg_tile_ss.lib]
@@ -25,18 +24,20 @@ foreach {match type rise fall} [regexp -all -inline \
   }
 }
 if {$tile_late == 0} {
-  error "trim: no clock tree path in the tile's Liberty view"
+  error "balance: no clock tree path in the tile's Liberty view"
 }
-puts [format "trim: tile internal insertion %.1f to %.1f ps" $tile_early $tile_late]
+puts [format "balance: tile internal insertion %.1f to %.1f ps" $tile_early $tile_late]
 
-# {pin {early late}} in ps for every clk_core sink, the tiles' registers included
+# {pin {early late}} in ps for every clk_core sink, the tiles' registers included, by the
+# database's pin names, which escape brackets where the timer's do not
 proc sink_windows {tile_early tile_late} {
   estimate_parasitics -placement
   set windows {}
   dict for {pin corners} [dict get [::clock_arrival::latencies {}] clk_core] {
     if {![dict exists $corners slow]} continue
     set time [expr {[dict get $corners slow] * 1e12}]
-    set name [sta::get_full_name $pin]
+    set term [sta::sta_to_db_pin $pin]
+    set name "[[$term getInst] getName]/[[$term getMTerm] getName]"
     if {[[[$pin instance] cell] name] eq "dcg_tile"} {
       dict set windows $name [list [expr {$time + $tile_early}] [expr {$time + $tile_late}]]
     } else {
@@ -73,8 +74,8 @@ proc sinks_behind {net} {
 # Delay one clock pin by a buffer of its own
 proc delay_pin {term index master} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] trim_clock_buffer_$index]
-  set net [odb::dbNet_create $block trim_clock_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] balance_clock_buffer_$index]
+  set net [odb::dbNet_create $block balance_clock_$index]
   $net setSigType CLOCK
   set source [$term getNet]
   $term disconnect
@@ -86,53 +87,129 @@ proc delay_pin {term index master} {
   $buffer setPlacementStatus PLACED
 }
 
-# Candidate points: each tile's clock pin and each clock gate on clk_core
+# Move a clock pin from its buffer's output to the buffer's input
+proc advance_pin {term} {
+  set driver [[$term getNet] getFirstOutput]
+  if {$driver eq "NULL"} { return 0 }
+  set buffer [$driver getInst]
+  if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer getName] eq "clock_top_buffer"} { return 0 }
+  set source [[$buffer findITerm A] getNet]
+  if {$source eq "NULL" || [llength [$source getBTerms]] > 0} { return 0 }
+  $term disconnect
+  $term connect $source
+  return 1
+}
+
+# {early late} over the sinks of a point
+proc point_window {windows sinks} {
+  set first 1e9
+  set last -1e9
+  foreach sink $sinks {
+    if {![dict exists $windows $sink]} continue
+    lassign [dict get $windows $sink] sink_first sink_last
+    set first [expr {min($first, $sink_first)}]
+    set last [expr {max($last, $sink_last)}]
+  }
+  return [list $first $last]
+}
+
+# BALANCE POINTS
+# {name {term sinks kind}}, kind tile, gate or pin
 set block [ord::get_db_block]
 set points {}
+set windows [sink_windows $tile_early $tile_late]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "dcg_tile"} {
-    set term [$inst findITerm clk_core]
-    dict set points [$inst getName] [list $term [list "[$inst getName]/clk_core"]]
-  } elseif {[string match ICG* $master]} {
-    set term [$inst findITerm CLK]
-    dict set points [$inst getName] [list $term [sinks_behind [[$inst findITerm GCLK] getNet]]]
+    dict set points [$inst getName] [list [$inst findITerm clk_core] [list "[$inst getName]/clk_core"] tile]
+  } elseif {[string match ICG* $master] && [[$inst findITerm GCLK] getNet] ne "NULL"} {
+    set sinks [sinks_behind [[$inst findITerm GCLK] getNet]]
+    if {[lindex [point_window $windows $sinks] 0] < 1e9} {
+      dict set points [$inst getName] [list [$inst findITerm CLK] $sinks gate]
+    }
   }
 }
 
+# Registers and SRAMs that no gate drives are points of their own
+dict for {sink window} $windows {
+  if {[string match */clk_core $sink]} continue
+  set gated 0
+  dict for {point entry} $points {
+    if {[lindex $entry 2] eq "gate" && $sink in [lindex $entry 1]} { set gated 1; break }
+  }
+  if {$gated} continue
+  set inst_name [string range $sink 0 [expr {[string last / $sink] - 1}]]
+  set pin_name [string range $sink [expr {[string last / $sink] + 1}] end]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} { error "balance: no instance $inst_name" }
+  set term [$inst findITerm $pin_name]
+  dict set points $sink [list $term [list $sink] pin]
+}
+puts "balance: [dict size $points] points"
+
+dict for {point entry} $points {
+  lassign [point_window $windows [lindex $entry 1]] first last
+  puts [format "balance: before %-48s %-4s %7.1f to %7.1f ps" $point [lindex $entry 2] $first $last]
+}
+
+# BALANCE ROUNDS
+# The target is fixed from the first round: the later of the latest tile's centre and the
+# median centre of the top's points. Early points are delayed and late ones moved up the
+# tree, each by one step a round, until every centre lies within 0.6 of a step of the
+# target, so a buffer never overshoots by more than it corrects.
+set half_step [expr {$balance_step_ps * 0.6}]
 set added 0
-for {set round 0} {$round < 12} {incr round} {
-  set windows [sink_windows $tile_early $tile_late]
+set advanced 0
+for {set round 0} {$round < 24} {incr round} {
+  if {$round > 0} { set windows [sink_windows $tile_early $tile_late] }
+
+  set tile_target -1e9
+  set top_centres {}
   set early 1e9
   set late -1e9
-  dict for {name window} $windows {
-    lassign $window first last
-    if {$first < $early} { set early $first; set earliest $name }
-    if {$last > $late} { set late $last; set latest $name }
+  dict for {point entry} $points {
+    lassign [point_window $windows [lindex $entry 1]] first last
+    if {$first >= 1e9} { error "balance: no arrival behind $point" }
+    set centre [expr {($first + $last) / 2.0}]
+    dict set centres $point $centre
+    if {[lindex $entry 2] eq "tile"} {
+      set tile_target [expr {max($tile_target, $centre)}]
+    } else {
+      lappend top_centres $centre
+    }
+    if {$first < $early} { set early $first; set earliest $point }
+    if {$last > $late} { set late $last; set latest $point }
   }
-  puts [format "trim: round %d, sinks %.1f to %.1f ps, spread %.1f ps, earliest %s, latest %s" \
-    $round $early $late [expr {$late - $early}] $earliest $latest]
-  if {$late - $early <= $trim_target_ps} break
+  if {$round == 0} {
+    set top_centres [lsort -real $top_centres]
+    set target [expr {max($tile_target, [lindex $top_centres [expr {[llength $top_centres] / 2}]])}]
+  }
 
   set moved 0
   dict for {point entry} $points {
-    lassign $entry term sinks
-    set first 1e9
-    set last -1e9
-    foreach sink $sinks {
-      if {![dict exists $windows $sink]} continue
-      lassign [dict get $windows $sink] sink_first sink_last
-      set first [expr {min($first, $sink_first)}]
-      set last [expr {max($last, $sink_last)}]
+    lassign $entry term sinks kind
+    set offset [expr {[dict get $centres $point] - $target}]
+    if {$offset < -$half_step} {
+      delay_pin $term $added $balance_buffer
+      incr added
+      incr moved
+    } elseif {$offset > $half_step && $kind ne "tile" && [advance_pin $term]} {
+      incr advanced
+      incr moved
+    } elseif {$offset > $half_step} {
+      puts [format "balance: %s lies %.1f ps late and cannot move up" $point $offset]
     }
-    if {$first >= $late - $trim_target_ps || $last + $trim_step_ps > $late} continue
-    delay_pin $term $added $trim_buffer
-    incr added
-    incr moved
   }
-  if {$moved == 0} {
-    puts "trim: no clock pin can be delayed without passing the latest sink"
-    break
-  }
+  puts [format "balance: round %d, target %.1f ps, sinks %.1f to %.1f ps, spread %.1f ps, earliest %s, latest %s, %d moved" \
+    $round $target $early $late [expr {$late - $early}] $earliest $latest $moved]
+  if {$moved == 0} break
 }
-puts "trim: $added buffers added"
+
+# FINAL WINDOWS
+set windows [sink_windows $tile_early $tile_late]
+dict for {point entry} $points {
+  lassign [point_window $windows [lindex $entry 1]] first last
+  puts [format "balance: %-48s %-4s %4d sinks %7.1f to %7.1f ps" $point [lindex $entry 2] \
+    [llength [lindex $entry 1]] $first $last]
+}
+puts "balance: $added buffers added, $advanced pins moved up a level"

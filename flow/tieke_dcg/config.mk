@@ -59,11 +59,9 @@ export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/post_detail_place.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 
 # CLOCK TREE
-# With the builder's own clustering the leaves of the DWA gates' trees reached 73 ps of
-# clock slew at TT, over the 60 ps that sign-off allows.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
-export CTS_CLUSTER_SIZE = 12
-export CTS_CLUSTER_DIAMETER = 30
+# The builder balances the tile pins and the clock gate inputs to one arrival, without the
+# tiles' own insertion. balance_tree.tcl then delays each group by what lies behind it.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -no_insertion_delay
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the SDC again.
@@ -82,7 +80,7 @@ export SLEW_MARGIN = 15
 export CAP_MARGIN = 15
 
 # ROUTING
-export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/pre_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/post_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5

@@ -1,36 +1,82 @@
+# CLOCK LEAVES
+# The builder splits a gated tree by sink count, so one leaf of a DWA gate reached
+# registers 120 um apart and 74 ps of clock slew at TT. Every leaf whose registers span
+# more than 30 um is cut into runs of at most 24 um and 12 registers along its long side,
+# and each run gets a buffer of its own.
+set block [ord::get_db_block]
+set leaf_span_um 30.0
+set leaf_run_um 24.0
+set leaf_run_sinks 12
+set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set leaf_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks {}
+  foreach term [$net getITerms] {
+    if {![$term isInputSignal]} continue
+    set master [[$term getInst] getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    lassign [[$term getInst] getLocation] x y
+    lappend sinks [list $term [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+  if {[llength $sinks] < 2} continue
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {max($width, $height) <= $leaf_span_um} continue
+  set axis [expr {$height >= $width ? 2 : 1}]
+  set runs {}
+  set run {}
+  foreach sink [lsort -real -index $axis $sinks] {
+    if {[llength $run] == $leaf_run_sinks ||
+        ([llength $run] > 0 && [lindex $sink $axis] - [lindex $run 0 $axis] > $leaf_run_um)} {
+      lappend runs $run
+      set run {}
+    }
+    lappend run $sink
+  }
+  lappend runs $run
+  foreach run $runs {
+    set buffer [odb::dbInst_create $block $leaf_master clock_leaf_buffer_$leaf_buffers]
+    set leaf [odb::dbNet_create $block clock_leaf_$leaf_buffers]
+    $leaf setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $leaf
+    set x 0.0
+    set y 0.0
+    foreach sink $run {
+      [lindex $sink 0] disconnect
+      [lindex $sink 0] connect $leaf
+      set x [expr {$x + [lindex $sink 1] / [llength $run]}]
+      set y [expr {$y + [lindex $sink 2] / [llength $run]}]
+    }
+    $buffer setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    incr leaf_buffers
+  }
+  puts [format "post_cts: %s split into %d runs (%.1f x %.1f um)" [$net getName] [llength $runs] $width $height]
+}
+puts "post_cts: $leaf_buffers leaf buffers added"
+
 # SRAM CLOCK PINS
 # Each SRAM is clocked from the net that feeds its own table's command gate, which lies
-# beside its clock pin. The gate and the tree behind it take about 90 ps, so three buffers
-# in front of the SRAM bring it to the middle of the registers' arrivals.
-set block [ord::get_db_block]
-set sram_delay_buffers 3
-set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+# beside its clock pin. The balance step below delays it to the registers' arrival.
 foreach entry $::sram_clock_pins {
   lassign $entry pin root_name
   set sram [[$pin getInst] getName]
   regexp {^u_table_(\d+)\.} $sram -> lane
   set gate [$block findInst u_table_$lane.u_command_gate.u_icg]
   set source [[$gate findITerm CLK] getNet]
-  set box [$pin getBBox]
-  set driver $source
-  for {set index 0} {$index < $sram_delay_buffers} {incr index} {
-    set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_${lane}_$index]
-    set net [odb::dbNet_create $block sram_clock_${lane}_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $driver
-    [$buffer findITerm Y] connect $net
-    $buffer setLocation [$box xMax] [$box yMin]
-    $buffer setPlacementStatus PLACED
-    set driver $net
-  }
-  $pin connect $driver
-  puts "post_cts: $sram clocked from [$source getName] through $sram_delay_buffers buffers"
+  $pin connect $source
+  puts "post_cts: $sram clocked from [$source getName]"
 }
 
 # Port budgets count from the mean register clock arrival, which exists only once the
 # tree is built, so the SDC is read again here before timing repair.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 source $::env(TOP_FLOW)/balance_tree.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 1

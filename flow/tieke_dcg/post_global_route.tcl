@@ -1,12 +1,38 @@
-# SCAN HOLD REPAIR
+# REPAIR AFTER GLOBAL ROUTE
+# The stock repair is skipped (SKIP_INCREMENTAL_REPAIR), because it runs with the mode's
+# case analysis in place, and repair_design then passes by the scan_enable and scan_mode
+# nets. Slew and capacitance are repaired here with both free, setup with scan_enable
+# held at 0, as after the tree, and hold with it free.
 unset_case_analysis [get_ports scan_enable]
+unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -global_routing
+repair_design_helper
+set_case_analysis 0 [get_ports scan_mode]
+
 global_route -start_incremental
-repair_timing_helper -hold
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_scan_hold.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+# TIMING
+estimate_parasitics -global_routing
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing_helper -setup
+unset_case_analysis [get_ports scan_enable]
+repair_timing_helper -hold
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 global_connect
 
+# ANTENNAS
+# The stock antenna repair ran before this hook, so it is repeated on the repaired nets.
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement -verbose
+check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
+
+# SLACK AFTER REPAIR
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -violators

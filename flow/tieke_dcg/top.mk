@@ -1,17 +1,18 @@
 TOP_CONFIG := $(CURDIR)/flow/tieke_dcg/config.mk
 TOP_BUILD := $(CURDIR)/build/flow_top
-TOP_CORES := 4
+# The sign-off layout is built on six threads, since the router's result depends on the count.
+TOP_CORES := 6
 
-# The tile views default to the abstract below. Point TOP_TILE_VIEWS at the tile flow's
-# own views once the tile is routed.
-TOP_TILE_VIEWS ?= $(TOP_BUILD)/tile_views
+# The top is built on the routed tile's views. CI starts it early on the abstract of the
+# placed tile (top-views).
+TOP_TILE_VIEWS ?= $(CURDIR)/build/flow/views
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(TOP_BUILD) TILE_VIEW_DIR=$(abspath $(TOP_TILE_VIEWS)) \
 	NUM_CORES=$(TOP_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-final
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-final
 .PHONY: top-report top-image top-check top-final-report
 
 # TILE VIEWS
@@ -66,6 +67,16 @@ top-route:
 	$(TOP_ORFS) do-5_1_grt
 	GATE_JSON=$(TOP_LOGS)/5_1_grt.json GATE_LOG=$(TOP_LOGS)/5_1_grt.log python3 $(CURDIR)/flow/common/route_gate.py
 	$(TOP_ORFS) do-5_2_route
+
+# The routed database is kept as 5_2_route_pre_eco.odb and the repaired one takes its
+# place. clean_route removes both, so a new route starts the ECO afresh.
+top-eco:
+	test -f $(TOP_RESULTS)/5_2_route.odb
+	test -f $(TOP_RESULTS)/5_2_route_pre_eco.odb || mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
+	rm -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
+		ECO_INPUT=$(TOP_RESULTS)/5_2_route_pre_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb
+	test -f $(TOP_RESULTS)/5_2_route.odb
 
 top-final:
 	test -f $(TOP_RESULTS)/5_2_route.odb

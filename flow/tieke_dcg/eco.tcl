@@ -1,0 +1,110 @@
+# HOLD AND SETUP ECO ON THE ROUTED TOP
+# Timing is read on parasitics extracted from the routed database, each corner loaded
+# from the same SPEF, and the cells that the repair adds are placed, routed and extracted
+# again. The flow SDC leaves scan_enable free, so the scan paths are repaired too.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_INPUT)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set eco_hold_margin_ps 4
+set eco_setup_margin_ps 4
+
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+proc report_stage {label} {
+  set setup [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0]
+  set hold [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0]
+  puts [format "eco: %s, setup at SS %.1f ps at %s, hold at FF %.1f ps at %s" $label \
+    [expr {[get_property $setup slack] * 1e12}] [get_full_name [get_property $setup endpoint]] \
+    [expr {[get_property $hold slack] * 1e12}] [get_full_name [get_property $hold endpoint]]]
+  report_tns -digits 1
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+# TIMING BEFORE
+extract_corners $::env(RESULTS_DIR)/eco_before.spef
+report_stage before
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 -format end
+
+# REPAIR
+set block [ord::get_db_block]
+set masters {}
+foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
+global_route -start_incremental
+repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps * 1e-12}] \
+  -setup_margin [expr {$eco_setup_margin_ps * 1e-12}] -verbose
+repair_timing -setup -setup_margin [expr {$eco_setup_margin_ps * 1e-12}] -skip_last_gasp -verbose
+
+# Endpoints that the repair left get a buffer of their own in front of the pin
+set index 0
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max [expr {$eco_hold_margin_ps * 1e-12}] -group_path_count 100] {
+  set pin [get_property $path endpoint]
+  set name [get_full_name $pin]
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
+    -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
+  puts "eco: hold buffer $index in front of $name"
+  incr index
+}
+
+# PLACEMENT OF THE CHANGED CELLS
+# Every other cell is locked, so the legalizer moves only what the repair added or resized.
+set changed {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    lappend changed $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+check_placement -verbose
+
+# ROUTING OF THE CHANGED NETS
+set touched 0
+foreach inst $changed {
+  foreach term [$inst getITerms] {
+    set net [$term getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr touched
+    }
+  }
+}
+puts "eco: wires of $touched nets removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+global_connect
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+detailed_route {*}$route_args
+set antenna_rounds 0
+while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr antenna_rounds
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+write_db $::env(ECO_OUTPUT)
+
+# TIMING AFTER
+extract_corners $::env(RESULTS_DIR)/eco_after.spef
+report_stage after
+report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 -format end
+report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 -format end
