@@ -13,7 +13,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PLATFORM_DIR = Path(os.environ.get("FLAT_PLATFORM_DIR", "/opt/orfs/flow/platforms/asap7"))
 TILE_RESULTS = ROOT / "build/flow/results/asap7/dcg_tile/base"
-TOP_RESULTS = ROOT / "build/flow_top/results/asap7/tieke_dcg/base"
+# FLAT_TOP_RESULTS points the dev netlist at another build of the top.
+TOP_RESULTS = Path(os.environ.get("FLAT_TOP_RESULTS", ROOT / "build/flow_top/results/asap7/tieke_dcg/base"))
 TILE_VIEW_LIBS = [ROOT / "build/flow/views/dcg_tile_ss.lib", ROOT / "build/flow_top/tile_views/dcg_tile_ss.lib"]
 DEV_DIR = ROOT / "build/flat_timing/dev"
 TCL = Path(__file__).resolve().parent / "flat_timing.tcl"
@@ -348,6 +349,8 @@ read_liberty $lib_dir/fakeram_256x64.lib
 read_liberty {tile_lib}
 read_db {odb}
 source {platform}/setRC.tcl
+# As in the flow, clock wires are estimated on M5, where the trees are routed.
+set_wire_rc -clock -layer M5
 set physical {{}}
 foreach lib [[ord::get_db] getLibs] {{
   foreach master [$lib getMasters] {{
