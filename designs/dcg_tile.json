@@ -29,22 +29,10 @@
     "sync": true
   },
   "bench": {
-    "top": "tieke_dcg_tb",
+    "top": "dcg_tile_tb",
     "files": [
-      "rtl/common/dcg_sync_2ff.sv",
-      "rtl/common/dcg_reset_sync.sv",
-      "rtl/top/dcg_bridge_core.sv",
-      "rtl/top/dcg_bridge_csr.sv",
-      "rtl/top/dcg_csr_regs.sv",
-      "rtl/top/dcg_dwa.sv",
-      "rtl/top/dcg_dwa_slot.sv",
-      "rtl/top/dcg_feeder.sv",
-      "rtl/top/dcg_mute_control.sv",
-      "rtl/top/dcg_table.sv",
-      "rtl/top/dcg_table_engine.sv",
-      "rtl/top/tieke_dcg.sv",
       "model/dcg_model_pkg.sv",
-      "tb/tieke_dcg_tb.sv"
+      "tb/dcg_tile_tb.sv"
     ],
     "inc": [],
     "data": [
@@ -52,21 +40,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=sectors",
       "+test=workload",
-      "+test=fullscale",
-      "+test=table",
-      "+test=mute",
-      "+test=refusals",
-      "+test=core_reset",
-      "+test=csr_reset",
-      "+test=min_resets +seed=1",
-      "+test=min_resets +seed=2",
-      "+test=random +seed=3",
-      "+test=flush +csr_period_ns=0.75"
+      "+test=sectors",
+      "+test=rounding",
+      "+test=mixed",
+      "+test=gaps",
+      "+test=gaps +seed=2",
+      "+test=gaps_live +seed=3",
+      "+test=reset",
+      "+test=reset +seed=2"
     ],
-    "timescale": "1ns/1ps",
-    "instance": "dut.u_tile_0"
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/dcg_model_pkg.sv",
@@ -80,7 +64,7 @@
   },
   "goal": {
     "figure": "bench_samples_per_cycle",
-    "claimed": 8
+    "claimed": 1
   },
   "lineage": {
     "kind": "own",

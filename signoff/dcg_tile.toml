@@ -1,5 +1,6 @@
 include = "signoff/dcg_tile.limits.toml"
 design = "designs/dcg_tile.json"
+# The top's bench drives the eight tiles in the top's own run, so the tile has no extra bench.
 
 [files]
 synth = "build/flow/results/asap7/dcg_tile/base/1_2_yosys.v"
@@ -13,11 +14,6 @@ sdc = ["constraints/dcg_tile/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/dcg_tile/shift.sdc"]
-
-# The bench runs the tile inside the whole design, which holds the SRAMs.
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.sv"]
 
 [[inserted]]
 hold = { scan_enable = 0 }
@@ -75,9 +71,3 @@ against = "mean"
 name = "*"
 driver = "BUFx4f_ASAP7_75t_R"
 load_ff = 4
-
-# Drives the tile's own ports, including non-run samples with nonzero data that the top never sends.
-[[extra_bench]]
-top = "dcg_tile_tb"
-files = ["model/dcg_model_pkg.sv", "tb/dcg_tile_tb.sv"]
-plusargs = ["+test=stream", "+test=mixed", "+test=gaps", "+test=gaps +seed=2", "+test=gaps_live +seed=3", "+test=reset", "+test=reset +seed=2"]

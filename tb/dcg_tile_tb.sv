@@ -265,6 +265,7 @@ module dcg_tile_tb;
   // OUTPUT CHECKS
   longint codes_checked = 0;
   longint holds_checked = 0;
+  longint live_codes_checked = 0;   // codes of live run samples, one per sample that the lane delivers
   logic [271:0] previous_code = '0;
   logic [7:0] previous_addr = '0;
   logic [6:0] previous_count_a = '0;
@@ -299,6 +300,9 @@ module dcg_tile_tb;
                        cell_code, expected_code));
       end
       codes_checked++;
+      if (pipe[15].run && pipe[15].live) begin
+        live_codes_checked++;
+      end
 
       // A stage whose arriving and held samples are both non-run must hold, whatever the data.
       hold_window = !(reset_now && !reset_before);
@@ -428,6 +432,178 @@ module dcg_tile_tb;
     send_flush();
   endtask
 
+  // Sustained live stream on the nominal table with the top's pointer logic emulated: the
+  // activity that the tile's power is measured on.
+  task automatic run_workload(input int cycles);
+    longint first_count;
+    int first_edge;
+    pointer_mode = 1'b1;
+    load_table(1'b0);
+    send_idle(20, 0);
+    measure_latency();
+    first_count = live_codes_checked;
+    first_edge = edge_count;
+    $display("FIGURE stream_start_ns %0.0f", $realtime);
+    send_run(cycles, 100);
+    $display("FIGURE stream_end_ns %0.0f", $realtime);
+    $display("FIGURE samples_per_cycle %0.3f", real'(live_codes_checked - first_count) / real'(edge_count - first_edge));
+    send_flush();
+    $display("FIGURE cycles %0d", edge_count);
+  endtask
+
+  // Sector examples of the specification, then every case of tests/cases/sector_cases.hex
+  // (vector directions, the exact tan 22.5 ties, and products with T within each bit weight
+  // of a boundary, where a low carry bit of the products shows) through the tile.
+  int minimum_codes = -1;
+
+  task automatic run_sectors();
+    logic [35:0] cases [0:2047];
+    int case_count;
+    int spec_i [13] = '{1000, 0, 1000, 0, -1000, -1000, -32768, -32768, 0, 1000, 32767, -32768, 13573};
+    int spec_q [13] = '{0, 0, 1000, 1000, 1000, 0, 13573, -13573, -1000, -1000, -1, -32768, -32768};
+    int spec_sector [13] = '{0, 0, 1, 3, 5, 7, 6, 8, 11, 13, 15, 9, 12};
+    logic [15:0] sample_i;
+    logic [15:0] sample_q;
+    for (int index = 0; index < 13; index++) begin
+      if (sector_of(16'(spec_i[index]), 16'(spec_q[index])) != spec_sector[index]) begin
+        fail($sformatf("model gives sector %0d for (%0d, %0d), the specification %0d",
+                       sector_of(16'(spec_i[index]), 16'(spec_q[index])), spec_i[index], spec_q[index],
+                       spec_sector[index]));
+      end
+    end
+    // (-1, -1) lies in sector 9, so sector 15 marks the end of the file
+    for (int index = 0; index < 2048; index++) begin
+      cases[index] = 36'hFFFF_FFFF_F;
+    end
+    $readmemh("tests/cases/sector_cases.hex", cases);
+    case_count = 0;
+    while (case_count < 2048 && cases[case_count] !== 36'hFFFF_FFFF_F) begin
+      case_count++;
+    end
+    if (case_count < 100) begin
+      fail($sformatf("sector case file holds %0d cases", case_count));
+    end
+    for (int index = 0; index < case_count; index++) begin
+      sample_i = cases[index][35:20];
+      sample_q = cases[index][19:4];
+      if (sector_of(sample_i, sample_q) != int'(cases[index][3:0])) begin
+        fail($sformatf("model gives sector %0d for (%0d, %0d), case file %0d",
+                       sector_of(sample_i, sample_q), $signed(sample_i), $signed(sample_q), cases[index][3:0]));
+      end
+    end
+    minimum_codes = 2 * case_count;
+
+    pointer_mode = 1'b1;
+    load_table(1'b0);
+    send_idle(20, 0);
+    for (int index = 0; index < 13; index++) begin
+      drive(16'(spec_i[index]), 16'(spec_q[index]), 1'b1, 1'b1);
+    end
+    // each case live on the nominal table, then again between non-run samples
+    for (int index = 0; index < case_count; index++) begin
+      drive(cases[index][35:20], cases[index][19:4], 1'b1, 1'b1);
+    end
+    for (int index = 0; index < case_count; index++) begin
+      drive(cases[index][35:20], cases[index][19:4], random_below(2) == 1, 1'b1);
+      if (random_below(4) == 0) begin
+        send_idle(random_range(1, 3), 0);
+      end
+    end
+    send_flush();
+  endtask
+
+  // Sums at the rounding steps. A + 2^15 and B + 2^15 are each placed within 2^k of a multiple of
+  // 2^16, for a weight k drawn from 0 to 15, so that an error of 2^k anywhere in a product or its
+  // compression changes the rounded value, which shows in the binary LSBs. A coefficient of an odd
+  // sample component is solved for modulo 2^16; the values are kept clear of saturation.
+  function automatic int unsigned inverse_mod16(input int unsigned odd);
+    int unsigned inverse;
+    inverse = odd;                       // right to 3 bits; each step doubles them
+    repeat (4) begin
+      inverse = inverse * (32'd2 - odd * inverse);
+    end
+    return inverse & 32'hFFFF;
+  endfunction
+
+  // The coefficient c of the odd component such that c x odd + other_coef x other = 2^15 + offset mod 2^16.
+  function automatic logic [15:0] solve_coefficient(input logic [15:0] odd_sample, input logic [15:0] other_sample,
+                                                     input logic [15:0] other_coef, input int offset);
+    int unsigned wanted;
+    wanted = 32'(32768 + offset - int'($signed(other_coef)) * int'($signed(other_sample)));
+    return 16'(wanted * inverse_mod16(32'(odd_sample)));
+  endfunction
+
+  function automatic int near_step(input int weight);
+    return random_range(-(1 << weight), (1 << weight) - 1);
+  endfunction
+
+  task automatic run_rounding(input int cycles);
+    logic [15:0] sample_i;
+    logic [15:0] sample_q;
+    logic [15:0] coef [4];
+    int offset_a;
+    int offset_b;
+    longint sum_a;
+    longint sum_b;
+    int recent [8];                      // addresses of the samples still to be read
+    int address;
+    bit found;
+    bit clash;
+    int placed;
+    placed = 0;
+    pointer_mode = 1'b1;
+    load_table(1'b0);
+    for (int index = 0; index < 8; index++) begin
+      recent[index] = -1;
+    end
+    send_idle(20, 0);
+    repeat (cycles) begin
+      found = 1'b0;
+      for (int attempt = 0; attempt < 1000 && !found; attempt++) begin
+        random_point(sample_i, sample_q);
+        offset_a = near_step(random_below(16));
+        offset_b = near_step(random_below(16));
+        for (int field = 0; field < 4; field++) begin
+          coef[field] = random_coefficient();
+        end
+        if (sample_q[0]) begin
+          coef[1] = solve_coefficient(sample_q, sample_i, coef[0], offset_a);
+          coef[3] = solve_coefficient(sample_q, sample_i, coef[2], offset_b);
+        end else if (sample_i[0]) begin
+          coef[0] = solve_coefficient(sample_i, sample_q, coef[1], offset_a);
+          coef[2] = solve_coefficient(sample_i, sample_q, coef[3], offset_b);
+        end else begin
+          continue;
+        end
+        sum_a = longint'($signed(coef[0])) * longint'($signed(sample_i)) + longint'($signed(coef[1])) * longint'($signed(sample_q));
+        sum_b = longint'($signed(coef[2])) * longint'($signed(sample_i)) + longint'($signed(coef[3])) * longint'($signed(sample_q));
+        if (16'(sum_a + 32768) != 16'(offset_a) || 16'(sum_b + 32768) != 16'(offset_b)) begin
+          fail($sformatf("rounding test: sums %0d %0d miss the offsets %0d %0d", sum_a, sum_b, offset_a, offset_b));
+        end
+        address = int'(table_address(sample_i, sample_q));
+        clash = 1'b0;
+        for (int index = 0; index < 8; index++) begin
+          clash |= (recent[index] == address);
+        end
+        found = !clash && ((sum_a + 32768) >>> 16) inside {[1:4094]} && ((sum_b + 32768) >>> 16) inside {[1:4094]};
+      end
+      if (found) begin
+        table_image[address] = {coef[3], coef[2], coef[1], coef[0]};
+        placed++;
+      end
+      for (int index = 7; index > 0; index--) begin
+        recent[index] = recent[index - 1];
+      end
+      recent[0] = int'(table_address(sample_i, sample_q));
+      drive(sample_i, sample_q, 1'b1, 1'b1);
+    end
+    send_flush();
+    if (placed < cycles * 9 / 10) begin
+      fail($sformatf("rounding test: only %0d of %0d samples were placed at a rounding step", placed, cycles));
+    end
+    $display("rounding test: %0d of %0d samples placed at a rounding step", placed, cycles);
+  endtask
+
   task automatic run_mixed(input int cycles);
     garbage_when_idle = 1'b1;
     load_table(1'b1);
@@ -510,7 +686,10 @@ module dcg_tile_tb;
     rst_core_n = 1'b1;
 
     case (test)
+      "workload": run_workload(length);
       "stream": run_stream(length);
+      "sectors": run_sectors();
+      "rounding": run_rounding(length);
       "mixed": run_mixed(length);
       "gaps": run_gaps(length / 40, 0);
       "gaps_live": run_gaps(length / 40, 50);
@@ -518,7 +697,10 @@ module dcg_tile_tb;
       default: fail($sformatf("unknown test %s", test));
     endcase
 
-    if (codes_checked < length / 2 || (holds_checked == 0 && test != "mixed")) begin
+    if (minimum_codes < 0) begin
+      minimum_codes = length / 2;
+    end
+    if (codes_checked < minimum_codes || (holds_checked == 0 && test != "mixed")) begin
       fail($sformatf("only %0d codes and %0d holds checked", codes_checked, holds_checked));
     end
     if (!finished) begin
