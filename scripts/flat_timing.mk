@@ -127,3 +127,78 @@ flat-timing-selftest:
 	-$(SLVT_SHARE) $(SELFTEST_TOP) > $(SELFTEST)/slvt_good.txt
 	! grep -F 'failing:' $(SELFTEST)/slvt_good.txt
 	@echo "flat-timing-selftest: every bad input failed its check"
+
+# PORT SUMMARY
+# The summary names the commit that its table came from. The default is this checkout's
+# HEAD, which is right only when port-insertion ran on it, so pass PORT_COMMIT otherwise.
+PORT_SUMMARY := python3 $(CURDIR)/scripts/port_summary.py
+PORT_COMMIT ?= $(shell git -C $(CURDIR) rev-parse --short HEAD)
+
+.PHONY: port-summary port-summary-selftest
+
+port-summary:
+	$(PORT_SUMMARY) $(FLAT_DIR)/port_insertion.csv $(FLAT_DIR)/port_summary.rst --commit $(PORT_COMMIT)
+
+# The committed table of runs/006 is the good input, and each bad copy is made from it.
+PORT_SELFTEST := $(FLAT_DIR)/port_summary_selftest
+PORT_GOOD := $(CURDIR)/runs/006_port_insertion.csv
+PORT_GOOD_COMMIT := eef68ca
+
+port-summary-selftest:
+	rm -rf $(PORT_SELFTEST)
+	mkdir -p $(PORT_SELFTEST)
+
+# Good input
+	$(PORT_SUMMARY) $(PORT_GOOD) $(PORT_SELFTEST)/good.rst --commit $(PORT_GOOD_COMMIT)
+	tr '\n' ' ' < $(PORT_SELFTEST)/good.rst | grep -qF '``runs/006_port_insertion.csv`` (commit ``$(PORT_GOOD_COMMIT)``)'
+	for group in cell_code csr_ack csr_error csr_rdata scan_out 'cell_code, lane 0' 'cell_code, lane 1' \
+		'cell_code, lane 2' 'cell_code, lane 3' 'cell_code, lane 4' 'cell_code, lane 5' 'cell_code, lane 6' \
+		'cell_code, lane 7'; do \
+		grep -qE "^$$group  +[0-9]" $(PORT_SELFTEST)/good.rst || { echo "good summary lacks: $$group"; exit 1; }; \
+	done
+
+# Lane 5 recomputed by awk must match its row
+	awk -F, 'NR > 1 { split($$1, name, /[][]/) } \
+		NR > 1 && name[1] == "cell_code" && int(name[2] / 272) == 5 { \
+			count++; ss += $$6; ff += $$7; \
+			if (count == 1 || $$6 < ss_min) ss_min = $$6; if ($$6 > ss_max) ss_max = $$6; \
+			if (count == 1 || $$7 < ff_min) ff_min = $$7; if ($$7 > ff_max) ff_max = $$7 } \
+		END { printf "cell_code, lane 5 %d %d clk_core %.1f %.1f %.1f %.1f %.1f %.1f\n", \
+			count, count, ss_min, ss_max, ss / count, ff_min, ff_max, ff / count }' $(PORT_GOOD) > $(PORT_SELFTEST)/lane5.txt
+	grep '^cell_code, lane 5 ' $(PORT_SELFTEST)/good.rst | tr -s ' ' > $(PORT_SELFTEST)/lane5_table.txt
+	diff $(PORT_SELFTEST)/lane5.txt $(PORT_SELFTEST)/lane5_table.txt
+
+# Bad copies
+	cut -d, -f1-6,8- $(PORT_GOOD) > $(PORT_SELFTEST)/dropped_column.csv
+	awk -F, -v OFS=, 'NR == 100 { $$6 = "" } { print }' $(PORT_GOOD) > $(PORT_SELFTEST)/blank_figure.csv
+	awk -F, -v OFS=, 'NR == 2000 { $$7 = "n/a" } NR == 2200 { $$6 = "nan" } { print }' $(PORT_GOOD) \
+		> $(PORT_SELFTEST)/text_figure.csv
+	awk -F, '{ split($$1, name, /[][]/) } !(name[1] == "cell_code" && name[2] >= 1360 && name[2] < 1632)' \
+		$(PORT_GOOD) > $(PORT_SELFTEST)/lane5_removed.csv
+	sed -e 's/^cell_code\[7\],/cell_code_7,/' -e 's/^cell_code\[2175\],/cell_code[2176],/' $(PORT_GOOD) \
+		> $(PORT_SELFTEST)/no_lane.csv
+	grep -v '^csr_error,' $(PORT_GOOD) > $(PORT_SELFTEST)/group_missing.csv
+
+# Each bad copy fails with its own message, and leaves no summary behind
+	for case in dropped_column blank_figure text_figure lane5_removed no_lane group_missing; do \
+		cp $(PORT_SELFTEST)/good.rst $(PORT_SELFTEST)/$$case.rst; \
+		if $(PORT_SUMMARY) $(PORT_SELFTEST)/$$case.csv $(PORT_SELFTEST)/$$case.rst --commit $(PORT_GOOD_COMMIT) \
+			> $(PORT_SELFTEST)/$$case.log 2>&1; then echo "$$case: passed a bad input"; exit 1; fi; \
+		test ! -e $(PORT_SELFTEST)/$$case.rst || { echo "$$case: stale summary left"; exit 1; }; \
+	done
+	grep -F 'port_summary: missing column ff_late_ps' $(PORT_SELFTEST)/dropped_column.log
+	grep -F 'port_summary: line 100 (cell_code[98]): empty ss_late_ps' $(PORT_SELFTEST)/blank_figure.log
+	grep -F "port_summary: line 2000 (cell_code[1998]): non-numeric ff_late_ps 'n/a'" $(PORT_SELFTEST)/text_figure.log
+	grep -F "port_summary: line 2200 (csr_rdata[20]): ss_late_ps 'nan' is not a finite number" $(PORT_SELFTEST)/text_figure.log
+	grep -F 'port_summary: lane 5 has no ports (cell_code[1631:1360])' $(PORT_SELFTEST)/lane5_removed.log
+	grep -F "port_summary: line 9 (cell_code_7): cannot derive the lane of 'cell_code_7'" $(PORT_SELFTEST)/no_lane.log
+	grep -F "port_summary: line 2177 (cell_code[2176]): cannot derive the lane of 'cell_code[2176]'" $(PORT_SELFTEST)/no_lane.log
+	grep -F 'port_summary: group csr_error has no ports' $(PORT_SELFTEST)/group_missing.log
+
+# A missing table and a commit that is not a hash
+	! $(PORT_SUMMARY) $(PORT_SELFTEST)/no_such.csv $(PORT_SELFTEST)/missing.rst --commit $(PORT_GOOD_COMMIT) \
+		> $(PORT_SELFTEST)/missing.log 2>&1
+	grep -F 'port_summary: cannot read' $(PORT_SELFTEST)/missing.log
+	! $(PORT_SUMMARY) $(PORT_GOOD) $(PORT_SELFTEST)/commit.rst --commit HEAD > $(PORT_SELFTEST)/commit.log 2>&1
+	grep -F "port_summary: commit 'HEAD' is not a hash" $(PORT_SELFTEST)/commit.log
+	@echo "port-summary-selftest: the good table passed and every bad copy failed"
