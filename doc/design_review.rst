@@ -134,3 +134,97 @@ Findings
      - The top's analysis loads each tile with the power of the tile's own sign-off
        run and fails without it.
      - not covered yet: IR-drop analysis at the top comes with routing
+
+Clock tree review
+-----------------
+
+The clock structure of the top was redesigned after the first routed run (runs/006),
+and the changed plan (the clock-tree section of ``spec.rst``) was read against the
+requirements by a reviewer who had no part in the design. Findings CT-1 to CT-11 and
+what was done with each:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Answer
+     - Covered by
+   * - CT-1
+     - The plan aims clock slew at TT, while the spine, delay buffers and SRAM pins are
+       wired outside the builder, so no slew repair covers them.
+     - high
+     - The 60 ps bar is sign-off's clock-pin slew at TT. Our SDCs set no clock-path
+       transition limit. Leaves are cut to 24 um and 12 registers, and every other tree
+       pin is held to Liberty's limits by the electrical check at SS.
+     - signoff clocks (TT) and electrical (SS) on the routed top, runs/007
+   * - CT-2
+     - The root balances the tile pins against ``clock_top_buffer`` without either
+       branch's delay, and the plan gives no figure for the top branch.
+     - high
+     - By design, the offset is measured after the build and the early branch is
+       delayed by the balance step. The run record gives the tile pins' delay and the
+       top branch's arrival.
+     - balance log and flat insertion, runs/007
+   * - CT-3
+     - Balanced at SS only, the wire-heavy top branch and the cell-heavy tiles may part
+       at FF.
+     - high
+     - Flat timing fails on skew over 100 ps at SS and at FF alike.
+     - ``make flat-timing``, runs/007
+   * - CT-4
+     - The balance loop may bounce between early and late and has no round limit.
+     - medium
+     - The target is fixed, a point moves only when more than 0.6 of a step off, the
+       loop stops after 24 rounds and the stage now fails if points still move.
+     - balance log (converged in 9 rounds), runs/007
+   * - CT-5
+     - The tile's Liberty window (157.5 to 217.9 ps) and its flat window (45 ps wide,
+       latest 233.6 ps) differ, so a plan centred on Liberty may miss by a few ps.
+     - medium
+     - The balance aims with the Liberty view, and flat timing on the tile's own netlist
+       and SPEF is the judge of skew. The views are written from the routed tile.
+     - ``make flat-timing``, runs/007
+   * - CT-6
+     - The SRAMs are hung on the tree after it is built, early by their gate's delay,
+       and their slew is not repaired.
+     - high
+     - Each SRAM pin is a balance point of its own and is delayed to the target. Its
+       arrival is part of flat timing, and its slew of the electrical check.
+     - balance log, flat timing SRAM sinks, runs/007
+   * - CT-7
+     - A clock gate's input now runs ahead of its registers by its own tree, which
+       shortens the enable path.
+     - medium
+     - Enable paths are timed like any other path. The worst after the tree was
+       ``u_feeder_7.u_gate.u_icg/ENA`` at -111.7 ps before repair, and repair closed it.
+     - signoff slack, runs/007
+   * - CT-8
+     - Scan and data paths between groups have little delay while the groups' arrivals
+       differ, and the plan names no lockup latch.
+     - high
+     - Every chain stays in one clock, so no lockup latch is needed. Hold is repaired
+       with ``scan_enable`` free after the tree, after global route and in the ECO, and
+       sign-off times every scan input in shift at FF.
+     - signoff slack (shift, FF), runs/007
+   * - CT-9
+     - The branches share little of their path, so OCV adds to cross-group setup and
+       hold.
+     - medium
+     - Sign-off applies the 5% derate with path pessimism removal on every path, the
+       pointer and SRAM loops included.
+     - signoff slack, runs/007
+   * - CT-10
+     - BUFx12f is a costly delay element and the plan gives no count.
+     - low
+     - Not changed. The run record gives the count, and the buffers are in the power
+       and IR analyses like every other cell.
+     - runs/007 (count), signoff power and ir
+   * - CT-11
+     - A rebuild can move the figures, and the tile's share has 6.4 ps of headroom.
+     - medium
+     - ``make signoff`` runs flat timing and the port-register report and fails on skew,
+       insertion and every missing figure. Each level is built at a pinned thread count.
+     - ``make signoff``

@@ -23,6 +23,20 @@ else:
 
 with open(os.environ["GATE_JSON"]) as source:
     metrics = json.load(source)
+
+# A flow that repairs in its own hook after the stock metrics prints its figures after
+# a marker line, and those replace the metrics.
+with open(os.environ["GATE_LOG"]) as source:
+    text = source.read()
+marker = "route gate figures after repair"
+if marker in text:
+    tail = text[text.rindex(marker):]
+    for key, side in (("globalroute__timing__setup__ws", "max"), ("globalroute__timing__hold__ws", "min")):
+        found = re.search(rf"^worst slack {side} (-?[\d.]+)", tail, re.M)
+        if found:
+            metrics[key] = float(found.group(1))
+        else:
+            metrics.pop(key, None)
 for key, floor in (("globalroute__timing__setup__ws", SETUP_FLOOR_PS),
                    ("globalroute__timing__hold__ws", HOLD_FLOOR_PS)):
     if key not in metrics:

@@ -204,6 +204,7 @@ for {set round 0} {$round < 24} {incr round} {
     $round $target $early $late [expr {$late - $early}] $earliest $latest $moved]
   if {$moved == 0} break
 }
+if {$moved > 0} { error "balance: no balance after $round rounds" }
 
 # FINAL WINDOWS
 set windows [sink_windows $tile_early $tile_late]

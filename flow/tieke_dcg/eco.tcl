@@ -19,13 +19,22 @@ proc extract_corners {spef} {
   foreach corner {slow fast} { read_spef -corner $corner $spef }
 }
 
+# A path end lives only until the next search, so each is read at once.
+proc worst_path {direction corner} {
+  set path [lindex [find_timing_paths -path_delay $direction -corner $corner -sort_by_slack] 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+# Setup is read and repaired with scan_enable held at 0, as in func, and hold with it
+# free, as in the flow's other stages.
 proc report_stage {label} {
-  set setup [lindex [find_timing_paths -path_delay max -corner slow -sort_by_slack] 0]
-  set hold [lindex [find_timing_paths -path_delay min -corner fast -sort_by_slack] 0]
-  puts [format "eco: %s, setup at SS %.1f ps at %s, hold at FF %.1f ps at %s" $label \
-    [expr {[get_property $setup slack] * 1e12}] [get_full_name [get_property $setup endpoint]] \
-    [expr {[get_property $hold slack] * 1e12}] [get_full_name [get_property $hold endpoint]]]
+  set_case_analysis 0 [get_ports scan_enable]
+  lassign [worst_path max slow] setup setup_end
   report_tns -digits 1
+  unset_case_analysis [get_ports scan_enable]
+  lassign [worst_path min fast] hold hold_end
+  puts [format "eco: %s, setup at SS %.1f ps at %s, hold at FF %.1f ps at %s" $label \
+    $setup $setup_end $hold $hold_end]
   report_check_types -max_slew -max_capacitance -violators
 }
 
@@ -36,17 +45,22 @@ report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 -forma
 
 # REPAIR
 set block [ord::get_db_block]
+remove_fillers
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
-repair_timing -hold -hold_margin [expr {$eco_hold_margin_ps * 1e-12}] \
-  -setup_margin [expr {$eco_setup_margin_ps * 1e-12}] -verbose
-repair_timing -setup -setup_margin [expr {$eco_setup_margin_ps * 1e-12}] -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -verbose
+unset_case_analysis [get_ports scan_enable]
 
-# Endpoints that the repair left get a buffer of their own in front of the pin
+# Hold misses that the repair left get a buffer of their own in front of the pin
 set index 0
-foreach path [find_timing_paths -path_delay min -corner fast -slack_max [expr {$eco_hold_margin_ps * 1e-12}] -group_path_count 100] {
-  set pin [get_property $path endpoint]
+set pins {}
+foreach path [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100] {
+  lappend pins [get_property $path endpoint]
+}
+foreach pin $pins {
   set name [get_full_name $pin]
   insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -load_pins $pin \
     -buffer_name eco_hold_buffer_$index -net_name eco_hold_net_$index
@@ -54,20 +68,32 @@ foreach path [find_timing_paths -path_delay min -corner fast -slack_max [expr {$
   incr index
 }
 
-# PLACEMENT OF THE CHANGED CELLS
-# Every other cell is locked, so the legalizer moves only what the repair added or resized.
+# A clean database goes through unchanged, since the router reworks the whole die even
+# for a few new cells (about as long as the first detailed route).
 set changed {}
-set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  }
+}
+puts "eco: [llength $changed] cells added or resized"
+if {[llength $changed] == 0} {
+  global_route -end_incremental
+  write_db $::env(ECO_OUTPUT)
+  puts "eco: nothing to repair, database written unchanged"
+  exit
+}
+
+# PLACEMENT OF THE CHANGED CELLS
+# Every other cell is locked, so the legalizer moves only what the repair added or resized.
+set locked {}
+foreach inst [$block getInsts] {
+  if {$inst ni $changed && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
-puts "eco: [llength $changed] cells added or resized"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
@@ -85,12 +111,12 @@ foreach inst $changed {
     }
   }
 }
-puts "eco: wires of $touched nets removed"
+puts "eco: wires of $touched more nets removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
 if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
 detailed_route {*}$route_args
 set antenna_rounds 0
@@ -107,4 +133,6 @@ write_db $::env(ECO_OUTPUT)
 extract_corners $::env(RESULTS_DIR)/eco_after.spef
 report_stage after
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 -format end
+set_case_analysis 0 [get_ports scan_enable]
 report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 -format end
+unset_case_analysis [get_ports scan_enable]

@@ -32,7 +32,12 @@ check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_post_repair.log
 
 # SLACK AFTER REPAIR
+# The stock metrics were written before this hook, so route_gate.py reads these lines.
+# Setup is read with scan_enable held at 0, as in func, and hold with it free.
 estimate_parasitics -global_routing
+puts "route gate figures after repair"
+set_case_analysis 0 [get_ports scan_enable]
 report_worst_slack -max -digits 1
+unset_case_analysis [get_ports scan_enable]
 report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -violators

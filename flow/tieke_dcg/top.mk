@@ -13,7 +13,7 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-final
-.PHONY: top-report top-image top-check top-final-report
+.PHONY: top-report top-image top-check top-final-report top-scan-enable
 
 # TILE VIEWS
 # The newest database of the tile flow is abstracted, one corner a session.
@@ -71,7 +71,6 @@ top-route:
 # The routed database is kept as 5_2_route_pre_eco.odb and the repaired one takes its
 # place. clean_route removes both, so a new route starts the ECO afresh.
 top-eco:
-	test -f $(TOP_RESULTS)/5_2_route.odb
 	test -f $(TOP_RESULTS)/5_2_route_pre_eco.odb || mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
 	rm -f $(TOP_RESULTS)/5_2_route.odb
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
@@ -117,3 +116,11 @@ top-final-report:
 		> $(TOP_BUILD)/tieke_dcg/final/congestion.txt
 	IMAGE_GDS=$(TOP_RESULTS)/6_final.gds IMAGE_LYP=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
 		IMAGE_PNG=$(TOP_BUILD)/tieke_dcg/routed.png klayout -zz -r $(CURDIR)/flow/common/layout_image.py
+
+# The scan enable tree, timed as a signal in shift on the routed top
+top-scan-enable:
+	rm -f $(TOP_LOGS)/scan_enable.log
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/report_scan_enable.tcl RUN_LOG_NAME_STEM=scan_enable \
+		REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
+		REPORT_SDC=$(CURDIR)/constraints/tieke_dcg/shift.sdc
+	grep -q "^scan enable: pass" $(TOP_LOGS)/scan_enable.log
