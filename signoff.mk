@@ -3,7 +3,7 @@
 # signoff command at each level and then the project's own checks. Every step runs even
 # after a failure, and the last line gives the verdict of all of them.
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := fourstate tile-check top-final-check flat-timing port-insertion slvt-share scan-shift-tile scan-shift-top
+OWN_CHECKS := fourstate tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share scan-shift-tile scan-shift-top
 
 .PHONY: signoff signoff-build signoff-run signoff-checks views tile-view-files top-view-files top-final-check fourstate
 
@@ -47,7 +47,8 @@ top-final-check:
 	grep -q "^chains: pass" $(TOP_LOGS)/check_chains_final.log
 
 # VIEWS
-# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC of both levels, in build/views.
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode for both levels,
+# in build/views.
 VIEWS_OUT := $(CURDIR)/build/views
 
 views: tile-view-files top-view-files
@@ -59,7 +60,12 @@ tile-view-files: tile-views
 	cp $(TILE_RESULTS)/6_final.v $(VIEWS_OUT)/dcg_tile/dcg_tile.v
 	cp $(TILE_RESULTS)/6_final.gds $(VIEWS_OUT)/dcg_tile/dcg_tile.gds
 	cp $(TILE_RESULTS)/6_final.spef $(VIEWS_OUT)/dcg_tile/dcg_tile.spef
-	cp $(TILE_RESULTS)/6_final.sdc $(VIEWS_OUT)/dcg_tile/dcg_tile.sdc
+	for mode in func shift; do \
+		$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+			VIEW_DB=$(TILE_RESULTS)/6_final.odb VIEW_SPEF=$(TILE_RESULTS)/6_final.spef \
+			MODE_SDC=$(CURDIR)/constraints/dcg_tile/$$mode.sdc MODE_OUT=$(VIEWS_OUT)/dcg_tile/dcg_tile_$$mode.sdc || exit 1; \
+		test -s $(VIEWS_OUT)/dcg_tile/dcg_tile_$$mode.sdc || exit 1; \
+	done
 
 TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl \
 	VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
@@ -75,4 +81,9 @@ top-view-files:
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS_OUT)/tieke_dcg/tieke_dcg.v
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS_OUT)/tieke_dcg/tieke_dcg.gds
 	cp $(TOP_RESULTS)/6_final.spef $(VIEWS_OUT)/tieke_dcg/tieke_dcg.spef
-	cp $(TOP_RESULTS)/6_final.sdc $(VIEWS_OUT)/tieke_dcg/tieke_dcg.sdc
+	for mode in func shift; do \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_mode_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$$mode \
+			VIEW_DB=$(TOP_RESULTS)/6_final.odb VIEW_SPEF=$(TOP_RESULTS)/6_final.spef \
+			MODE_SDC=$(CURDIR)/constraints/tieke_dcg/$$mode.sdc MODE_OUT=$(VIEWS_OUT)/tieke_dcg/tieke_dcg_$$mode.sdc || exit 1; \
+		test -s $(VIEWS_OUT)/tieke_dcg/tieke_dcg_$$mode.sdc || exit 1; \
+	done
