@@ -1,4 +1,4 @@
-# HOLD AND SETUP ECO ON THE ROUTED TOP
+# ELECTRICAL, HOLD AND SETUP ECO ON THE ROUTED TOP
 # Timing is read on parasitics extracted from the routed database, each corner loaded
 # from the same SPEF, and the cells that the repair adds are placed, routed and extracted
 # again. The flow SDC leaves scan_enable free, so the scan paths are repaired too.
@@ -49,6 +49,9 @@ remove_fillers
 set masters {}
 foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 global_route -start_incremental
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_mode]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -verbose
