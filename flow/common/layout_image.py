@@ -24,6 +24,10 @@ while not layers.at_end():
     view.set_layer_properties(layers, props)
     layers.next()
 
+# The picture takes the die's own proportions, its long side 1600 pixels.
+view.set_config("cell-box-visible", "false")
 view.max_hier()
-view.zoom_fit()
-view.save_image(os.environ["IMAGE_PNG"], 1800, 950)
+box = view.cellview(0).cell.dbbox()
+scale = 1600 / max(box.width(), box.height())
+view.zoom_box(box)
+view.save_image(os.environ["IMAGE_PNG"], max(1, round(box.width() * scale)), max(1, round(box.height() * scale)))
