@@ -80,4 +80,20 @@ Not checked
 - The route gate (``flow/common/route_gate.py``) was shown to fail on a copy of the
   global-route log with 3 overflows and on metrics with setup at -48 ps.
 
+Empty band in the picture
+-------------------------
+
+The picture shows a band with few cells down the middle of the tile, in its north and
+south thirds. It is whitespace that global placement left, not a blockage (the tile's
+floorplan has none). Cell area counted in 18 columns and 3 rows of the core on the
+final database (6_final.odb of this run) gives 33 to 47% in the two middle columns of
+the north and south rows against 57 to 69% elsewhere, while the middle row of the same
+columns holds 69 to 83%. The rotators converge there under the output pins, and the
+placer pulled their cells toward the rows where their nets meet. The band carries the
+rotators' long horizontal wires on M2 and M4.
+
+The rotators could use it, which would lower the 83% in the middle row. We leave the
+tile as it is: it meets setup by 104.8 ps, global route has no overflow, and the tile
+is frozen with its sign-off, so a new placement would buy nothing that a check asks for.
+
 .. image:: 004_tile_route.png
