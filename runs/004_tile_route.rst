@@ -89,8 +89,8 @@ floorplan has none). Cell area counted in 18 columns and 3 rows of the core on t
 final database (6_final.odb of this run) gives 33 to 47% in the two middle columns of
 the north and south rows against 57 to 69% elsewhere, while the middle row of the same
 columns holds 69 to 83%. The rotators converge there under the output pins, and the
-placer pulled their cells toward the rows where their nets meet. The band carries the
-rotators' long horizontal wires on M2 and M4.
+placer pulled their cells toward the rows where their nets meet. In the picture the
+band is crossed by long horizontal wires on M2.
 
 The rotators could use it, which would lower the 83% in the middle row. We leave the
 tile as it is: it meets setup by 104.8 ps, global route has no overflow, and the tile
