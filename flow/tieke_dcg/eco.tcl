@@ -10,7 +10,7 @@ read_sdc $::env(TOP_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
-set eco_hold_margin_ps 4
+set eco_hold_margin_ps 8
 set eco_setup_margin_ps 4
 
 proc extract_corners {spef} {
@@ -117,6 +117,19 @@ foreach inst $changed {
 puts "eco: wires of $touched more nets removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 global_connect
+
+# The router reads the old wires of every net as its own and then reworks the whole die:
+# with only the 134 changed nets guided, the first pass still showed 200,582 violations.
+# Every signal wire is therefore removed and the whole die is routed again from the
+# guides, which takes as long as the first detailed route. The hold margin above allows
+# for the few ps that a new route moves.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  odb::dbWire_destroy [$net getWire]
+  incr rerouted
+}
+puts "eco: wires of $rerouted more nets removed, every signal net is routed again"
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set route_args [list -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1]
