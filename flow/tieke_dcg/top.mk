@@ -76,6 +76,9 @@ top-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 		ECO_INPUT=$(TOP_RESULTS)/5_2_route_pre_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb
 	test -f $(TOP_RESULTS)/5_2_route.odb
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap \
+		ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb
+	grep -q "^eco swap: after\|^eco swap: setup met" $(TOP_LOGS)/5_2_eco_swap.log
 
 top-final:
 	test -f $(TOP_RESULTS)/5_2_route.odb

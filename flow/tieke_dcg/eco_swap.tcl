@@ -1,0 +1,71 @@
+# SETUP BY THRESHOLD SWAP ON THE ROUTED TOP
+# Routing the whole die again in the ECO moves setup by a few ps. What is left is repaired
+# by swapping cells to a faster threshold of the same footprint, which keeps every wire,
+# so the database needs no new route. Any other change stops the stage.
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_OUTPUT)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_propagated_clock [all_clocks]
+set_dont_use $::env(DONT_USE_CELLS)
+set swap_setup_margin_ps 4
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_swap.spef
+foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/eco_swap.spef }
+
+proc worst {direction corner} {
+  set path [lindex [find_timing_paths -path_delay $direction -corner $corner -sort_by_slack] 0]
+  return [list [get_property $path slack] [get_full_name [get_property $path endpoint]]]
+}
+
+proc report_swap {label} {
+  set_case_analysis 0 [get_ports scan_enable]
+  lassign [worst max slow] setup setup_end
+  unset_case_analysis [get_ports scan_enable]
+  lassign [worst min fast] hold hold_end
+  puts [format "eco swap: %s, setup at SS %.1f ps at %s, hold at FF %.1f ps at %s" $label \
+    $setup $setup_end $hold $hold_end]
+  return $setup
+}
+
+# SWAP
+set block [ord::get_db_block]
+if {[report_swap before] >= 0} {
+  puts "eco swap: setup met, database unchanged"
+  exit
+}
+set cells {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  dict set cells [$inst getName] [list [$master getName] [$master getWidth] [$master getHeight]]
+}
+# The global router's callbacks need its incremental state to take a cell swap, and the
+# state is dropped again without rerouting, since no wire changes.
+global_route -start_incremental
+set_case_analysis 0 [get_ports scan_enable]
+repair_timing -setup -setup_margin $swap_setup_margin_ps -match_cell_footprint -skip_pin_swap \
+  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
+unset_case_analysis [get_ports scan_enable]
+
+# Every change must be a swap in place
+set swapped 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $cells $name]} { error "eco swap: new cell $name" }
+  set master [$inst getMaster]
+  lassign [dict get $cells $name] old_master width height
+  if {$old_master eq [$master getName]} continue
+  if {$width != [$master getWidth] || $height != [$master getHeight] ||
+      [regsub {_ASAP7_75t_(SL|L|R)$} $old_master {}] ne [regsub {_ASAP7_75t_(SL|L|R)$} [$master getName] {}]} {
+    error "eco swap: $name went from $old_master to [$master getName]"
+  }
+  puts "eco swap: $name $old_master to [$master getName]"
+  incr swapped
+}
+if {[dict size $cells] != [llength [$block getInsts]]} { error "eco swap: cells were removed" }
+puts "eco swap: $swapped cells swapped"
+report_swap after
+write_db $::env(ECO_OUTPUT)
