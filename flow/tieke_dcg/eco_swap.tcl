@@ -1,7 +1,10 @@
 # SETUP BY THRESHOLD SWAP ON THE ROUTED TOP
 # Routing the whole die again in the ECO moves setup by a few ps. What is left is repaired
 # by swapping cells to a faster threshold of the same footprint, which keeps every wire,
-# so the database needs no new route. Any other change stops the stage.
+# so the database needs no new route. Any other change stops the stage. The repair runs
+# with the global router's callbacks, which drop the wires of every net on a swapped cell,
+# so this session only writes the list of swaps, and eco_swap_apply.tcl makes them on the
+# database in a session of plain database calls.
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_OUTPUT)
@@ -33,8 +36,10 @@ proc report_swap {label} {
 
 # SWAP
 set block [ord::get_db_block]
+set swaps [open $::env(ECO_SWAPS) w]
 if {[report_swap before] >= 0} {
-  puts "eco swap: setup met, database unchanged"
+  close $swaps
+  puts "eco swap: setup met, no swap"
   exit
 }
 set cells {}
@@ -63,9 +68,10 @@ foreach inst [$block getInsts] {
     error "eco swap: $name went from $old_master to [$master getName]"
   }
   puts "eco swap: $name $old_master to [$master getName]"
+  puts $swaps [list $name $old_master [$master getName]]
   incr swapped
 }
 if {[dict size $cells] != [llength [$block getInsts]]} { error "eco swap: cells were removed" }
-puts "eco swap: $swapped cells swapped"
+close $swaps
+puts "eco swap: $swapped cells to swap"
 report_swap after
-write_db $::env(ECO_OUTPUT)

@@ -76,9 +76,12 @@ top-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 		ECO_INPUT=$(TOP_RESULTS)/5_2_route_pre_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb
 	test -f $(TOP_RESULTS)/5_2_route.odb
+	rm -f $(TOP_RESULTS)/eco_swaps.txt
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap \
-		ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb
+		ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb ECO_SWAPS=$(TOP_RESULTS)/eco_swaps.txt
 	grep -q "^eco swap: after\|^eco swap: setup met" $(TOP_LOGS)/5_2_eco_swap.log
+	ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb ECO_SWAPS=$(TOP_RESULTS)/eco_swaps.txt \
+		openroad -no_init -no_splash -exit $(CURDIR)/flow/tieke_dcg/eco_swap_apply.tcl
 
 top-final:
 	test -f $(TOP_RESULTS)/5_2_route.odb
