@@ -182,7 +182,7 @@ what was done with each:
      - balance log (converged in 9 rounds), runs/007
    * - CT-5
      - The tile's Liberty window (157.5 to 217.9 ps) and its flat window (45 ps wide,
-       latest 233.6 ps) differ, so a plan centred on Liberty may miss by a few ps.
+       latest 233.6 ps in its own run) differ, so a plan centred on Liberty may miss by a few ps.
      - medium
      - The balance aims with the Liberty view, and flat timing on the tile's own netlist
        and SPEF is the judge of skew. The views are written from the routed tile.

@@ -431,19 +431,21 @@ top's gated groups spread by up to 35 ps (the DWA gates' trees) and are centred 
 target within 12 ps, so they fall inside the tiles' window and the skew stays near the
 tiles' own spread plus the tile pins' mismatch.
 
-Insertion budget:
+Insertion budget, with the figures of the routed top (runs/007):
 
-============================================  ========  =========================
+============================================  ========  ================================
 Segment                                       Budget    Measured
-============================================  ========  =========================
-Pin to a tile clock pin, balance included     300 ps    see runs/007
-Tile clock pin to its latest register         240 ps    233.6 ps (runs/006, flat)
+============================================  ========  ================================
+Pin to a tile clock pin, balance included     300 ps    255.7 to 270.1 ps
+Tile clock pin to its latest register         240 ps    233.6 ps (tile's own run, runs/004)
 Margin                                        55 ps
-Pin to any register or SRAM                   595 ps    see runs/007
-============================================  ========  =========================
+Pin to any register or SRAM (flat)            595 ps    484.1 ps at SS, 310.5 ps at FF
+============================================  ========  ================================
 
-The tile's share was 230 ps in the first plan. Its routed tree reaches 233.6 ps, so the
-share is set to the measured figure rounded up, and the top's share stays at 300 ps.
+The tile's share was 230 ps in the first plan. Its routed tree reaches 233.6 ps in its
+own run, so the share is set to the measured figure rounded up, and the top's share stays
+at 300 ps. Flat skew over every register and SRAM is 69.8 ps at SS and 50.3 ps at FF, of
+which the tiles' own registers take 45.3 ps and 41.2 ps.
 
 Power grid
 ----------

@@ -128,3 +128,23 @@ the classes that stock blocks also show.
      - 0
      - 2,148.7
      - signoff.csv
+   * - tile sign-off on its own bench (full-rate workload)
+     - tile
+     - SIGNOFF PASS, recorded
+     - +104.8
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 2,148.7
+     - signoff.csv
+   * - top clock tree by design, scan enable tree, ECO, full top sign-off
+     - top
+     - GDS, sign-off FAIL (hold, clock slew, VSS drop)
+     - +20.9
+     - 0
+     - -7.7
+     - 0
+     - 0
+     - 1,886.4 of cells
+     - 007_top_closure.rst

@@ -1,0 +1,369 @@
+Tieke-DCG integration notes
+===========================
+
+``tieke_dcg`` is delivered as one hard block. Every cycle of ``clk_core`` (888.8 ps,
+1.125 GHz) it takes eight I/Q samples on its west edge and drives the 2,176 cell-code
+lines of the DAC array from its east edge. A register port on ``clk_csr`` (4.0 ns) sits
+on the north edge. The function is described in ``spec.rst`` and the ports and registers
+in ``interface.rst``. Every figure here names its run record in ``runs/`` and the commit
+of the layout it was measured on. Where a figure does not exist yet, we say so.
+
+**The block is not signed off yet.** The open rows are listed under `Open items`_.
+
+Block at its boundary
+---------------------
+
+The die is 130.464 x 455.760 um, and the top logic fills an 18.6 um band between the
+SRAMs and the tiles (runs/003, 4548dbc, unchanged in the routed layout of runs/006,
+eef68ca). The eight tiles (``dcg_tile``, 87.972 x 45.066 um in the LEF of runs/004,
+b2a50f5) form one column on the east side with tile 0 at the north. The eight table
+SRAMs (``fakeram_256x64``, 16.720 x 42.000 um) sit against the west core edge, each
+centred beside its tile. A 5.3 um strip east of the tiles holds the cell-code port
+buffers. The lower left corners in the final layout of runs/006 (eef68ca), which runs/007 keeps,
+are, in um:
+
+====  ============  ===============  ===========  =====================  ===============  ===========
+Lane  Tile          Tile corner      Orientation  SRAM                   SRAM corner      Orientation
+====  ============  ===============  ===========  =====================  ===============  ===========
+0     ``u_tile_0``  37.152, 399.600  R0           ``u_table_0.u_ram``    1.080, 401.088   MY
+1     ``u_tile_1``  37.152, 343.440  R0           ``u_table_1.u_ram``    1.080, 344.928   MY
+2     ``u_tile_2``  37.152, 287.280  R0           ``u_table_2.u_ram``    1.080, 288.768   MY
+3     ``u_tile_3``  37.152, 231.120  R0           ``u_table_3.u_ram``    1.080, 232.608   MY
+4     ``u_tile_4``  37.152, 174.960  R0           ``u_table_4.u_ram``    1.080, 176.448   MY
+5     ``u_tile_5``  37.152, 118.800  R0           ``u_table_5.u_ram``    1.080, 120.288   MY
+6     ``u_tile_6``  37.152, 62.640   R0           ``u_table_6.u_ram``    1.080, 64.128    MY
+7     ``u_tile_7``  37.152, 6.480    R0           ``u_table_7.u_ram``    1.080, 7.968     MY
+====  ============  ===============  ===========  =====================  ===============  ===========
+
+The ports are listed by group below, with the budgets of
+``constraints/tieke_dcg/func.sdc``. A budget of "0 to 400 ps" is a minimum delay of 0 and
+a maximum of 400 ps outside the block (see `Port budgets`_).
+
+=========================================================  =====  =============  =====  ============  ==============================
+Ports                                                      Dir    Width          Edge   Clock         Budget outside the block
+=========================================================  =====  =============  =====  ============  ==============================
+``clk_core``                                               in     1              west                 period 888.8 ps
+``clk_csr``                                                in     1              north                period 4.0 ns, asynchronous
+``iq_i``, ``iq_q``                                         in     128 each       west   ``clk_core``  input, 0 to 400 ps
+``cell_code``                                              out    2176           east   ``clk_core``  output, 0 to 311 ps
+``csr_req``, ``csr_write``, ``csr_addr``, ``csr_wdata``    in     1, 1, 4, 32    north  ``clk_csr``   input, 0 to 2.0 ns
+``csr_ack``, ``csr_error``, ``csr_rdata``                  out    1, 1, 32       north  ``clk_csr``   output, 0 to 2.0 ns
+``rst_core_n``, ``rst_csr_n``                              in     1 each         north  asynchronous  none (see `Reset`_)
+``scan_mode``                                              in     1              north  static        held at 0 or 1
+``scan_enable``                                            in     1              north  ``clk_core``  held at 0 (func) or 1 (shift)
+``scan_in[7:0]``                                           in     8              north  ``clk_core``  input, 0 to 400 ps
+``scan_in[8]``                                             in     1              north  ``clk_csr``   input, 0 to 2.0 ns
+``scan_out[7:0]``                                          out    8              south  ``clk_core``  output, 0 to 400 ps
+``scan_out[8]``                                            out    1              south  ``clk_csr``   output, 0 to 2.0 ns
+``VDD``, ``VSS``                                           inout  6 straps each  M9                   see `Power and supply`_
+=========================================================  =====  =============  =====  ============  ==============================
+
+Pin sides and order
+-------------------
+
+Signal pins are 0.240 x 0.024 um on M4 at the east and west edges and 0.024 x 0.240 um on
+M5 at the north and south edges. Positions below are pin centres in the abstract LEF of
+runs/006 (eef68ca), written by ``make views``.
+
+- East. ``cell_code`` runs in index order from north to south, which is the DAC array's
+  cell order, from ``cell_code[0]`` at y = 443.676 um to ``cell_code[2175]`` at
+  y = 7.500 um. Each pin is level with the tile pin that drives it, so lane l occupies
+  the height of tile l.
+- West. The 32 sample pins of a lane lie beside the north half of its tile, from south to
+  north ``iq_q[16l]`` to ``iq_q[16l+15]`` and then ``iq_i[16l]`` to ``iq_i[16l+15]``.
+  ``clk_core`` is at mid height (y = 227.868 um).
+- North. From x = 2.076 to 36.156 um, west to east: ``clk_csr``, ``rst_csr_n``,
+  ``csr_req``, ``csr_write``, ``csr_addr[0]`` to ``[3]``, ``csr_wdata[0]`` to ``[31]``,
+  ``csr_ack``, ``csr_error``, ``csr_rdata[0]`` to ``[31]``, ``scan_in[8]``,
+  ``rst_core_n``, ``scan_mode`` and ``scan_enable``. ``scan_in[0]`` to ``scan_in[7]`` lie
+  further east (x = 42.636 to 119.628 um), each straight above its input on tile 0.
+- South. ``scan_out[0]`` to ``scan_out[8]``, west to east from x = 2.076 to 36.156 um.
+- Supplies. Six VDD and six VSS straps on M9, described under `Power and supply`_.
+
+====  ==================  =======================  ========================  ==================
+Lane  ``cell_code`` bits  East edge, y (um)        ``iq_q``, ``iq_i`` bits   West edge, y (um)
+====  ==================  =======================  ========================  ==================
+0     0 to 271            443.676 down to 400.620  0 to 15                   423.132 to 443.676
+1     272 to 543          387.516 down to 344.460  16 to 31                  366.972 to 387.516
+2     544 to 815          331.356 down to 288.300  32 to 47                  310.812 to 331.356
+3     816 to 1087         275.196 down to 232.140  48 to 63                  254.652 to 275.196
+4     1088 to 1359        219.036 down to 175.980  64 to 79                  198.492 to 219.036
+5     1360 to 1631        162.876 down to 119.820  80 to 95                  142.332 to 162.876
+6     1632 to 1903        106.716 down to 63.660   96 to 111                 86.172 to 106.716
+7     1904 to 2175        50.556 down to 7.500     112 to 127                30.012 to 50.556
+====  ==================  =======================  ========================  ==================
+
+Clock insertion
+---------------
+
+The interpolator and the DAC array balance their clocks to the block's insertion delay.
+All figures are late arrivals with the 5% derate, from flat timing across both levels on
+the final netlists and SPEF. Over every ``clk_core`` register and SRAM the insertion is
+414.3 to 484.1 ps at SS and 260.2 to 310.5 ps at FF, a skew of 69.8 ps at SS and
+50.3 ps at FF against the 100 ps limit (runs/007, 4db5c84). There are no TT figures,
+because flat timing runs at SS and FF only.
+
+The table below is the output of ``scripts/port_summary.py`` on the committed table of
+run 007 (``runs/007_port_insertion.csv``, commit 4db5c84). It is replaced as a whole by
+the output of ``make port-summary`` (``build/flat_timing/port_summary.rst``) once a later
+port-insertion run is accepted.
+
+.. PORT SUMMARY BEGIN. Replace up to PORT SUMMARY END with a new port_summary.rst.
+
+.. Written by scripts/port_summary.py. Regenerate it instead of editing it.
+
+Late clock insertion at the register that launches each output port, in ps, from
+``runs/007_port_insertion.csv`` (commit ``4db5c84``). Lane l holds ``cell_code`` bits
+272l to 272l+271.
+
+==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
+Group               Ports  Registers  Clock              SS min  SS max  SS mean  FF min  FF max  FF mean
+==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
+cell_code            2176       2176  clk_core            436.6   457.0    446.8   260.7   286.1    273.5
+csr_ack                 1          1  clk_csr             119.8   119.8    119.8    67.4    67.4     67.4
+csr_error               1          1  clk_csr             127.5   127.5    127.5    72.5    72.5     72.5
+csr_rdata              32         32  clk_csr             126.8   127.6    127.3    71.9    72.6     72.4
+scan_out                9          9  clk_core, clk_csr   127.8   474.6    435.1    72.3   302.9    276.3
+scan_out, clk_core      8          8  clk_core            471.0   474.6    473.5   299.4   302.9    301.8
+scan_out, clk_csr       1          1  clk_csr             127.8   127.8    127.8    72.3    72.3     72.3
+cell_code, lane 0     272        272  clk_core            450.9   457.0    453.6   280.1   286.1    282.7
+cell_code, lane 1     272        272  clk_core            440.7   446.8    443.4   270.7   276.6    273.2
+cell_code, lane 2     272        272  clk_core            436.6   442.7    439.3   260.7   266.6    263.2
+cell_code, lane 3     272        272  clk_core            448.2   454.3    450.9   272.3   278.2    274.9
+cell_code, lane 4     272        272  clk_core            439.7   445.8    442.4   265.7   271.6    268.2
+cell_code, lane 5     272        272  clk_core            450.6   456.7    453.3   269.9   275.9    272.5
+cell_code, lane 6     272        272  clk_core            439.4   445.5    442.1   270.8   276.7    273.3
+cell_code, lane 7     272        272  clk_core            447.0   453.1    449.7   277.7   283.6    280.3
+==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
+
+.. PORT SUMMARY END
+
+The early figures of every port are in the same CSV (``ss_early_ps``, ``ff_early_ps``).
+Note that the input ports have no launching register inside the block, so they do not
+appear in this table.
+
+Port budgets
+------------
+
+Budgets count from the mean clock arrival at the top's own ``clk_core`` registers (the
+tiles' and the SRAMs' excluded), because the neighbours balance to our insertion delay.
+That mean is 415.1 ps at SS and 259.8 ps at FF in the final layout (runs/007, 4db5c84).
+The SDCs find it with ``at_mean_arrival`` from the sign-off tool's ``sdc.tcl``, which
+takes the register nearest the mean as the reference. In sign-off's sessions, one corner
+each, that is ``u_dwa.u_slot_b.prefix_held[48]`` at SS and ``u_dwa.u_slot_a.prefix_held[42]``
+at FF. Note that at FF the feeders of lanes 5 to 7 are clocked up to 67 ps after that
+reference, which is why hold at their I/Q inputs is still open.
+
+The SoC must meet the following, with the maximum at SS and the minimum at FF:
+
+- At an input, data must reach the pin at least 0 ps and at most the maximum of the
+  budget after the clock edge at the reference arrival (400 ps for ``iq_i``, ``iq_q`` and
+  ``scan_in[7:0]``, 2.0 ns for the ``csr_*`` inputs and ``scan_in[8]``).
+- At an output, the path from the pin to the SoC's capture register, setup included, can
+  take at most 311 ps (``cell_code``), 400 ps (``scan_out[7:0]``) or 2.0 ns (``csr_*``
+  outputs, ``scan_out[8]``), measured to the next edge at the reference arrival. The
+  capture register's hold requirement at the pin must not exceed 0 ps.
+- The resets have no budget at the pin. Inside, each is bounded at 888.8 ps to the first
+  stage of its synchronizers, with no hold check.
+- In ``shift`` both clocks run at 10 ns and the port budgets are the same
+  (``constraints/tieke_dcg/shift.sdc``).
+
+The block was timed with the following drivers, loads and margins (``func.sdc``,
+``shift.sdc`` and ``signoff/tieke_dcg.toml``). An SoC driver weaker than the one assumed,
+or a heavier load, must be timed again with the block's Liberty.
+
+========================  ==============================================================
+Item                      Value
+========================  ==============================================================
+Driver at every input     ``BUFx4f_ASAP7_75t_R``
+Load at every output      10 fF
+Clock uncertainty         27 ps setup, 8 ps hold, both clocks, both modes
+On-chip variation         5% on cells and nets, 10% on the SRAM, whose view is typical only
+Corners                   setup at SS (0.63 V, 100 C), hold at SS and FF (0.77 V, 0 C)
+========================  ==============================================================
+
+Reset
+-----
+
+Both resets are asynchronous and low-active, and both clocks must run while either is
+asserted. Each reset is synchronized inside the block for every domain that it resets.
+
+- Start ``clk_core`` and ``clk_csr``.
+- Assert ``rst_core_n`` for at least 8 ``clk_core`` cycles and ``rst_csr_n`` for at least
+  6 ``clk_csr`` cycles. The two may overlap in any way.
+- Release both. ``spec.rst`` places no order on the releases. The first register access may
+  start in the first ``clk_csr`` cycle after ``rst_csr_n`` rises, but an access that
+  arrives while the core domain is still in reset, including its synchronizer cycles
+  after ``rst_core_n`` rises, ends with ``csr_error``. The SoC should therefore release
+  ``rst_core_n`` first, or its software should repeat a first access that ends with
+  ``csr_error``.
+- The block leaves reset muted, with ``CTRL.MUTE`` and ``STATUS.MUTED`` set, the muted
+  code on every lane (lane bit 268 set, all others clear) and the DWA pointers at zero.
+- Write the tables while muted, then clear ``CTRL.MUTE``. Reset does not clear the
+  tables, and a live sample can address any of the 256 words, so every word must be
+  written before the first unmute.
+
+A ``rst_core_n`` that arrives during a table write leaves the addressed word undefined in
+every copy, and that word must be written again.
+
+Register port
+-------------
+
+The register port is a four-phase request/acknowledge handshake in ``clk_csr``. The
+protocol, the register map and every refused access are given in ``interface.rst`` and
+are not repeated here.
+
+Test
+----
+
+``scan_mode`` is a static input, 0 in functional operation and 1 through scan shift and
+capture. It also holds the SRAM chip and write enables off, so test never writes a table.
+``scan_enable`` selects shift and is the test enable of every clock gate. Shift runs at
+100 MHz, with both clocks at 10 ns in ``shift.sdc``. Only ``func`` and ``shift`` are timed,
+and no SDC covers capture. After a test, both resets must be applied before functional
+use, since every register then holds pattern data.
+
+Chains 0 to 7 enter tile 0 from the north, pass through tiles 0 to 7 in order and then
+through the top's ``clk_core`` registers, and leave at the south edge. Chain 8 holds the
+80 ``clk_csr`` registers, so no chain crosses domains. The tile segments are 257 or 258
+flops (runs/004, b2a50f5). The top registers come from the chain check on the final
+database, and the lengths and inversions from ``make scan-shift-top`` on the final
+netlists (runs/006, eef68ca). Run 007 reorders the top registers within each chain by
+clock group and keeps every chain's members, and ``make scan-shift-top`` passes on its
+final netlists. An inverted chain delivers the complement of the data
+shifted in.
+
+=====  ========  =============  =============  ======  =======  ===============================
+Chain  Clock     Tile segments  Top registers  Length  Inverts  Ports
+=====  ========  =============  =============  ======  =======  ===============================
+0      clk_core  8 x 257        192            2,248   no       ``scan_in[0]``, ``scan_out[0]``
+1      clk_core  8 x 258        192            2,256   no       ``scan_in[1]``, ``scan_out[1]``
+2      clk_core  8 x 257        192            2,248   no       ``scan_in[2]``, ``scan_out[2]``
+3      clk_core  8 x 258        192            2,256   no       ``scan_in[3]``, ``scan_out[3]``
+4      clk_core  8 x 258        192            2,256   no       ``scan_in[4]``, ``scan_out[4]``
+5      clk_core  8 x 257        191            2,247   yes      ``scan_in[5]``, ``scan_out[5]``
+6      clk_core  8 x 258        191            2,255   yes      ``scan_in[6]``, ``scan_out[6]``
+7      clk_core  8 x 258        191            2,255   yes      ``scan_in[7]``, ``scan_out[7]``
+8      clk_csr   none           80             80      no       ``scan_in[8]``, ``scan_out[8]``
+Total                                          18,101
+=====  ========  =============  =============  ======  =======  ===============================
+
+Shift timing on the flat netlists is +609.4 ps of setup at SS and -21.8 ps of hold at FF
+on ``clk_csr`` inputs (runs/007, 4db5c84). The hold miss is open. No test patterns or
+fault coverage figures exist yet.
+
+Power and supply
+----------------
+
+=============================================  =======================  =======================
+Figure                                         Value                    Source
+=============================================  =======================  =======================
+Power on the workload, whole block, at TT      162 mW                   runs/007, 4db5c84
+Power of one tile, full-rate workload          13.52 mW                 tile's run, signoff.csv
+Power of one SRAM                              3 mW, assumed            tieke_dcg.limits.toml
+Mean current per rail (162 mW at 0.7 V)        about 230 mA             runs/007, 4db5c84
+Static drop, top grid (share 2.0%)             1.84% VDD, 2.04% VSS     runs/007, 4db5c84
+Static drop, tile (share 1.0%)                 0.43% VDD, 0.47% VSS     tile's run, signoff.csv
+Dynamic drop, peak current, electromigration   not analysed
+=============================================  =======================  =======================
+
+The block's figure counts every tile at the power of its own bench, which streams at full
+rate for its whole run, while the top's workload run streams about 13% of its time.
+The activity comes from runs without cell delays, so glitch power is left out, and the
+SRAMs count only with their Liberty and the assumed 3 mW, so power and drop are
+estimates. The top's drop on VSS is 0.04 points over its share, at ``u_tile_2``, and
+with the tile's own 0.47% the block stays under 3% on each rail.
+
+The supply pins are twelve straps on M9, 1.6 um wide and running from y = 1.071 to
+454.689 um. VSS straps start at x = 4.28, 25.88, 47.48, 69.08, 90.68 and 112.28 um, and
+VDD straps at x = 7.48, 29.08, 50.68, 72.28, 93.88 and 115.48 um (pitch 21.6 um). The
+block's 3% static drop per rail is shared as 2.0% for the top grid and 1.0% inside the
+tile, and the analysis held every strap at the ideal supply. The SoC grid must therefore
+connect every one of the twelve straps, and its own drop up to the straps comes on top
+of the block's 3% and must be budgeted by the SoC.
+
+Layers
+------
+
+====================  ==================================================================
+Layers                Use in the block
+====================  ==================================================================
+M1, M2                standard-cell rails
+M2 to M6              signals inside the tiles
+M2 to M7              signals at the top
+M4, M5                signal pins (M4 east and west, M5 north and south)
+M5, M6                supply straps at 5.4 um, as in the tile
+M7                    supply straps at 10.8 um, tied to every tile's M6 supply pins
+M8, M9                supply straps over the whole die at 21.6 um, supply pins on M9
+====================  ==================================================================
+
+The abstract LEF obstructs M1 to M9 over the whole die, so the SoC cannot route across
+the block on any of them. Only the Pad layer above M9 is left free. The block was timed and checked with no
+wiring above it.
+
+Hand-off views
+--------------
+
+``make views`` writes the views of both levels to ``build/views/``. The block's own views
+are in ``build/views/tieke_dcg/``, taken from the final database of the top (runs/007,
+4db5c84).
+
+==============  =======================  ======================================================
+View            File                     Made from
+==============  =======================  ======================================================
+GDS             ``tieke_dcg.gds``        the top's final GDS, merged with the tile's final GDS.
+                                         The kit has no SRAM layout, so ``fakeram_256x64`` is
+                                         an empty cell
+LEF             ``tieke_dcg.lef``        ``write_abstract_lef -bloat_occupied_layers`` on the
+                                         final database: pins, M9 supply straps, and M1 to M9
+                                         obstructed over the die
+Netlist         ``tieke_dcg.v``          the final netlist. ``dcg_tile`` and
+                                         ``fakeram_256x64`` are instantiated but not defined.
+                                         The tile's netlist is ``dcg_tile/dcg_tile.v``.
+                                         Simulation must use ``tb/models/fakeram_256x64.sv``,
+                                         because the kit's model ORs each write into the old
+                                         word
+SPEF            ``tieke_dcg.spef``       the final SPEF of the top, one set of RC rules for
+                                         both corners. The tiles' parasitics are in the
+                                         tile's own SPEF
+SDC, func       ``tieke_dcg_func.sdc``   ``constraints/tieke_dcg/func.sdc`` read on the final
+                                         database and SPEF and written out again, with the
+                                         reference pins of the port budgets resolved, so it
+                                         needs nothing from the sign-off tool
+SDC, shift      ``tieke_dcg_shift.sdc``  the same for ``shift.sdc``
+Liberty, SS     ``tieke_dcg_ss.lib``     ``write_timing_model`` on the final database and SPEF
+                                         with the SS libraries (0.63 V, 100 C) and
+                                         ``views.sdc``
+Liberty, FF     ``tieke_dcg_ff.lib``     the same with the FF libraries (0.77 V, 0 C)
+==============  =======================  ======================================================
+
+``views.sdc`` sets the two clocks and nothing else, with no driving cell, derate or port
+budget, and it leaves ``scan_enable`` and ``scan_mode`` free, so the Liberty keeps both
+the functional and the shift arcs. There is no TT Liberty for the top. The SRAM has a
+typical view only, which both corners read. Every Liberty figure that passes through an
+SRAM therefore rests on that typical model. Sign-off covers it with the 10% SRAM derate
+of the mode SDCs, but the Liberty itself carries no derate, so such a figure is an
+estimate.
+
+Open items
+----------
+
+The block is not signed off. The rows below are those of ``signoff/pending``, from the
+top's full sign-off run and the project's flat timing on 4db5c84 (runs/007). A row leaves
+this table when it leaves that file.
+
+========================  ==================================================  =================
+Row                       Open item                                           Run
+========================  ==================================================  =================
+``tieke_dcg:slack``       hold at FF, -7.7 ps on 49 of 4,827 endpoints, I/Q    runs/007, 4db5c84
+                          inputs of lanes 5 to 7; setup at SS is +20.9 ps
+``tieke_dcg:clocks``      clock-pin slew at TT, 61.2 ps against 60 ps on       runs/007, 4db5c84
+                          14 of 1,613 pins (DWA count registers)
+``tieke_dcg:ir``          static drop on VSS, 2.04% against the top's 2.0%     runs/007, 4db5c84
+``flat_timing``           hold -5.1 ps at FF in func, -21.8 ps in shift on     runs/007, 4db5c84
+                          ``clk_csr`` inputs; skew 69.8 ps at SS passes
+========================  ==================================================  =================
+
+Beyond those rows, ``make signoff`` has not yet run in one piece from a clean checkout,
+and the following figures do not exist yet: any TT figure of the top's timing, dynamic
+drop, and test patterns with their fault coverage.
