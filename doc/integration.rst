@@ -327,9 +327,10 @@ SPEF            ``tieke_dcg.spef``       the final SPEF of the top, one set of R
                                          both corners. The tiles' parasitics are in the
                                          tile's own SPEF
 SDC, func       ``tieke_dcg_func.sdc``   ``constraints/tieke_dcg/func.sdc`` read on the final
-                                         database and SPEF and written out again, with the
-                                         reference pins of the port budgets resolved, so it
-                                         needs nothing from the sign-off tool
+                                         database and SPEF with the SS libraries and written
+                                         out again, with the reference pins of the port
+                                         budgets resolved at SS, so it needs nothing from
+                                         the sign-off tool
 SDC, shift      ``tieke_dcg_shift.sdc``  the same for ``shift.sdc``
 Liberty, SS     ``tieke_dcg_ss.lib``     ``write_timing_model`` on the final database and SPEF
                                          with the SS libraries (0.63 V, 100 C) and
