@@ -1,5 +1,5 @@
 # MODE SDC FOR HAND-OFF
-# The mode SDCs place the port budgets at the mean register clock arrival through a helper
+# The mode SDCs place the port budgets at the mean register clock arrival through a procedure
 # of the sign-off tool, so the hand-off copy is written from a session that has read them
 # on the final layout, with each reference pin resolved.
 read_db $::env(VIEW_DB)
