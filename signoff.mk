@@ -1,35 +1,51 @@
 # FULL SIGN-OFF
 # make signoff rebuilds both levels from synthesis to GDS, writes the views, runs the
-# signoff command at each level and then the project's own checks. Every step runs even
-# after a failure, and the last line gives the verdict of all of them.
+# signoff command at each level and then the project's own checks. The tile's sign-off
+# runs beside the top's build, and the top's sign-off beside the own checks, since
+# neither pair reads what the other writes; each flow keeps its pinned thread count, so
+# the layout is the same as in a serial run. Every step runs even after a failure, and the
+# exit status gives the verdict of all of them.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := fourstate tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share scan-shift-tile scan-shift-top
 
-.PHONY: signoff signoff-build signoff-run signoff-checks views tile-view-files top-view-files top-final-check fourstate
+.PHONY: signoff signoff-build signoff-tile-build signoff-top-build signoff-run signoff-run-tile signoff-run-top
+.PHONY: signoff-checks views tile-view-files top-view-files top-final-check fourstate
 
 signoff:
-	$(MAKE) --no-print-directory signoff-build
-	$(MAKE) --no-print-directory -k signoff-run signoff-checks
-
-signoff-build:
-	$(MAKE) --no-print-directory tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
-	$(MAKE) --no-print-directory top-synth top-floorplan top-place top-cts top-route top-eco top-final
-	$(MAKE) --no-print-directory views
-
-signoff-run:
-	mkdir -p $(SIGNOFF_OUT)
+	$(MAKE) --no-print-directory signoff-tile-build
 	status=0; \
-	signoff run signoff/dcg_tile.toml --out $(SIGNOFF_OUT)/dcg_tile > $(SIGNOFF_OUT)/dcg_tile.log 2>&1 || status=1; \
-	tail -3 $(SIGNOFF_OUT)/dcg_tile.log; \
-	signoff run signoff/tieke_dcg.toml --out $(SIGNOFF_OUT)/tieke_dcg > $(SIGNOFF_OUT)/tieke_dcg.log 2>&1 || status=1; \
-	tail -3 $(SIGNOFF_OUT)/tieke_dcg.log; \
+	$(MAKE) --no-print-directory -k -j2 signoff-top-build signoff-run-tile || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-run-top signoff-checks || status=1; \
 	exit $$status
+
+signoff-build: signoff-tile-build
+	$(MAKE) --no-print-directory signoff-top-build
+
+signoff-tile-build:
+	$(MAKE) --no-print-directory -j1 tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
+
+# The steps of each build run one after the other (-j1), also under make -j2 above.
+signoff-top-build:
+	$(MAKE) --no-print-directory -j1 top-synth top-floorplan top-place top-cts top-route top-eco top-final
+	$(MAKE) --no-print-directory -j1 views
+
+signoff-run: signoff-run-tile signoff-run-top
+
+signoff-run-tile:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/dcg_tile.toml --out $(SIGNOFF_OUT)/dcg_tile > $(SIGNOFF_OUT)/dcg_tile.log 2>&1; \
+	status=$$?; tail -3 $(SIGNOFF_OUT)/dcg_tile.log; exit $$status
+
+signoff-run-top:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/tieke_dcg.toml --out $(SIGNOFF_OUT)/tieke_dcg > $(SIGNOFF_OUT)/tieke_dcg.log 2>&1; \
+	status=$$?; tail -3 $(SIGNOFF_OUT)/tieke_dcg.log; exit $$status
 
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+		if $(MAKE) --no-print-directory -j1 $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \
 		else \
 			echo "$$check: FAIL (see $(SIGNOFF_OUT)/$$check.log)"; status=1; \

@@ -126,23 +126,15 @@ figure unannotated_drivers [llength $unannotated] {*}[lrange $unannotated 0 4]
 figure partially_annotated_drivers [llength $partial] {*}[lrange $partial 0 4]
 figure unloaded_drivers [llength $unloaded]
 
-# CONSTRAINTS
-# With the tree built, the SDC propagates every clock and sets the port budgets from it.
-set ::clock_tree_built 1
-puts "FLAT SDC BEGIN"
-read_sdc $sdc
-puts "FLAT SDC END"
-
-# The SDC's port budgets count from these registers. Here the tiles' and the SRAMs' registers
-# take part in the mean, which a top-level run with the tiles as macros leaves out.
-foreach key [lsort [array names ::clock_arrival::chosen]] {
-  figure port_reference {*}[split $key ,]
-}
-
 # CLOCK GATES HELD OPEN
 # OpenSTA passes no rising edge through an ICG whose SE is held at 1, which leaves every
 # register behind it unclocked in shift. The scan enable's case analysis is moved from the
 # port to the flop pins that it reaches, and the gates' own SE pins are left free and untimed.
+# This happens while the SDC is read, at its set_case_analysis on the port, so that the
+# gated registers count in the mean clock arrival that the port budgets take, as in
+# sign-off's shift run (its mean is the same in both modes). Moved after the SDC, as up
+# to runs/007, the shift budgets of clk_csr counted from a register 39 ps before that
+# mean at FF (u_csr_reset_sync.sync_reset_n), and scan_in[8] read -21.8 ps of hold.
 proc held_gate_enables {} {
   set held {}
   foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
@@ -154,23 +146,63 @@ proc held_gate_enables {} {
   return $held
 }
 
-set freed [held_gate_enables]
-set enable [get_ports -quiet scan_enable]
-if {[llength $freed] && [llength $enable]} {
-  set values {}
-  foreach pin [get_fanout -from $enable -flat -trace_arcs all] {
-    if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match BUF* $cell] || [string match INV* $cell] || [string match ICG* $cell]} continue
-    dict lappend values [sta::pin_sim_logic_value $pin] $pin
+proc set_case_raw {value objects} {
+  if {[info commands sdc_set_case_analysis_unwrapped] ne ""} {
+    sdc_set_case_analysis_unwrapped $value $objects
+  } else {
+    set_case_analysis $value $objects
   }
-  unset_case_analysis $enable
-  dict for {value pins} $values {
-    if {$value in {0 1}} {
-      set_case_analysis $value $pins
+}
+
+proc free_held_gates {} {
+  set freed [held_gate_enables]
+  set enable [get_ports -quiet scan_enable]
+  if {[llength $freed] && [llength $enable]} {
+    set values {}
+    foreach pin [get_fanout -from $enable -flat -trace_arcs all] {
+      if {[get_property $pin is_port] || [get_property $pin direction] ne "input"} continue
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      if {[string match BUF* $cell] || [string match INV* $cell] || [string match ICG* $cell]} continue
+      dict lappend values [sta::pin_sim_logic_value $pin] $pin
+    }
+    unset_case_analysis $enable
+    dict for {value pins} $values {
+      if {$value in {0 1}} {
+        set_case_raw $value $pins
+      }
+    }
+  }
+  return $freed
+}
+
+# CONSTRAINTS
+# With the tree built, the SDC propagates every clock and sets the port budgets from it.
+set ::clock_tree_built 1
+set freed {}
+rename set_case_analysis sdc_set_case_analysis_unwrapped
+proc set_case_analysis {value objects} {
+  sdc_set_case_analysis_unwrapped $value $objects
+  foreach object $objects {
+    if {[get_full_name $object] eq "scan_enable"} {
+      lappend ::freed {*}[free_held_gates]
+      break
     }
   }
 }
+puts "FLAT SDC BEGIN"
+set sdc_error [catch {read_sdc $sdc} sdc_message]
+puts "FLAT SDC END"
+rename set_case_analysis {}
+rename sdc_set_case_analysis_unwrapped set_case_analysis
+if {$sdc_error} { error $sdc_message }
+lappend freed {*}[free_held_gates]
+
+# The SDC's port budgets count from these registers. Here the tiles' and the SRAMs' registers
+# take part in the mean, which a top-level run with the tiles as macros leaves out.
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  figure port_reference {*}[split $key ,]
+}
+
 figure untimed_gate_enables [llength $freed]
 figure held_gate_enables [llength [held_gate_enables]]
 

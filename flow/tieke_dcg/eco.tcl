@@ -5,10 +5,7 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set eco_hold_margin_ps 8
 set eco_setup_margin_ps 4
@@ -17,6 +14,18 @@ proc extract_corners {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
   foreach corner {slow fast} { read_spef -corner $corner $spef }
+}
+
+# The port budgets count from the register nearest the mean clock arrival, so the SDC is
+# read after the parasitics, as sign-off reads it. Read before them, as up to runs/007, it
+# took a register 27 ps after the mean at FF, and the stage passed hold on the I/Q inputs
+# that sign-off failed by 7.7 ps.
+extract_corners $::env(RESULTS_DIR)/eco_before.spef
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "eco: port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
 }
 
 # A path end lives only until the next search, so each is read at once.
@@ -39,7 +48,6 @@ proc report_stage {label} {
 }
 
 # TIMING BEFORE
-extract_corners $::env(RESULTS_DIR)/eco_before.spef
 report_stage before
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 -format end
 

@@ -8,16 +8,17 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_OUTPUT)
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set swap_setup_margin_ps 4
 
+# Parasitics first, so that the SDC's port budgets count from the register that sign-off takes.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/eco_swap.spef
 foreach corner {slow fast} { read_spef -corner $corner $::env(RESULTS_DIR)/eco_swap.spef }
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 proc worst {direction corner} {
   set path [lindex [find_timing_paths -path_delay $direction -corner $corner -sort_by_slack] 0]
@@ -31,13 +32,16 @@ proc report_swap {label} {
   lassign [worst min fast] hold hold_end
   puts [format "eco swap: %s, setup at SS %.1f ps at %s, hold at FF %.1f ps at %s" $label \
     $setup $setup_end $hold $hold_end]
+  set ::swap_hold $hold
   return $setup
 }
 
 # SWAP
 set block [ord::get_db_block]
 set swaps [open $::env(ECO_SWAPS) w]
-if {[report_swap before] >= 0} {
+set setup_before [report_swap before]
+set hold_before $::swap_hold
+if {$setup_before >= 0} {
   close $swaps
   puts "eco swap: setup met, no swap"
   exit
@@ -75,3 +79,7 @@ if {[dict size $cells] != [llength [$block getInsts]]} { error "eco swap: cells 
 close $swaps
 puts "eco swap: $swapped cells to swap"
 report_swap after
+# A faster cell also shortens the paths through it, so the swaps may not cost hold.
+if {$::swap_hold < min(0.0, $hold_before)} {
+  error [format "eco swap: the swaps take hold at FF from %.1f to %.1f ps" $hold_before $::swap_hold]
+}

@@ -1,8 +1,12 @@
 # CLOCK LEAVES
 # The builder splits a gated tree by sink count, so one leaf of a DWA gate reached
-# registers 120 um apart and 74 ps of clock slew at TT. Every leaf whose registers span
-# more than 30 um is cut into runs of at most 24 um and 12 registers along its long side,
-# and each run gets a buffer of its own.
+# registers 120 um apart and 74 ps of clock slew at TT. It also leaves some leaf buffers
+# at the branch point rather than at their registers: in runs/007 ten DWA leaves of 9 to 16
+# registers within 17 um lay 31 to 56 um from their driver, and their far pins had up to
+# 61.2 ps at TT. Every leaf whose registers span more than 30 um, or whose farthest
+# register lies more than 30 um (Manhattan) from its driver, is cut into runs of at most
+# 24 um and 12 registers along its long side, and each run gets a buffer of its own at the
+# centre of its registers.
 set block [ord::get_db_block]
 set leaf_span_um 30.0
 set leaf_run_um 24.0
@@ -24,7 +28,17 @@ foreach net [$block getNets] {
   set ys [lmap sink $sinks {lindex $sink 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {max($width, $height) <= $leaf_span_um} continue
+  set reach 0.0
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL"} {
+    lassign [[$driver getInst] getLocation] driver_x driver_y
+    set driver_x [ord::dbu_to_microns $driver_x]
+    set driver_y [ord::dbu_to_microns $driver_y]
+    foreach sink $sinks {
+      set reach [expr {max($reach, abs([lindex $sink 1] - $driver_x) + abs([lindex $sink 2] - $driver_y))}]
+    }
+  }
+  if {max($width, $height) <= $leaf_span_um && $reach <= $leaf_span_um} continue
   set axis [expr {$height >= $width ? 2 : 1}]
   set runs {}
   set run {}
@@ -55,7 +69,8 @@ foreach net [$block getNets] {
     $buffer setPlacementStatus PLACED
     incr leaf_buffers
   }
-  puts [format "post_cts: %s split into %d runs (%.1f x %.1f um)" [$net getName] [llength $runs] $width $height]
+  puts [format "post_cts: %s split into %d runs (%.1f x %.1f um, %.1f um from its driver)" \
+    [$net getName] [llength $runs] $width $height $reach]
 }
 puts "post_cts: $leaf_buffers leaf buffers added"
 
@@ -72,14 +87,22 @@ foreach entry $::sram_clock_pins {
   puts "post_cts: $sram clocked from [$source getName]"
 }
 
-# Port budgets count from the mean register clock arrival, which exists only once the
-# tree is built, so the SDC is read again here before timing repair.
-set ::clock_tree_built 1
-read_sdc $::env(TOP_FLOW_SDC)
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
 source $::env(TOP_FLOW)/balance_tree.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 1
+
+# PORT BUDGETS
+# Port budgets count from the register nearest the mean clock arrival, which exists only
+# once the tree is built and balanced, so the SDC is read again here, after the balance
+# and with the wires estimated. Read before them (as up to runs/007), it chose
+# u_table_7.access_held, 27 ps after the mean at FF, and the flow saw +18.7 ps of hold on
+# the I/Q inputs where sign-off, which reads its parasitics first, saw -7.7 ps.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  puts "post_cts: port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
+}
 
 # REPAIR
 # Setup is repaired with scan_enable held at 0, as in placement, because its fanout
