@@ -88,6 +88,10 @@ foreach entry $::sram_clock_pins {
 }
 
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# The balance reads each register's arrival with the sign-off helper that the SDC sources.
+source /opt/signoff/sdc.tcl
+set_propagated_clock [all_clocks]
 source $::env(TOP_FLOW)/balance_tree.tcl
 estimate_parasitics -placement
 report_clock_skew -digits 1

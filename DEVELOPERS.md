@@ -1,0 +1,48 @@
+# Working on Tieke-DCG
+
+## Build folder
+
+Everything that make builds goes to `build/`, which is not committed. We keep it on the
+cache disk, so that a fresh checkout and CI start empty:
+
+    mkdir -p /var/cache/tieke-build
+    ln -sfn /var/cache/tieke-build build
+
+A stage is rebuilt when the content of its inputs changes, not their dates. A new
+checkout lays every file anew, so start from the first stage whose inputs differ.
+
+## Limits
+
+The sign-off limits in `signoff/*.limits.toml` are kept outside the project and are
+copied in unchanged. `signoff run` compares them itself.
+
+## Thread counts
+
+Each level is built at a fixed thread count (tile 8 in `Makefile`, top 6 in
+`flow/tieke_dcg/top.mk`), because the router's result depends on it. A layout that a
+figure in the documents comes from is always built at these counts, with no overrides
+on make's command line.
+
+## Sign-off from a clean checkout
+
+A release run starts from a clean clone with `build/` linked to an empty cache folder:
+
+    git clone <repository> tieke-dcg && cd tieke-dcg
+    mkdir -p /var/cache/tieke-release && ln -sfn /var/cache/tieke-release build
+    make signoff
+
+`make signoff` builds the tile, then builds the top while the tile's sign-off runs, then
+runs the top's sign-off beside the project's own checks. It takes about four hours on
+15 cores. The verdicts are in `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`
+and `build/signoff/checks.txt`. The release bars are then run at both levels, each with
+its own output folder:
+
+    signoff run signoff/dcg_tile.toml --release --out build/release/dcg_tile
+    signoff run signoff/tieke_dcg.toml --release --out build/release/tieke_dcg
+
+Give every `signoff run --only` its own `--out` too, since a run empties its folder.
+
+## ECO stage
+
+`make top-eco` keeps the routed top as `5_2_route_pre_eco.odb` and writes the repaired
+one in its place. `make top-route` removes both, so a new route starts the ECO afresh.
