@@ -274,13 +274,13 @@ SRAMs count only with their Liberty and the assumed 3 mW, so power and drop are
 estimates. The top's drop on VSS is 0.04 points over its share, at ``u_tile_2``, and
 with the tile's own 0.47% the block stays under 3% on each rail.
 
-The supply pins are twelve straps on M9, 1.6 um wide and running from y = 1.071 to
-454.689 um. VSS straps start at x = 4.28, 25.88, 47.48, 69.08, 90.68 and 112.28 um, and
-VDD straps at x = 7.48, 29.08, 50.68, 72.28, 93.88 and 115.48 um (pitch 21.6 um). The
-block's 3% static drop per rail is shared as 2.0% for the top grid and 1.0% inside the
-tile, and the analysis held every strap at the ideal supply. The SoC grid must therefore
-connect every one of the twelve straps, and its own drop up to the straps comes on top
-of the block's 3% and must be budgeted by the SoC.
+The supply pins are 24 straps on M9, 1.6 um wide and running from y = 1.071 to
+454.689 um, twelve for each rail at a pitch of 10.8 um. VSS straps start at x = 4.28 um
+and VDD straps at x = 7.48 um (the last at 123.08 and 126.28 um). The block's 3% static
+drop per rail is shared as 2.0% for the top grid and 1.0% inside the tile, and the
+analysis held every strap at the ideal supply. The SoC grid must therefore connect every
+one of the 24 straps, and its own drop up to the straps comes on top of the block's 3%
+and must be budgeted by the SoC.
 
 Layers
 ------
@@ -294,7 +294,7 @@ M2 to M7              signals at the top
 M4, M5                signal pins (M4 east and west, M5 north and south)
 M5, M6                supply straps at 5.4 um, as in the tile
 M7                    supply straps at 10.8 um, tied to every tile's M6 supply pins
-M8, M9                supply straps over the whole die at 21.6 um, supply pins on M9
+M8, M9                supply straps over the whole die at 10.8 um, supply pins on M9
 ====================  ==================================================================
 
 The abstract LEF obstructs M1 to M9 over the whole die, so the SoC cannot route across

@@ -451,8 +451,14 @@ Power grid
 ----------
 
 Tiles have M1 and M2 rails and M5 and M6 straps, with their supply pins on M6. The top
-has M8 and M9 straps over the whole die, tied to the tile pins through M7, and the same
-lower grid in the west strip. The top's supply pins are its M9 straps. The 3% static
+has M8 and M9 straps over the whole die at 10.8 um, tied to the tile pins through M7
+straps at 10.8 um, and the same lower grid in the west strip. The top's supply pins are
+its M9 straps. Nearly all of the top's drop lies between the M9 straps and the tiles'
+pins, where the current runs along the M7 and M8 straps. At 21.6 um for M8 and M9 the
+tiles' VSS sat at 2.04% (runs/007). ``make top-grid-study`` loads only the tiles, each
+at its 13.52 mW, and gives 14.3 mV (2.04%) on VSS at 21.6 um, as sign-off did, 10.7 mV
+with M8 at 10.8 um, and 9.2 mV (1.32%) with both at 10.8 um, which the top now uses. M8
+and M9 carry no signals, so their density costs no routing. The 3% static
 IR-drop limit is shared as 1.0% for the tile and 2.0% for the top, with 3 mW for each
 SRAM. The top's analysis loads each tile's supply pins with the power measured in the
 tile's own sign-off run, and fails if that load is missing.

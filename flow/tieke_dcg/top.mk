@@ -13,7 +13,7 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-final
-.PHONY: top-report top-image top-check top-final-report top-scan-enable
+.PHONY: top-report top-image top-check top-final-report top-scan-enable top-grid-study
 
 # TILE VIEWS
 # The newest database of the tile flow is abstracted, one corner a session.
@@ -130,3 +130,13 @@ top-scan-enable:
 		REPORT_DB=$(TOP_RESULTS)/6_final.odb REPORT_SPEF=$(TOP_RESULTS)/6_final.spef \
 		REPORT_SDC=$(CURDIR)/constraints/tieke_dcg/shift.sdc
 	grep -q "^scan enable: pass" $(TOP_LOGS)/scan_enable.log
+
+# The top grid's drop at the tiles for M8 and M9 pitches, on the floorplan.
+STUDY_PITCHES ?= 21.6 21.6 10.8 21.6 10.8 10.8
+top-grid-study:
+	test -f $(TOP_RESULTS)/2_floorplan.odb
+	mkdir -p $(TOP_REPORT_DIR)/grid_study
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/grid_study.tcl RUN_LOG_NAME_STEM=grid_study \
+		STUDY_DB=$(TOP_RESULTS)/2_floorplan.odb STUDY_DIR=$(TOP_REPORT_DIR)/grid_study \
+		STUDY_TILE_MW=13.52 STUDY_PITCHES='$(STUDY_PITCHES)'
+	grep "^grid study:" $(TOP_LOGS)/grid_study.log
