@@ -28,6 +28,13 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts "eco: port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
 }
 
+# The tile's timing views give each output one clock-to-output arc, from its slowest
+# path, so hold from a tile output reads better here than in flat timing. In runs/008,
+# u_tile_5 tbl_read to u_table_5.u_ram/ce_in had +9.5 ps on the views and -0.7 ps flat,
+# where the tile's own path took 0.925 of the arc. The ECO repairs hold with the tiles'
+# data arcs derated to 0.86 early, which leaves about 4 ps on that path.
+set_timing_derate -early -data -cell_delay 0.86 [get_cells u_tile_*]
+
 # A path end lives only until the next search, so each is read at once.
 proc worst_path {direction corner} {
   set path [lindex [find_timing_paths -path_delay $direction -corner $corner -sort_by_slack] 0]

@@ -55,7 +55,7 @@ foreach inst [$block getInsts] {
 # state is dropped again without rerouting, since no wire changes.
 global_route -start_incremental
 set_case_analysis 0 [get_ports scan_enable]
-repair_timing -setup -setup_margin $swap_setup_margin_ps -match_cell_footprint -skip_pin_swap \
+repair_timing -setup -setup_margin $swap_setup_margin_ps -match_cell_footprint -skip_pin_swap -sequence vt_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 unset_case_analysis [get_ports scan_enable]
 
