@@ -228,3 +228,79 @@ what was done with each:
      - ``make signoff`` runs flat timing and the port-register report and fails on skew,
        insertion and every missing figure. Each level is built at a pinned thread count.
      - ``make signoff``
+
+Clock leaf review
+-----------------
+
+After runs/007 the rule that cuts clock leaves at the top was widened: a leaf is also cut
+when its farthest register lies more than 30 um from its driver. The changed rule was
+read against the requirements and the clock-tree plan by a reviewer with no part in it.
+Findings CL-1 to CL-8 and what was done with each (figures from runs/008):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Case
+     - Severity
+     - Answer
+     - Covered by
+   * - CL-1
+     - The rule runs once, before the balance, so the net from the old driver to the new
+       run buffers, the balance's delay buffers and the pins that the balance moves up a
+       level are never tested against 30 um.
+     - high
+     - Not changed. Sign-off reads the slew at every clock pin at TT on the routed top
+       (20.8 ps worst, none of 1,613 over 60 ps) and at every pin, the tree's buffers
+       included, at SS, TT and FF against 320 ps. The 22 moved pins are in both figures.
+     - signoff clocks and electrical
+   * - CL-2
+     - The 30 um threshold is a distance, not a slew, and the requirements ask that a
+       clock-path slew limit be met at the slow corner.
+     - high
+     - The SDC sets no clock-path transition limit, so the requirement's bound is
+       sign-off's 60 ps at TT, met with 20.8 ps. Clock-pin slew at SS was not reported
+       against 60 ps.
+     - signoff clocks
+   * - CL-3
+     - A cut leaf gains a buffer stage while its neighbours under the same gate do not, so
+       a gate's group can widen while the balance only sets its centre.
+     - medium
+     - Flat skew fell from 69.8 to 55.2 ps at SS and from 50.3 to 46.5 ps at FF; the top's
+       own registers spread 32.4 ps at FF.
+     - ``make flat-timing``
+   * - CL-4
+     - Registers behind the new buffers are clocked later and the balance is done at SS
+       only, so hold at FF may suffer, scan paths included.
+     - medium
+     - Hold at FF is +2.3 ps in func and shift at the top. The tree step inserted 2,800
+       hold buffers (2,779 in runs/007). Flat timing missed by 0.7 ps on a tile to SRAM
+       path, whose cause is the tile's timing view, not a cut leaf; runs/009 repairs it
+       (flat +0.5 ps, sign-off +1.5 ps).
+     - signoff slack, ``make flat-timing``
+   * - CL-5
+     - Later DWA clocks may cost setup on the single-cycle pointer loop.
+     - medium
+     - Setup at SS is +6.7 ps, on ``u_csr_regs.table_addr`` to
+       ``u_table_engine.fetched_word``, not on the pointer loop.
+     - signoff slack
+   * - CL-6
+     - The balance may not converge, and the plan does not say what happens then.
+     - medium
+     - The balance stops the flow if any point is still outside 12 ps after 24 rounds. Its
+       target is fixed in round 0, after the cuts. It converged in 9 rounds.
+     - runs/008, ``balance_tree.tcl``
+   * - CL-7
+     - Moving a misplaced leaf buffer to its registers would avoid a new tree level.
+     - low
+     - Not tried. The extra level is absorbed by the balance, and the figures above meet
+       their limits.
+     - none
+   * - CL-8
+     - A BUFx12f for each run costs clock power and may be legalized away from its centre.
+     - low
+     - The top has 57 run buffers (40 in runs/007), and its clock power on the workload is
+       2.85 mW. A smaller buffer was not tried, and the buffers' moves in legalization were
+       not measured.
+     - signoff power

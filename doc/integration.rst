@@ -99,12 +99,12 @@ Clock insertion
 The interpolator and the DAC array balance their clocks to the block's insertion delay.
 All figures are late arrivals with the 5% derate, from flat timing across both levels on
 the final netlists and SPEF. Over every ``clk_core`` register and SRAM the insertion is
-414.3 to 484.1 ps at SS and 260.2 to 310.5 ps at FF, a skew of 69.8 ps at SS and
-50.3 ps at FF against the 100 ps limit (runs/007, 4db5c84). There are no TT figures,
+437.1 to 491.8 ps at SS and 263.7 to 310.0 ps at FF, a skew of 54.7 ps at SS and
+46.3 ps at FF against the 100 ps limit (runs/009, 2aa8571). There are no TT figures,
 because flat timing runs at SS and FF only.
 
 The table below is the output of ``scripts/port_summary.py`` on the committed table of
-run 007 (``runs/007_port_insertion.csv``, commit 4db5c84). It is replaced as a whole by
+run 009 (``runs/009_port_insertion.csv``, commit 2aa8571). It is replaced as a whole by
 the output of ``make port-summary`` (``build/flat_timing/port_summary.rst``) once a later
 port-insertion run is accepted.
 
@@ -113,27 +113,27 @@ port-insertion run is accepted.
 .. Written by scripts/port_summary.py. Regenerate it instead of editing it.
 
 Late clock insertion at the register that launches each output port, in ps, from
-``runs/007_port_insertion.csv`` (commit ``4db5c84``). Lane l holds ``cell_code`` bits
+``runs/009_port_insertion.csv`` (commit ``2aa8571``). Lane l holds ``cell_code`` bits
 272l to 272l+271.
 
 ==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
 Group               Ports  Registers  Clock              SS min  SS max  SS mean  FF min  FF max  FF mean
 ==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
-cell_code            2176       2176  clk_core            436.6   457.0    446.8   260.7   286.1    273.5
+cell_code            2176       2176  clk_core            440.1   467.0    450.4   263.7   294.2    276.5
 csr_ack                 1          1  clk_csr             119.8   119.8    119.8    67.4    67.4     67.4
-csr_error               1          1  clk_csr             127.5   127.5    127.5    72.5    72.5     72.5
-csr_rdata              32         32  clk_csr             126.8   127.6    127.3    71.9    72.6     72.4
-scan_out                9          9  clk_core, clk_csr   127.8   474.6    435.1    72.3   302.9    276.3
-scan_out, clk_core      8          8  clk_core            471.0   474.6    473.5   299.4   302.9    301.8
+csr_error               1          1  clk_csr             127.7   127.7    127.7    72.8    72.8     72.8
+csr_rdata              32         32  clk_csr             126.8   127.7    127.3    71.9    72.8     72.3
+scan_out                9          9  clk_core, clk_csr   127.8   469.5    430.5    72.3   298.5    272.3
+scan_out, clk_core      8          8  clk_core            465.6   469.5    468.3   294.7   298.5    297.3
 scan_out, clk_csr       1          1  clk_csr             127.8   127.8    127.8    72.3    72.3     72.3
-cell_code, lane 0     272        272  clk_core            450.9   457.0    453.6   280.1   286.1    282.7
-cell_code, lane 1     272        272  clk_core            440.7   446.8    443.4   270.7   276.6    273.2
-cell_code, lane 2     272        272  clk_core            436.6   442.7    439.3   260.7   266.6    263.2
-cell_code, lane 3     272        272  clk_core            448.2   454.3    450.9   272.3   278.2    274.9
-cell_code, lane 4     272        272  clk_core            439.7   445.8    442.4   265.7   271.6    268.2
-cell_code, lane 5     272        272  clk_core            450.6   456.7    453.3   269.9   275.9    272.5
-cell_code, lane 6     272        272  clk_core            439.4   445.5    442.1   270.8   276.7    273.3
-cell_code, lane 7     272        272  clk_core            447.0   453.1    449.7   277.7   283.6    280.3
+cell_code, lane 0     272        272  clk_core            460.9   467.0    463.6   288.2   294.2    290.8
+cell_code, lane 1     272        272  clk_core            451.4   457.5    454.1   279.7   285.6    282.2
+cell_code, lane 2     272        272  clk_core            440.2   446.3    442.9   263.7   269.6    266.3
+cell_code, lane 3     272        272  clk_core            449.0   455.1    451.7   272.5   278.5    275.1
+cell_code, lane 4     272        272  clk_core            440.1   446.2    442.8   266.0   271.9    268.5
+cell_code, lane 5     272        272  clk_core            451.0   457.1    453.7   270.2   276.2    272.8
+cell_code, lane 6     272        272  clk_core            440.7   446.8    443.4   272.0   277.9    274.5
+cell_code, lane 7     272        272  clk_core            448.4   454.5    451.1   278.9   284.8    281.4
 ==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
 
 .. PORT SUMMARY END
@@ -147,7 +147,7 @@ Port budgets
 
 Budgets count from the mean clock arrival at the top's own ``clk_core`` registers (the
 tiles' and the SRAMs' excluded), because the neighbours balance to our insertion delay.
-That mean is 415.1 ps at SS and 259.8 ps at FF in the final layout (runs/007, 4db5c84).
+That mean is 426.1 ps at SS and 268.7 ps at FF in the final layout (runs/009, 2aa8571).
 The SDCs find it with ``at_mean_arrival`` from the sign-off tool's ``sdc.tcl``, which
 takes the register nearest the mean as the reference. In sign-off's sessions, one corner
 each, that is ``u_dwa.u_slot_b.prefix_held[48]`` at SS and ``u_dwa.u_slot_a.prefix_held[42]``
@@ -248,9 +248,8 @@ Chain  Clock     Tile segments  Top registers  Length  Inverts  Ports
 Total                                          18,101
 =====  ========  =============  =============  ======  =======  ===============================
 
-Shift timing on the flat netlists is +609.4 ps of setup at SS and -21.8 ps of hold at FF
-on ``clk_csr`` inputs (runs/007, 4db5c84). The hold miss is open. No test patterns or
-fault coverage figures exist yet.
+Shift timing on the flat netlists is +624.7 ps of setup at SS and +0.5 ps of hold at FF
+(runs/009, 2aa8571). No test patterns or fault coverage figures exist yet.
 
 Power and supply
 ----------------
@@ -258,11 +257,11 @@ Power and supply
 =============================================  =======================  =======================
 Figure                                         Value                    Source
 =============================================  =======================  =======================
-Power on the workload, whole block, at TT      162 mW                   runs/007, 4db5c84
+Power on the workload, whole block, at TT      162 mW                   runs/009, 2aa8571
 Power of one tile, full-rate workload          13.52 mW                 tile's run, signoff.csv
 Power of one SRAM                              3 mW, assumed            tieke_dcg.limits.toml
-Mean current per rail (162 mW at 0.7 V)        about 230 mA             runs/007, 4db5c84
-Static drop, top grid (share 2.0%)             1.84% VDD, 2.04% VSS     runs/007, 4db5c84
+Mean current per rail (162 mW at 0.7 V)        about 230 mA             runs/009, 2aa8571
+Static drop, top grid (share 2.0%)             1.17% VDD, 1.32% VSS     runs/009, 2aa8571
 Static drop, tile (share 1.0%)                 0.43% VDD, 0.47% VSS     tile's run, signoff.csv
 Dynamic drop, peak current, electromigration   not analysed
 =============================================  =======================  =======================
@@ -271,8 +270,8 @@ The block's figure counts every tile at the power of its own bench, which stream
 rate for its whole run, while the top's workload run streams about 13% of its time.
 The activity comes from runs without cell delays, so glitch power is left out, and the
 SRAMs count only with their Liberty and the assumed 3 mW, so power and drop are
-estimates. The top's drop on VSS is 0.04 points over its share, at ``u_tile_2``, and
-with the tile's own 0.47% the block stays under 3% on each rail.
+estimates. The top's drop is worst at the tiles, 1.32% on VSS at ``u_tile_7``, and with
+the tile's own 0.47% the block stays under 3% on each rail.
 
 The supply pins are 24 straps on M9, 1.6 um wide and running from y = 1.071 to
 454.689 um, twelve for each rail at a pitch of 10.8 um. VSS straps start at x = 4.28 um
@@ -305,8 +304,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both levels to ``build/views/``. The block's own views
-are in ``build/views/tieke_dcg/``, taken from the final database of the top (runs/007,
-4db5c84).
+are in ``build/views/tieke_dcg/``, taken from the final database of the top (runs/009,
+2aa8571).
 
 ==============  =======================  ======================================================
 View            File                     Made from
@@ -346,25 +345,18 @@ SRAM therefore rests on that typical model. Sign-off covers it with the 10% SRAM
 of the mode SDCs, but the Liberty itself carries no derate, so such a figure is an
 estimate.
 
+``write_timing_model`` gives each output one clock-to-output arc, taken from the slowest
+path behind it, so hold checks on the block's outputs read optimistic when the SoC is
+timed on the Liberty views. Inside the block the same effect came to 13.7 ps on one tile
+output (runs/008), and the top's ECO repairs hold from the tiles with an early derate of
+0.86 on their data arcs for that reason. For hold on ``cell_code``, the SoC should use
+the early insertion figures of the port table (``ss_early_ps``, ``ff_early_ps``) or
+time the block flat.
+
 Open items
 ----------
 
-The block is not signed off. The rows below are those of ``signoff/pending``, from the
-top's full sign-off run and the project's flat timing on 4db5c84 (runs/007). A row leaves
-this table when it leaves that file.
-
-========================  ==================================================  =================
-Row                       Open item                                           Run
-========================  ==================================================  =================
-``tieke_dcg:slack``       hold at FF, -7.7 ps on 49 of 4,827 endpoints, I/Q    runs/007, 4db5c84
-                          inputs of lanes 5 to 7; setup at SS is +20.9 ps
-``tieke_dcg:clocks``      clock-pin slew at TT, 61.2 ps against 60 ps on       runs/007, 4db5c84
-                          14 of 1,613 pins (DWA count registers)
-``tieke_dcg:ir``          static drop on VSS, 2.04% against the top's 2.0%     runs/007, 4db5c84
-``flat_timing``           hold -5.1 ps at FF in func, -21.8 ps in shift on     runs/007, 4db5c84
-                          ``clk_csr`` inputs; skew 69.8 ps at SS passes
-========================  ==================================================  =================
-
-Beyond those rows, ``make signoff`` has not yet run in one piece from a clean checkout,
-and the following figures do not exist yet: any TT figure of the top's timing, dynamic
-drop, and test patterns with their fault coverage.
+``signoff/pending`` is empty: both levels pass sign-off and the project's own checks on
+the layout of runs/009. Release 1.0 has not been made, since its run of ``make signoff``
+from a clean checkout and the release bars are still to come. Dynamic drop and test
+patterns with their fault coverage do not exist yet.

@@ -414,9 +414,10 @@ one target arrival:
   top clock gate and ungated register hangs on the tap of its band. The builder then
   builds a tree for each tap and for each gate's output, and nothing else, since the
   spine is left out of its net list.
-- Leaves. Where the builder's leaf reaches registers more than 30 um apart (the DWA
-  gates' registers span 138 um of the column), the leaf is cut into runs of at most
-  24 um and 12 registers, each behind a buffer of its own.
+- Leaves. Where the builder's leaf reaches registers more than 30 um apart, or its
+  farthest register lies more than 30 um from the leaf's driver (the builder leaves some
+  leaf buffers at the branch point), the leaf is cut into runs along its long side of at
+  most 24 um and 12 registers, each behind a buffer of its own at its registers.
 - SRAMs. The SRAM clock pins are kept off the tree while it is built and then clocked
   from the net that feeds their own table's command gate, which lies beside them.
 - Balance. Each group (a tile clock pin with the tile's Liberty insertion behind it, a
@@ -431,7 +432,7 @@ top's gated groups spread by up to 35 ps (the DWA gates' trees) and are centred 
 target within 12 ps, so they fall inside the tiles' window and the skew stays near the
 tiles' own spread plus the tile pins' mismatch.
 
-Insertion budget, with the figures of the routed top (runs/007):
+Insertion budget, with the figures of the routed top (runs/007, flat figures runs/009):
 
 ============================================  ========  ================================
 Segment                                       Budget    Measured
@@ -439,13 +440,13 @@ Segment                                       Budget    Measured
 Pin to a tile clock pin, balance included     300 ps    255.7 to 270.1 ps
 Tile clock pin to its latest register         240 ps    233.6 ps (tile's own run, runs/004)
 Margin                                        55 ps
-Pin to any register or SRAM (flat)            595 ps    484.1 ps at SS, 310.5 ps at FF
+Pin to any register or SRAM (flat)            595 ps    491.8 ps at SS, 310.0 ps at FF
 ============================================  ========  ================================
 
 The tile's share was 230 ps in the first plan. Its routed tree reaches 233.6 ps in its
 own run, so the share is set to the measured figure rounded up, and the top's share stays
-at 300 ps. Flat skew over every register and SRAM is 69.8 ps at SS and 50.3 ps at FF, of
-which the tiles' own registers take 45.3 ps and 41.2 ps.
+at 300 ps. Flat skew over every register and SRAM is 54.7 ps at SS and 46.3 ps at FF
+(runs/009), of which the tiles' own registers take 51.7 ps and 46.3 ps.
 
 Power grid
 ----------

@@ -148,3 +148,23 @@ the classes that stock blocks also show.
      - 0
      - 1,886.4 of cells
      - 007_top_closure.rst
+   * - make signoff from a clean checkout: port budgets after the parasitics, far clock leaves cut, M8 and M9 at 10.8 um
+     - both
+     - GDS, SIGNOFF PASS at both levels (top after a rerun of the mutants), flat hold -0.7 ps
+     - +6.7
+     - 0
+     - +2.3
+     - 0
+     - 0
+     - 1,886.6 of cells
+     - 008_top_signoff.rst
+   * - ECO repairs hold from the tiles' outputs with their data arcs derated early; swaps by threshold only
+     - top
+     - GDS, SIGNOFF PASS (recorded), every own check passes
+     - +5.7
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 1,892.3 of cells
+     - 009_top_tile_hold.rst
