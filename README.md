@@ -13,8 +13,9 @@ port on its own 250 MHz clock.
 ![Routed top](runs/009_top_tile_hold.png)
 
 Both levels pass sign-off, and every check of the project's own passes, on the layout of
-runs/009_top_tile_hold.rst: the tile (`dcg_tile`) with SIGNOFF PASS (28 checks) and the
-top (`tieke_dcg`) with SIGNOFF PASS (29 checks), both recorded in `runs/signoff.csv`.
+runs/009_top_tile_hold.rst: the tile (`dcg_tile`) with SIGNOFF PASS (28 checks, in the
+clean-checkout build of runs/008, which reproduced the tile's recorded row in
+`runs/signoff.csv`) and the top (`tieke_dcg`) with SIGNOFF PASS (29 checks, recorded).
 That top was repaired by this commit's ECO stage from the routed database that `make
 signoff` built from a clean checkout of c9c5320 (runs/008_top_signoff.rst, 3 h 32 min),
 whose stages before the ECO are unchanged since. Release 1.0 is not made yet: its `make
