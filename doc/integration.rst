@@ -8,7 +8,9 @@ on the north edge. The function is described in ``spec.rst`` and the ports and r
 in ``interface.rst``. Every figure here names its run record in ``runs/`` and the commit
 of the layout it was measured on. Where a figure does not exist yet, we say so.
 
-**The block is not signed off yet.** The open rows are listed under `Open items`_.
+Release 1.0 is commit 1c96e4d. Both levels pass sign-off and its release bars on the layout
+that ``make signoff`` builds from a clean checkout of it (runs/010), which is the layout of
+runs/009.
 
 Block at its boundary
 ---------------------
@@ -356,7 +358,7 @@ time the block flat.
 Open items
 ----------
 
-``signoff/pending`` is empty: both levels pass sign-off and the project's own checks on
-the layout of runs/009. Release 1.0 has not been made, since its run of ``make signoff``
-from a clean checkout and the release bars are still to come. Dynamic drop and test
-patterns with their fault coverage do not exist yet.
+``signoff/pending`` is empty. ``make signoff`` from a clean checkout of 1c96e4d gave
+SIGNOFF PASS at both levels with every own check passing, and ``signoff run --release``
+passed at both levels (runs/010). Dynamic drop and test patterns with their fault coverage
+do not exist yet.

@@ -168,3 +168,13 @@ the classes that stock blocks also show.
      - 0
      - 1,892.3 of cells
      - 009_top_tile_hold.rst
+   * - Release 1.0: make signoff from a clean checkout of 1c96e4d, then the release bars
+     - both
+     - GDS, SIGNOFF PASS at both levels and at --release, every own check passes
+     - +5.7
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 1,892.3 of cells
+     - 010_release.rst

@@ -32,8 +32,8 @@ A release run starts from a clean clone with `build/` linked to an empty cache f
     make signoff
 
 `make signoff` builds the tile, then builds the top while the tile's sign-off runs, then
-runs the top's sign-off beside the project's own checks. It takes about four hours on
-15 cores. The verdicts are in `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`
+runs the top's sign-off beside the project's own checks. It took 3 h 14 min on
+15 cores (runs/010). The verdicts are in `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`
 and `build/signoff/checks.txt`. The release bars are then run at both levels, each with
 its own output folder:
 
@@ -41,6 +41,8 @@ its own output folder:
     signoff run signoff/tieke_dcg.toml --release --out build/release/tieke_dcg
 
 Give every `signoff run --only` its own `--out` too, since a run empties its folder.
+A release run compares its figures with `runs/signoff.csv` and refuses `--record`, so
+rows are recorded by a plain `signoff run --record` of their own.
 
 ## ECO stage
 

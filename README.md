@@ -12,16 +12,15 @@ port on its own 250 MHz clock.
 
 ![Routed top](runs/009_top_tile_hold.png)
 
-Both levels pass sign-off, and every check of the project's own passes, on the layout of
-runs/009_top_tile_hold.rst: the tile (`dcg_tile`) with SIGNOFF PASS (28 checks, in the
-clean-checkout build of runs/008, which reproduced the tile's recorded row in
-`runs/signoff.csv`) and the top (`tieke_dcg`) with SIGNOFF PASS (29 checks, recorded).
-That top was repaired by this commit's ECO stage from the routed database that `make
-signoff` built from a clean checkout of c9c5320 (runs/008_top_signoff.rst, 3 h 32 min),
-whose stages before the ECO are unchanged since. Release 1.0 is not made yet: its `make
-signoff` from a clean checkout of one commit and the release bars (`signoff run
---release`) have not run. The RTL is frozen (`doc/spec.rst`). Figures below come from
-commit 2aa8571 (runs/009) and the runs named beside them.
+**Release 1.0 is commit 1c96e4d.** `make signoff` from a clean checkout of that commit,
+with an empty build folder and the committed settings (runs/010_release.rst, 3 h 14 min),
+gave SIGNOFF PASS at the tile (`dcg_tile`, 28 checks) and at the top (`tieke_dcg`, 30
+checks), and every check of the project's own passed. `signoff run --release` then passed
+at both levels on that build, with `signoff/pending` empty. The clean build reproduced
+the layout of runs/009_top_tile_hold.rst byte for byte (netlists and DEF), so the
+picture, the per-port insertion report and the rows of `runs/signoff.csv` of that run
+stand for the release. The RTL is frozen (`doc/spec.rst`). Figures below come from the
+release run of commit 1c96e4d (runs/010) unless another run is named beside them.
 
 ## Targets and measured figures
 
@@ -29,15 +28,15 @@ commit 2aa8571 (runs/009) and the runs named beside them.
 | --- | --- | --- | --- |
 | Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +104.8 ps | runs/004_tile_route.rst, signoff.csv |
 | Hold, tile, at FF (sign-off) | slack >= 0 | +8.8 ps | runs/004_tile_route.rst |
-| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0 | +5.7 ps | runs/009_top_tile_hold.rst |
-| Hold, top, at FF (sign-off, tile views) | slack >= 0 | +1.5 ps, func and shift | runs/009_top_tile_hold.rst |
-| Flat timing, both levels, setup at SS | slack >= 0 | +5.7 ps (func), +624.7 ps (shift) | runs/009_top_tile_hold.rst |
-| Flat timing, both levels, hold | slack >= 0 | +0.5 ps at FF (func and shift) | runs/009_top_tile_hold.rst |
-| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 491.8 ps at SS, 310.0 ps at FF | runs/009_top_tile_hold.rst |
-| Clock skew over every flop and SRAM (flat) | at most 100 ps | 54.7 ps at SS, 46.3 ps at FF | runs/009_top_tile_hold.rst |
+| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0 | +5.7 ps | runs/009_top_tile_hold.rst, runs/010_release.rst |
+| Hold, top, at FF (sign-off, tile views) | slack >= 0 | +1.5 ps, func and shift | runs/009_top_tile_hold.rst, runs/010_release.rst |
+| Flat timing, both levels, setup at SS | slack >= 0 | +5.7 ps (func), +624.7 ps (shift) | runs/009_top_tile_hold.rst, runs/010_release.rst |
+| Flat timing, both levels, hold | slack >= 0 | +0.5 ps at FF (func and shift) | runs/009_top_tile_hold.rst, runs/010_release.rst |
+| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 491.8 ps at SS, 310.0 ps at FF | runs/009_top_tile_hold.rst, runs/010_release.rst |
+| Clock skew over every flop and SRAM (flat) | at most 100 ps | 54.7 ps at SS, 46.3 ps at FF | runs/009_top_tile_hold.rst, runs/010_release.rst |
 | Insertion at every output-port register | report at SS and FF | cell_code 440.1 to 467.0 ps (SS), 263.7 to 294.2 ps (FF); by lane in `doc/integration.rst` | runs/009_port_insertion.csv |
-| Clock-pin slew at TT, top (sign-off) | at most 60 ps | 20.1 ps | runs/009_top_tile_hold.rst |
-| Signal slew at SS, top (sign-off) | at most 320 ps | passes; scan enable tree checked by `make top-scan-enable` | runs/009_top_tile_hold.rst |
+| Clock-pin slew at TT, top (sign-off) | at most 60 ps | 20.1 ps | runs/009_top_tile_hold.rst, runs/010_release.rst |
+| Signal slew at SS, top (sign-off) | at most 320 ps | passes; scan enable tree checked by `make top-scan-enable` | runs/009_top_tile_hold.rst, runs/010_release.rst |
 | Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | signoff bench, top |
 | Throughput | 8 samples per cycle | 8 | signoff bench, top (workload run) |
 | Cells, tile and top | plan from the first synthesis: tile 14,897, top 6,144 (sign-off bound 30,000 and 12,500) | tile 14,897, top 6,144 synthesized; 137,193 in the final netlists of all nine (runs/008) | runs/001_size.rst |
@@ -50,8 +49,8 @@ commit 2aa8571 (runs/009) and the runs named beside them.
 | Power on the workload | | tile 13.52 mW at full rate (its own bench), whole block 162 mW with each tile so counted | signoff.csv, runs/008 |
 | Scan shift, every chain | every flop on one chain | tile 8 chains, 2,061 flops; top 9 chains, 18,101 flops | `make scan-shift-tile scan-shift-top` |
 | Four-state simulation | no control output unknown after reset | pass | `make fourstate` |
-| Mutants, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 at the default draw; 27 and 18 at --seed 2; 27 and 18 at --seed 3 | signoff mutants, top |
-| Mutants, tile (its own bench alone, as at a release) | 26 of 30, 14 of 20 in control | 30 of 30, 17 of 20 at the default draw; 30 and 18 at --seed 2 | signoff mutants, tile |
+| Mutants, top bench | 26 of 30, 14 of 20 in control | 27 of 30, 18 of 20 in the release build's sign-off run; 27 and 18 at --seed 2 and at --seed 3 (earlier runs) | runs/010_release.rst |
+| Mutants, tile (its own bench alone, as at a release) | 26 of 30, 14 of 20 in control | 30 of 30, 15 of 20 at the release draw; 30 and 16 in the plain run of the release build | runs/010_release.rst |
 | Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 470 lines, 97.6% of 168 branches | signoff coverage, top |
 | Coverage, tile (its own bench) | 90% lines and branches | 100% of 185 lines and 63 branches | signoff coverage, tile |
 
@@ -66,23 +65,24 @@ Closed:
 - the whole RTL at full size, frozen; a reference model, a self-checking top-level
   testbench (twelve runs) and a self-checking tile testbench (nine runs), each of which
   meets the coverage and mutant bars on its own
-- both levels signed off on the layout of runs/009 (tile and top SIGNOFF PASS, recorded),
-  with every own check passing; `make signoff` in one piece from a clean checkout of
-  c9c5320 (runs/008), whose top also passed sign-off and missed flat hold by 0.7 ps
+- Release 1.0 (runs/010): `make signoff` in one piece from a clean checkout of 1c96e4d,
+  SIGNOFF PASS at both levels with every own check passing, then `signoff run --release`
+  passing at both levels; the same layout as runs/009, where both rows of
+  `runs/signoff.csv` were recorded
 - the project's own checks, each seen to fail on a bad input: flat timing across both
   levels with the output-port register report and its summary by lane (`make
   flat-timing`, `make port-insertion`, `make port-summary`, their selftests), the SLVT
   share (`make slvt-share`), the scan enable tree timed in shift (`make
   top-scan-enable`, failing on the layout of runs/006), the scan shift simulation (`make
   scan-shift-tile`, `make scan-shift-top`, `make scan-shift-selftest`) and the four-state
-  simulation (`make fourstate`). All pass on runs/009.
+  simulation (`make fourstate`). All pass on runs/009 and in the release run.
 - each level is built at a thread count fixed in the committed files (tile 8, top 6);
   the clean clone rebuilt the recorded tile and the top of the development build exactly
 
 Open:
 
-- Release 1.0: `make signoff` from a clean checkout of this commit, then `signoff run
-  --release` at both levels. `signoff/pending` is empty.
+- Nothing is open against the specification's limits: `signoff/pending` is empty.
+  Dynamic drop, and test patterns with their fault coverage, are not made.
 
 Known weaknesses:
 
@@ -107,8 +107,9 @@ Known weaknesses:
 - The survivors at --seed 2 and 3 are of the same kinds, plus bridge enables whose
   command values are held stable by the register-port protocol and one outcome at
   `rst_csr_n` that the interface leaves open ("may or may not have taken effect").
-- The tile's survivors (3 at the default draw, 2 at --seed 2) are stage run flags and
-  gate enables that only reload unchanged values; no proof was run on them.
+- The tile's survivors (5 at the release draw and 4 in the plain run of runs/010; 3 at the
+  default draw and 2 at --seed 2 in earlier runs) are stage run flags and gate enables
+  that only reload unchanged values; no proof was run on them.
 - Flat timing moves the scan enable's case analysis from the port to the registers' SE
   pins while it reads the SDC, so that the clock gates pass the clock in shift. It
   differs from sign-off there by construction; on runs/009 both pass hold at FF in
