@@ -17,9 +17,10 @@ with an empty build folder and the committed settings (runs/010_release.rst, 3 h
 gave SIGNOFF PASS at the tile (`dcg_tile`, 28 checks) and at the top (`tieke_dcg`, 30
 checks), and every check of the project's own passed. `signoff run --release` then passed
 at both levels on that build, with `signoff/pending` empty. The clean build reproduced
-the layout of runs/009_top_tile_hold.rst byte for byte (netlists and DEF), so the
-picture, the per-port insertion report and the rows of `runs/signoff.csv` of that run
-stand for the release. The RTL is frozen (`doc/spec.rst`). Figures below come from the
+the layouts of the development build byte for byte (netlists and DEF), so the picture
+and the per-port insertion report of runs/009_top_tile_hold.rst stand for the release.
+The release runs compared their figures with both rows of `runs/signoff.csv` (the top's
+recorded in runs/009, the tile's in its own recorded run), and the `record` check passed. The RTL is frozen (`doc/spec.rst`). Figures below come from the
 release run of commit 1c96e4d (runs/010) unless another run is named beside them.
 
 ## Targets and measured figures
@@ -67,8 +68,7 @@ Closed:
   meets the coverage and mutant bars on its own
 - Release 1.0 (runs/010): `make signoff` in one piece from a clean checkout of 1c96e4d,
   SIGNOFF PASS at both levels with every own check passing, then `signoff run --release`
-  passing at both levels; the same layout as runs/009, where both rows of
-  `runs/signoff.csv` were recorded
+  passing at both levels, on the same layout as runs/009
 - the project's own checks, each seen to fail on a bad input: flat timing across both
   levels with the output-port register report and its summary by lane (`make
   flat-timing`, `make port-insertion`, `make port-summary`, their selftests), the SLVT
