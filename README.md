@@ -16,12 +16,13 @@ port on its own 250 MHz clock.
 with an empty build folder and the committed settings (runs/010_release.rst, 3 h 14 min),
 gave SIGNOFF PASS at the tile (`dcg_tile`, 28 checks) and at the top (`tieke_dcg`, 30
 checks), and every check of the project's own passed. `signoff run --release` then passed
-at both levels on that build, with `signoff/pending` empty. The clean build reproduced
-the layouts of the development build byte for byte (netlists and DEF), so the picture
-and the per-port insertion report of runs/009_top_tile_hold.rst stand for the release.
-The release runs compared their figures with both rows of `runs/signoff.csv` (the top's
-recorded in runs/009, the tile's in its own recorded run), and the `record` check passed. The RTL is frozen (`doc/spec.rst`). Figures below come from the
-release run of commit 1c96e4d (runs/010) unless another run is named beside them.
+at both levels on that build, with `signoff/pending` empty. The clean build reproduced the
+layouts of the development build byte for byte (netlists and DEF), so the picture and the
+per-port insertion report of runs/009_top_tile_hold.rst stand for the release. The release
+runs compared their figures with both rows of `runs/signoff.csv` (the top's recorded in
+runs/009, the tile's in its own recorded run), and the `record` check passed. The RTL is
+frozen (`doc/spec.rst`). Figures below come from the release run of commit 1c96e4d
+(runs/010) unless another run is named beside them.
 
 ## Targets and measured figures
 
