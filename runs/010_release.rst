@@ -32,12 +32,13 @@ The layout is that of runs/009
 ------------------------------
 
 The clean build reproduced the development build of runs/009 exactly. The final netlists
-and the top's DEF are byte-identical, and the SPEF files differ only in their ``*DATE``
+and DEFs of both levels are byte-identical, and the SPEF files differ only in their ``*DATE``
 line::
 
     ae474a77ab5d ae474a77ab5d flow_top/results/asap7/tieke_dcg/base/6_final.v
     c8e145751589 c8e145751589 flow_top/results/asap7/tieke_dcg/base/6_final.def
     0e2b7bb80ad3 0e2b7bb80ad3 flow/results/asap7/dcg_tile/base/6_final.v
+    08e807951b27 08e807951b27 flow/results/asap7/dcg_tile/base/6_final.def
 
 (the first 12 hex digits of md5, release build then development build). The ECO read
 the same figures at each step as in runs/009::
