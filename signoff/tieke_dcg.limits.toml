@@ -42,9 +42,6 @@ against = "mean"
 [limits]
 ir_drop_pct = 2.0
 
-[power]
-macro_mw.fakeram_256x64 = 3.0
-
 [routing]
 top_layer = "M7"
 top_supply_layer = "M9"

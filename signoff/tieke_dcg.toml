@@ -5,6 +5,12 @@ patience = 4
 [vars]
 tile_views = "build/flow/views"
 
+# The workload run loads the tables for most of its length, so the top's power is taken
+# over the streaming window that the bench prints.
+[power]
+from_ns = "stream_start_ns"
+to_ns = "stream_end_ns"
+
 [files]
 synth = "build/flow_top/results/asap7/tieke_dcg/base/1_2_yosys.v"
 odb = "build/flow_top/results/asap7/tieke_dcg/base/6_final.odb"
