@@ -153,8 +153,9 @@ That mean is 426.1 ps at SS and 268.7 ps at FF in the final layout (runs/009, 2a
 The SDCs find it with ``at_mean_arrival`` from the sign-off tool's ``sdc.tcl``, which
 takes the register nearest the mean as the reference. In sign-off's sessions, one corner
 each, that is ``u_dwa.u_slot_b.prefix_held[48]`` at SS and ``u_dwa.u_slot_a.prefix_held[42]``
-at FF. Note that at FF the feeders of lanes 5 to 7 are clocked up to 67 ps after that
-reference, which is why hold at their I/Q inputs is still open.
+at FF. Note that at FF the feeders of lanes 5 to 7 are clocked after that reference. Hold
+at their I/Q inputs passes in sign-off and in flat timing at FF in both modes (runs/009,
+runs/010).
 
 The SoC must meet the following, with the maximum at SS and the minimum at FF:
 

@@ -41,7 +41,7 @@ frozen (`doc/spec.rst`). Figures below come from the release run of commit 1c96e
 | Signal slew at SS, top (sign-off) | at most 320 ps | passes; scan enable tree checked by `make top-scan-enable` | runs/009_top_tile_hold.rst, runs/010_release.rst |
 | Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | signoff bench, top |
 | Throughput | 8 samples per cycle | 8 | signoff bench, top (workload run) |
-| Cells, tile and top | plan from the first synthesis: tile 14,897, top 6,144 (sign-off bound 30,000 and 12,500) | tile 14,897, top 6,144 synthesized; 137,193 in the final netlists of all nine (runs/008) | runs/001_size.rst |
+| Cells, tile and top | sign-off bound 30,000 and 12,500 synthesized cells | tile 14,897, top 8,442 synthesized (sign-off's synth_cells; the first synthesis of the top in runs/001 gave 6,144); 137,193 in the final netlists of all nine (runs/008) | signoff.csv, runs/001_size.rst |
 | Die area | tile at most 3,970 um2, top at most 59,500 um2 | tile 3,964.6 um2, top 59,460.3 um2 (130.464 x 455.760 um) | runs/004, runs/003 |
 | Tile shape, starting utilization | about 2:1, 52% | 1.95:1, 52.3% | runs/002_tile_place.rst |
 | Outline | about 3.5:1, channels at most 12 um | 3.49:1, 11.09 um channels | runs/003_top_place.rst |
