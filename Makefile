@@ -14,7 +14,7 @@ TILE_LOGS := $(FLOW_BUILD)/logs/asap7/dcg_tile/base
 TILE_REPORTS := $(FLOW_BUILD)/reports/asap7/dcg_tile/base
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
-.PHONY: tile-report tile-final-report tile-check tile-ci
+.PHONY: tile-report tile-final-report tile-check tile-ci hold-classes
 
 # TILE STAGES
 tile-synth:
@@ -65,7 +65,7 @@ tile-views:
 	mkdir -p $(TILE_VIEWS)
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_ss VIEW_CORNER=slow VIEW_LIBRARY=dcg_tile_ss \
 		VIEW_LIB=$(TILE_VIEWS)/dcg_tile_ss.lib VIEW_LEF=$(TILE_VIEWS)/dcg_tile.lef
-	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=fast VIEW_LIBRARY=dcg_tile_ff \
+	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=fast VIEW_LIBRARY=dcg_tile_ff VIEW_EARLY=1 \
 		VIEW_LIB=$(TILE_VIEWS)/dcg_tile_ff.lib
 	$(VIEW_RUN) RUN_LOG_NAME_STEM=views_tt VIEW_CORNER=typical VIEW_LIBRARY=dcg_tile_tt \
 		TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES)' VIEW_LIB=$(TILE_VIEWS)/dcg_tile_tt.lib
@@ -110,6 +110,16 @@ tile-check:
 		CHECK_DB=$(TILE_RESULTS)/3_place.odb SYNTH_STAT=$(TILE_REPORTS)/synth_stat.txt CHAINS=8
 
 tile-ci: tile-synth tile-floorplan tile-place tile-check
+
+# HOLD BUFFERS BY PATH
+# Each level's hold buffers on its final database, counted by the kinds of pin that
+# launch and capture the paths that they pad.
+hold-classes:
+	CLASS_DB=$(TILE_RESULTS)/6_final.odb CLASS_PATTERN='^hold[0-9]+$$' \
+		openroad -no_init -no_splash -exit $(CURDIR)/flow/common/hold_classes.tcl > $(FLOW_BUILD)/hold_classes_tile.txt
+	CLASS_DB=$(TOP_RESULTS)/6_final.odb CLASS_PATTERN='^(hold[0-9]+|eco_hold_buffer_[0-9]+)$$' \
+		openroad -no_init -no_splash -exit $(CURDIR)/flow/common/hold_classes.tcl > $(FLOW_BUILD)/hold_classes_top.txt
+	grep "^hold class" $(FLOW_BUILD)/hold_classes_tile.txt $(FLOW_BUILD)/hold_classes_top.txt
 
 include flow/tieke_dcg/top.mk
 include ci.mk

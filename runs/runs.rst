@@ -178,3 +178,23 @@ the classes that stock blocks also show.
      - 0
      - 1,892.3 of cells
      - 010_release.rst
+   * - Tile power, attempt 1: BUFx6f tree without dummy loads, hold padded with delay cells, SDC after parasitics (12.146 mW)
+     - tile
+     - GDS, sign-off passes but for record
+     - +107.3
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 2,098.1
+     - 012_tile_power.rst
+   * - Tile power, attempt 2: attempt 1 with RVT flops (11.835 mW)
+     - tile
+     - GDS, SIGNOFF PASS (recorded)
+     - +71.3
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 2,065.3
+     - 012_tile_power.rst

@@ -4,18 +4,18 @@ dcg_tile,bench_latency_cycles,15
 dcg_tile,bench_samples_per_cycle,1
 dcg_tile,bench_stream_end_ns,7171
 dcg_tile,bench_stream_start_ns,67
-dcg_tile,cell_area_um2,2148.74
+dcg_tile,cell_area_um2,2065.33
 dcg_tile,core_area_um2,3660.48
 dcg_tile,die_area_um2,3964.55
 dcg_tile,excepted_endpoints,0
 dcg_tile,exceptions,2
-dcg_tile,hold_slack_ns,0.00877
+dcg_tile,hold_slack_ns,0.008933
 dcg_tile,period_ns,0.8888
-dcg_tile,power_mw,13.5199
-dcg_tile,setup_slack_ns,0.104756
+dcg_tile,power_mw,11.8347
+dcg_tile,setup_slack_ns,0.071334
 dcg_tile,synth_cells,14897
 dcg_tile,timed_endpoints,8880
-dcg_tile,wire_length_um,59222.9
+dcg_tile,wire_length_um,58534.1
 tieke_dcg,bench_cycles,46084
 tieke_dcg,bench_latency_cycles,15
 tieke_dcg,bench_samples_per_cycle,8

@@ -47,8 +47,11 @@ export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
 
 # CLOCK TREE
-# The builder's own choice, BUFx24, gave 265 ps of insertion at SS and BUFx12f 239 ps.
-export CTS_BUF_LIST = BUFx12f_ASAP7_75t_L
+# Leaves of up to 30 registers within 40 um on BUFx6f, and no dummy loads. With BUFx12f,
+# clusters of 20 and dummy loads (1.0) the tree had 231 buffers and 100 dummy inverters,
+# and drew 1.27 mW at SS with placement wires, against 0.71 mW here for 10 ps more insertion.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx6f_ASAP7_75t_L \
+                  -sink_clustering_size 30 -sink_clustering_max_diameter 40 -dont_use_dummy_load
 export PRE_CTS_TCL = $(TILE_FLOW)/pre_cts.tcl
 
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the SDC again.
