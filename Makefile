@@ -126,3 +126,4 @@ include ci.mk
 include signoff.mk
 include scripts/scan_shift.mk
 include scripts/flat_timing.mk
+include scripts/activity.mk
