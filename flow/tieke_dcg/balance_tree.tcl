@@ -7,7 +7,9 @@
 # window meets the target. A point that lands later than that is moved up one tree level.
 # Arrivals are at SS, midway between early and late.
 set balance_step_ps 20.0
-set balance_buffer BUFx12f_ASAP7_75t_L
+set half_step [expr {$balance_step_ps * 0.6}]
+set ::balance_buffer BUFx4f_ASAP7_75t_L ;# drives the point
+set ::chain_buffer BUFx2_ASAP7_75t_L   ;# drives the next buffer of a chain
 
 # Internal insertion of the tile, from its Liberty view
 set tile_lib [open $::env(TILE_VIEW_DIR)/dcg_tile_ss.lib]
@@ -71,13 +73,15 @@ proc sinks_behind {net} {
   return $found
 }
 
-# Delay one clock pin by a buffer of its own
-proc delay_pin {term index master} {
+# Delay one clock pin by a buffer of its own. The buffer that drove the pin before now
+# drives only the new one, so it takes the small chain buffer.
+proc delay_pin {term index} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] balance_clock_buffer_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_buffer] balance_clock_buffer_$index]
   set net [odb::dbNet_create $block balance_clock_$index]
   $net setSigType CLOCK
   set source [$term getNet]
+  set previous [$source getFirstOutput]
   $term disconnect
   [$buffer findITerm A] connect $source
   [$buffer findITerm Y] connect $net
@@ -85,6 +89,15 @@ proc delay_pin {term index master} {
   set box [$term getBBox]
   $buffer setLocation [$box xMin] [$box yMin]
   $buffer setPlacementStatus PLACED
+  if {$previous ne "NULL" && [string match balance_clock_buffer_* [[$previous getInst] getName]]} {
+    [$previous getInst] swapMaster [[ord::get_db] findMaster $::chain_buffer]
+  }
+}
+
+# Latency at a pin in ps at SS, midway between early and late
+proc pin_arrival {name} {
+  set vertex [lindex [[sta::find_pin $name] vertices] 0]
+  return [expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk_core slow] * 1e12}]
 }
 
 # Move a clock pin from its buffer's output to the buffer's input
@@ -152,12 +165,52 @@ dict for {point entry} $points {
   puts [format "balance: before %-48s %-4s %7.1f to %7.1f ps" $point [lindex $entry 2] $first $last]
 }
 
+# TOP BRANCH TAP
+# The top branch (spine, tap trees, gates and gate trees) is deeper than the tiles' own
+# trees, so its points land well after the tiles when clock_top_buffer hangs on the same
+# leaf of the root tree as the tile pins. clock_top_buffer is moved up the root tree by
+# about that lead, so the tiles' own insertion becomes the target and the top's points
+# reach it with no delay buffers.
+set tile_last -1e9
+set top_centres {}
+dict for {point entry} $points {
+  lassign [point_window $windows [lindex $entry 1]] first last
+  if {[lindex $entry 2] eq "tile"} {
+    set tile_last [expr {max($tile_last, ($first + $last) / 2.0)}]
+  } else {
+    lappend top_centres [expr {($first + $last) / 2.0}]
+  }
+}
+set top_centres [lsort -real $top_centres]
+set lead [expr {[lindex $top_centres [expr {[llength $top_centres] / 2}]] - $tile_last}]
+set tap_term [[$block findInst clock_top_buffer] findITerm A]
+set here [pin_arrival clock_top_buffer/A]
+set tap_net [$tap_term getNet]
+set tap_advance 0.0
+set net $tap_net
+while {$lead > $half_step} {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+  set upstream [[[$driver getInst] findITerm A] getNet]
+  set advance [expr {$here - [pin_arrival [[$driver getInst] getName]/A]}]
+  if {$advance > $lead + $half_step} break
+  set tap_net $upstream
+  set tap_advance $advance
+  set net $upstream
+}
+puts [format "balance: top branch %.1f ps behind the latest tile, clock_top_buffer moved %.1f ps up to %s" \
+  $lead $tap_advance [$tap_net getName]]
+if {$tap_net ne [$tap_term getNet]} {
+  $tap_term disconnect
+  $tap_term connect $tap_net
+  set windows [sink_windows $tile_early $tile_late]
+}
+
 # BALANCE ROUNDS
 # The target is fixed from the first round: the later of the latest tile's centre and the
 # median centre of the top's points. Early points are delayed and late ones moved up the
 # tree, each by one step a round, until every centre lies within 0.6 of a step of the
 # target, so a buffer never overshoots by more than it corrects.
-set half_step [expr {$balance_step_ps * 0.6}]
 set added 0
 set advanced 0
 for {set round 0} {$round < 24} {incr round} {
@@ -190,7 +243,7 @@ for {set round 0} {$round < 24} {incr round} {
     lassign $entry term sinks kind
     set offset [expr {[dict get $centres $point] - $target}]
     if {$offset < -$half_step} {
-      delay_pin $term $added $balance_buffer
+      delay_pin $term $added
       incr added
       incr moved
     } elseif {$offset > $half_step && $kind ne "tile" && [advance_pin $term]} {

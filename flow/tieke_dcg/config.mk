@@ -61,7 +61,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/layer_rc.tcl
 # CLOCK TREE
 # The builder balances the tile pins and the clock gate inputs to one arrival, without the
 # tiles' own insertion. balance_tree.tcl then delays each group by what lies behind it.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12f_ASAP7_75t_L -no_insertion_delay
+# BUFx6f and no dummy loads, as in the tile: on the placement of Release 1.0 the clock
+# group drew 2.61 mW at SS against 3.48 mW with BUFx12f (same balance, estimated wires).
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -buf_list BUFx6f_ASAP7_75t_L -no_insertion_delay \
+                  -dont_use_dummy_load
 export PRE_CTS_TCL = $(TOP_FLOW)/pre_cts.tcl
 
 # Port budgets follow the built tree, so repair waits for POST_CTS_TCL to read the SDC again.

@@ -28,13 +28,6 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
   puts "eco: port budgets of [lindex [split $key ,] 0] count from [lindex [split $key ,] 1]"
 }
 
-# The tile's timing views give each output one clock-to-output arc, from its slowest
-# path, so hold from a tile output reads better here than in flat timing. In runs/008,
-# u_tile_5 tbl_read to u_table_5.u_ram/ce_in had +9.5 ps on the views and -0.7 ps flat,
-# where the tile's own path took 0.925 of the arc. The ECO repairs hold with the tiles'
-# data arcs derated to 0.86 early, which leaves about 4 ps on that path.
-set_timing_derate -early -data -cell_delay 0.86 [get_cells u_tile_*]
-
 # A path end lives only until the next search, so each is read at once.
 proc worst_path {direction corner} {
   set path [lindex [find_timing_paths -path_delay $direction -corner $corner -sort_by_slack] 0]
@@ -67,6 +60,9 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_mode]
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 set_case_analysis 0 [get_ports scan_mode]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -verbose

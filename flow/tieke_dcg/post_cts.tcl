@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 set leaf_span_um 30.0
 set leaf_run_um 24.0
 set leaf_run_sinks 12
-set leaf_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set leaf_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L] ;# at most 12 registers within 24 um
 set leaf_buffers 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
@@ -112,9 +112,14 @@ foreach key [lsort [array names ::clock_arrival::chosen]] {
 # Setup is repaired with scan_enable held at 0, as in placement, because its fanout
 # misses the core period and only has to settle within a shift cycle. Hold is repaired
 # with it free, so the scan paths are repaired too.
+# Hold is padded with the kit's delay cells (HB*xp67), as in the tile, and a second pass
+# pads with buffers where a delay cell would break setup.
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_enable]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 detailed_placement
 check_placement -verbose

@@ -18,6 +18,9 @@ estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing_helper -setup
 unset_case_analysis [get_ports scan_enable]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing_helper -hold
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -hold
 
 global_route -start_incremental
