@@ -9,6 +9,7 @@
 set balance_step_ps 20.0
 set half_step [expr {$balance_step_ps * 0.6}]
 set ::balance_buffer BUFx4f_ASAP7_75t_L ;# drives the point
+set ::sram_buffer BUFx12f_ASAP7_75t_L  ;# drives an SRAM clock pin (25 fF)
 set ::chain_buffer BUFx2_ASAP7_75t_L   ;# drives the next buffer of a chain
 
 # Internal insertion of the tile, from its Liberty view
@@ -77,7 +78,9 @@ proc sinks_behind {net} {
 # drives only the new one, so it takes the small chain buffer.
 proc delay_pin {term index} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::balance_buffer] balance_clock_buffer_$index]
+  set master $::balance_buffer
+  if {[string match fakeram* [[[$term getInst] getMaster] getName]]} { set master $::sram_buffer }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] balance_clock_buffer_$index]
   set net [odb::dbNet_create $block balance_clock_$index]
   $net setSigType CLOCK
   set source [$term getNet]
