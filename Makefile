@@ -126,4 +126,5 @@ include ci.mk
 include signoff.mk
 include scripts/scan_shift.mk
 include scripts/flat_timing.mk
+include scripts/pins.mk
 include scripts/activity.mk
