@@ -7,8 +7,10 @@ SLVT_SHARE := python3 $(CURDIR)/scripts/slvt_share.py
 # with estimated parasitics, which is never a sign-off figure.
 FLAT_LATENCY_LIMIT_PS ?= 595
 FLAT_SKEW_LIMIT_PS ?= 100
+FLAT_CLOCK_SLEW_LIMIT_PS ?= 60
 FLAT_DEV ?=
-FLAT_OPTIONS = --latency-limit $(FLAT_LATENCY_LIMIT_PS) --skew-limit $(FLAT_SKEW_LIMIT_PS) $(if $(FLAT_DEV),--dev)
+FLAT_OPTIONS = --latency-limit $(FLAT_LATENCY_LIMIT_PS) --skew-limit $(FLAT_SKEW_LIMIT_PS) \
+	--clock-slew-limit $(FLAT_CLOCK_SLEW_LIMIT_PS) $(if $(FLAT_DEV),--dev)
 
 .PHONY: flat-timing port-insertion slvt-share flat-timing-dev flat-timing-selftest
 
@@ -47,6 +49,9 @@ flat-timing-selftest:
 	echo 'set unmatched [get_cells no_such_cell]' >> $(SELFTEST)/inputs/func_bad.sdc
 	sed -e 's/_ASAP7_75t_R /_ASAP7_75t_SL /' -e 's/^endmodule/ TAPCELL_ASAP7_75t_R selftest_tap ();\nendmodule/' \
 		$(SELFTEST_TILE)/6_final.v > $(SELFTEST)/inputs/tile_slvt.v
+	awk '!done && /^ *S?DF[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ .*\.CLK\(/ { sub(/\.CLK\([^)]*\)/, ".CLK()"); done = 1 } { print }' \
+		$(SELFTEST_TILE)/6_final.v > $(SELFTEST)/inputs/tile_open_clock.v
+	test $$(grep -c '\.CLK()' $(SELFTEST)/inputs/tile_open_clock.v) -eq 1
 
 # Sessions, four at a time
 	$(FLAT_TIMING) run --mode func --out $(SELFTEST)/base $(SELFTEST_TOP) > $(SELFTEST)/base.log 2>&1 & \
@@ -55,6 +60,8 @@ flat-timing-selftest:
 	$(FLAT_TIMING) run --mode func --corner ss --out $(SELFTEST)/sdc $(SELFTEST_TOP) \
 		--sdc $(SELFTEST)/inputs/func_bad.sdc > $(SELFTEST)/sdc.log 2>&1 & \
 	wait
+	! $(FLAT_TIMING) run --mode func --corner ss --out $(SELFTEST)/open_clock $(SELFTEST_TOP) \
+		--tile-netlist $(SELFTEST)/inputs/tile_open_clock.v > $(SELFTEST)/open_clock.log 2>&1
 	! $(FLAT_TIMING) run --mode func --corner ss --out $(SELFTEST)/link $(SELFTEST_TOP) \
 		--tile-netlist $(SELFTEST)/inputs/tile_renamed.v > $(SELFTEST)/link.log 2>&1
 	! $(FLAT_TIMING) run --mode func --corner ss --out $(SELFTEST)/missing $(SELFTEST_TOP) \
@@ -65,8 +72,12 @@ flat-timing-selftest:
 # Good input passes what the bad ones fail
 	for line in 'missing_files 0 (== 0 pass)' 'unlinked_instances 0 (== 0 pass)' 'unannotated_drivers 0 (== 0 pass)' \
 		'sdc_unmatched 0 (== 0 pass)' 'held_gate_enables 0 (== 0 pass)' 'unconstrained_endpoints 0 (== 0 pass)' \
-		'unclocked_sinks 0 (== 0 pass)' 'timed_out 0 (== 0 pass)'; do \
+		'unclocked_sinks 0 (== 0 pass)' 'timed_out 0 (== 0 pass)' 'clock_pins_unread 0 (== 0 pass)'; do \
 		grep -qF "$$line" $(SELFTEST)/base/func_ss/summary.txt || { echo "base lacks: $$line"; exit 1; }; \
+	done
+	for corner in ss ff; do \
+		grep -E '^clock_pins_read [1-9][0-9]* \(> 0 pass\)' $(SELFTEST)/base/func_$$corner/summary.txt && \
+		grep -E '^clock_pin_slew_max_ps [0-9.]+ \(<= 60 pass\) ' $(SELFTEST)/base/func_$$corner/summary.txt || exit 1; \
 	done
 
 # Each bad input fails its check
@@ -84,27 +95,54 @@ flat-timing-selftest:
 	grep -E '^held_gate_enables 1 \(== 0 FAIL\)' $(SELFTEST)/sdc/func_ss/summary.txt
 	grep -E '^unclocked_sinks [1-9][0-9]* \(== 0 FAIL\)' $(SELFTEST)/sdc/func_ss/summary.txt
 	grep -E '^timed_out 1 \(== 0 FAIL\)' $(SELFTEST)/timeout/func_ss/summary.txt
+	grep -E '^clock_pins_unread [1-9][0-9]* \(== 0 FAIL\)' $(SELFTEST)/open_clock/func_ss/summary.txt
+	grep -F 'clock_pins_read missing (> 0 FAIL)' $(SELFTEST)/missing/func_ss/summary.txt
+	grep -F 'clock_pin_slew_max_ps missing (<= 60 FAIL)' $(SELFTEST)/missing/func_ss/summary.txt
 
 # Limits passed as variables, judged again on the good run
 	cp -r $(SELFTEST)/base $(SELFTEST)/tight
 	! $(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/tight \
-		--latency-limit 1 --skew-limit 1 --setup-slack 100000 --hold-slack 100000 > $(SELFTEST)/tight.log
+		--latency-limit 1 --skew-limit 1 --setup-slack 100000 --hold-slack 100000 --clock-slew-limit 1 > $(SELFTEST)/tight.log
 	grep -E '^clk_core\.latency_max_ps [0-9.]+ \(<= 1 FAIL\)' $(SELFTEST)/tight/func_ss/summary.txt
 	grep -E '^clk_core\.skew_ps [0-9.]+ \(<= 1 FAIL\)' $(SELFTEST)/tight/func_ss/summary.txt
 	grep -E '^setup_wns_ps -?[0-9.]+ \(>= 100000 FAIL\)' $(SELFTEST)/tight/func_ss/summary.txt
 	grep -E '^hold_wns_ps -?[0-9.]+ \(>= 100000 FAIL\)' $(SELFTEST)/tight/func_ss/summary.txt
+	grep -E '^clock_pin_slew_max_ps [0-9.]+ \(<= 1 FAIL\)' $(SELFTEST)/tight/func_ss/summary.txt
 	! $(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/tight \
-		--latency-limit 100000 --skew-limit 100000 --setup-slack -100000 --hold-slack -100000 > $(SELFTEST)/loose.log
+		--latency-limit 100000 --skew-limit 100000 --setup-slack -100000 --hold-slack -100000 \
+		--clock-slew-limit 100000 > $(SELFTEST)/loose.log
 	grep -E '^clk_core\.latency_max_ps [0-9.]+ \(<= 100000 pass\)' $(SELFTEST)/tight/func_ss/summary.txt
+	grep -E '^clock_pin_slew_max_ps [0-9.]+ \(<= 100000 pass\)' $(SELFTEST)/tight/func_ss/summary.txt
 	grep -E '^hold_wns_ps -?[0-9.]+ \(>= -100000 pass\)' $(SELFTEST)/tight/func_ss/summary.txt
 	grep -F 'FLAT TIMING FAIL' $(SELFTEST)/tight/func_ss/summary.txt
 
+# Clock-pin slew limit at the measured value passes, 0.1 ps below it fails
+	cp -r $(SELFTEST)/base $(SELFTEST)/slew
+	measured=$$(sed -n 's/^clock_pin_slew_max_ps \([0-9.]*\) .*/\1/p' $(SELFTEST)/slew/func_ss/summary.txt); \
+	below=$$(awk -v value="$$measured" 'BEGIN { printf "%.1f", value - 0.1 }'); \
+	echo "clock_pin_slew_max_ps: measured $$measured, limit below $$below"; \
+	test -n "$$measured" || exit 1; \
+	$(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/slew --clock-slew-limit $$below > $(SELFTEST)/slew_below.log; \
+	grep -E "^clock_pin_slew_max_ps $$measured \(<= [0-9.]+ FAIL\)" $(SELFTEST)/slew/func_ss/summary.txt || exit 1; \
+	$(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/slew --clock-slew-limit $$measured > $(SELFTEST)/slew_at.log; \
+	grep -E "^clock_pin_slew_max_ps $$measured \(<= [0-9.]+ pass\)" $(SELFTEST)/slew/func_ss/summary.txt
+
+# A looser clock-pin slew limit alone fails the verdict. The copy is labelled final so that
+# the verdict reaches the comparison of limits, which a development or custom input never does.
+	sed -i 's/^input .*/input final/' $(SELFTEST)/slew/func_ss/figures.txt
+	-$(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/slew > $(SELFTEST)/slew_default.log
+	! grep -F 'limits looser' $(SELFTEST)/slew/func_ss/summary.txt
+	! $(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/slew --clock-slew-limit 60.1 > $(SELFTEST)/slew_looser.log
+	grep -F 'FLAT TIMING FAIL (limits looser than the requirement)' $(SELFTEST)/slew/func_ss/summary.txt
+
 # A missing or unreadable figure
 	cp -r $(SELFTEST)/base $(SELFTEST)/unparsed
-	sed -i -e '/^hold_wns_ps /d' -e 's/^clk_core\.skew_ps [^ ]*/clk_core.skew_ps nan/' $(SELFTEST)/unparsed/func_ss/figures.txt
+	sed -i -e '/^hold_wns_ps /d' -e 's/^clk_core\.skew_ps [^ ]*/clk_core.skew_ps nan/' \
+		-e 's/^clock_pin_slew_max_ps [^ ]*/clock_pin_slew_max_ps nan/' $(SELFTEST)/unparsed/func_ss/figures.txt
 	! $(FLAT_TIMING) judge --mode func --corner ss --out $(SELFTEST)/unparsed > $(SELFTEST)/unparsed.log
 	grep -F 'hold_wns_ps missing (>= 0 FAIL)' $(SELFTEST)/unparsed/func_ss/summary.txt
 	grep -F 'clk_core.skew_ps nan (<= 100 FAIL)' $(SELFTEST)/unparsed/func_ss/summary.txt
+	grep -F 'clock_pin_slew_max_ps nan (<= 60 FAIL)' $(SELFTEST)/unparsed/func_ss/summary.txt
 
 # Output port registers: a port without a register, a port without its fast figure
 	-$(FLAT_TIMING) port-report --out $(SELFTEST)/base > $(SELFTEST)/ports_base.log

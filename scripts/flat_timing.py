@@ -29,6 +29,7 @@ LATENCY_LIMIT_PS = 595.0
 SKEW_LIMIT_PS = 100.0
 SETUP_SLACK_PS = 0.0
 HOLD_SLACK_PS = 0.0
+CLOCK_SLEW_LIMIT_PS = 60.0
 
 UNMATCHED = re.compile(r"(Warning|Error).*(not found|no valid objects|matches no)")
 
@@ -137,7 +138,8 @@ def unmatched(log_path, step):
 
 def limits_looser(limits):
     return (limits.latency_limit > LATENCY_LIMIT_PS or limits.skew_limit > SKEW_LIMIT_PS
-            or limits.setup_slack < SETUP_SLACK_PS or limits.hold_slack < HOLD_SLACK_PS)
+            or limits.setup_slack < SETUP_SLACK_PS or limits.hold_slack < HOLD_SLACK_PS
+            or limits.clock_slew_limit > CLOCK_SLEW_LIMIT_PS)
 
 
 def judge(run_dir, limits):
@@ -211,6 +213,14 @@ def judge(run_dir, limits):
             for figure in ("latency_max_ps", "latency_min_ps", "skew_ps"):
                 info(f"{clock}.{part}.{figure}")
         info(f"{clock}.early_min_ps")
+
+    check("clock_pins_read", figures.get("clock_pins_read"), "> 0", lambda value: value > 0)
+    check("clock_pins_unread", figures.get("clock_pins_unread"), "== 0", lambda value: value == 0)
+    check("clock_pin_slew_max_ps", figures.get("clock_pin_slew_max_ps"), f"<= {limits.clock_slew_limit:g}",
+          lambda value: value <= limits.clock_slew_limit)
+    for part in ("tiles", "top", "sram"):
+        info(f"clock_pin_slew_{part}_max_ps")
+
     info("output_ports")
     info("output_ports_without_register")
     lines += [line for line in raw if line.startswith(("setup_path ", "hold_path "))]
@@ -417,6 +427,7 @@ def main():
     parser.add_argument("--skew-limit", type=float, default=SKEW_LIMIT_PS)
     parser.add_argument("--setup-slack", type=float, default=SETUP_SLACK_PS)
     parser.add_argument("--hold-slack", type=float, default=HOLD_SLACK_PS)
+    parser.add_argument("--clock-slew-limit", type=float, default=CLOCK_SLEW_LIMIT_PS)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()

@@ -376,6 +376,42 @@ dict for {clock entries} $sinks {
   }
 }
 
+# CLOCK PIN SLEW
+# Worst transition of either edge. A slew that is not above zero counts as unread, because
+# an open or tied clock pin reads 0 ps.
+set slew_read 0
+set slew_unread {}
+set slew_worst {}
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew] || !($slew > 0.0 && $slew < 1e6)} {
+    lappend slew_unread $name
+    continue
+  }
+  incr slew_read
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "fakeram_256x64"} {
+    set part sram
+  } elseif {[lindex [split $name /] 0] in $tiles} {
+    set part tiles
+  } else {
+    set part top
+  }
+  foreach key [list all $part] {
+    if {![dict exists $slew_worst $key] || $slew > [lindex [dict get $slew_worst $key] 0]} {
+      dict set slew_worst $key [list $slew $name]
+    }
+  }
+}
+figure clock_pins_read $slew_read
+figure clock_pins_unread [llength $slew_unread] {*}[lrange $slew_unread 0 4]
+foreach {key label} {all clock_pin_slew_max_ps tiles clock_pin_slew_tiles_max_ps top clock_pin_slew_top_max_ps sram clock_pin_slew_sram_max_ps} {
+  if {[dict exists $slew_worst $key]} {
+    lassign [dict get $slew_worst $key] slew name
+    figure $label [format %.1f $slew] $name
+  }
+}
+
 # OUTPUT PORT REGISTERS
 set table [open $run_dir/port_registers.csv w]
 puts $table "port,group,startpoint,kind,cell,clock,late_ps,early_ps"
