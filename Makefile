@@ -126,5 +126,6 @@ include ci.mk
 include signoff.mk
 include scripts/scan_shift.mk
 include scripts/flat_timing.mk
+include scripts/power.mk
 include scripts/pins.mk
 include scripts/activity.mk
