@@ -407,7 +407,10 @@ one target arrival:
 
 - Root. The builder balances the eight tile clock pins and one buffer,
   ``clock_top_buffer``, to one arrival (``-no_insertion_delay``, so the tiles' own
-  insertion is not counted here).
+  insertion is not counted here). The top branch behind ``clock_top_buffer`` is deeper
+  than a tile's own tree, so the balance step then moves ``clock_top_buffer`` up the root
+  tree by that lead (89 ps at placement), and the tiles' own insertion becomes the
+  target.
 - Top branch. ``clock_top_buffer`` sits in the west strip level with the pin and drives
   a binary spine of BUFx12f buffers down the strip (halves, quarters, then one tap level
   with each tile), so every tap is three buffers and the same wire length from it. Each
@@ -417,14 +420,18 @@ one target arrival:
 - Leaves. Where the builder's leaf reaches registers more than 30 um apart, or its
   farthest register lies more than 30 um from the leaf's driver (the builder leaves some
   leaf buffers at the branch point), the leaf is cut into runs along its long side of at
-  most 24 um and 12 registers, each behind a buffer of its own at its registers.
+  most 24 um and 12 registers, each behind a BUFx6f of its own at its registers. The
+  builder's own trees also use BUFx6f, with no dummy loads.
 - SRAMs. The SRAM clock pins are kept off the tree while it is built and then clocked
   from the net that feeds their own table's command gate, which lies beside them.
 - Balance. Each group (a tile clock pin with the tile's Liberty insertion behind it, a
   clock gate, an SRAM pin or an ungated register) is a balance point. The target is the
   later of the latest tile's centre and the median centre of the top's points, fixed at
-  the start. An early point gets a BUFx12f in front of it, and a late one is moved up one
+  the start. An early point gets a buffer in front of it, and a late one is moved up one
   level of the tree, one step a round, until every centre lies within 12 ps of the target.
+  The buffer next to the point is a BUFx4f (a BUFx12f at an SRAM's 25 fF clock pin), and
+  each buffer before it in the chain is a BUFx2, which spends a fifth of a BUFx12f's
+  energy for the same step.
 
 The groups' own spreads set the skew. Inside the tile the registers lie 157.5 to
 217.9 ps behind its pin in its Liberty view at SS (45 ps apart in flat timing). The
@@ -470,7 +477,10 @@ Threshold voltage
 -----------------
 
 Synthesis maps to LVT and RVT. SLVT is used only by timing repair, and a project script
-counts SLVT cells at each level and in all against the limit of 25%.
+counts SLVT cells at each level and in all against the limit of 25%. The tile's flops are
+RVT, because an RVT scan flop's clock pin draws about 7% less energy a cycle than the LVT
+one at TT, and the tile's 2,061 flops carry over 40% of its power. Hold is padded with the
+kit's delay cells (``HB1xp67`` to ``HB4xp67``) at both levels.
 
 RTL freeze
 ----------

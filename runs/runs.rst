@@ -178,6 +178,16 @@ the classes that stock blocks also show.
      - 0
      - 1,892.3 of cells
      - 010_release.rst
+   * - Power baseline: a clean build of 1.0's design files counted with the 1.1 lock (147.026 mW)
+     - both
+     - GDS, tile SIGNOFF PASS, top fails only record (power as released), every own check passes
+     - +5.7
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 1,892.3 of cells
+     - 011_power_baseline.rst
    * - Tile power, attempt 1: BUFx6f tree without dummy loads, hold padded with delay cells, SDC after parasitics (12.146 mW)
      - tile
      - GDS, sign-off passes but for record
@@ -198,13 +208,3 @@ the classes that stock blocks also show.
      - 0
      - 2,065.3
      - 012_tile_power.rst
-   * - Power baseline: a clean build of 1.0's design files counted with the 1.1 lock (147.026 mW)
-     - both
-     - GDS, tile SIGNOFF PASS, top fails only record (power as released), every own check passes
-     - +5.7
-     - 0
-     - +1.5
-     - 0
-     - 0
-     - 1,892.3 of cells
-     - 011_power_baseline.rst
