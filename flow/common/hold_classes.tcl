@@ -21,33 +21,9 @@ proc end_kind {term} {
   return "logic"
 }
 
-proc source_kind {net pattern} {
-  set pending [list $net]
-  set seen {}
-  while {[llength $pending] > 0 && [llength $seen] < 200} {
-    set current [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    if {$current eq "NULL" || [dict exists $seen [$current getName]]} continue
-    dict set seen [$current getName] 1
-    if {[llength [$current getBTerms]] > 0} { return "input port" }
-    foreach term [$current getITerms] {
-      if {![$term isOutputSignal]} continue
-      set inst [$term getInst]
-      set master [$inst getMaster]
-      if {[is_hold $inst $pattern] || !([$master isSequential] || [$master isBlock])} {
-        foreach input [$inst getITerms] {
-          if {[$input isInputSignal]} { lappend pending [$input getNet] }
-        }
-      } else {
-        return [end_kind $term]
-      }
-    }
-  }
-  return "logic"
-}
-
-# Endpoint kinds behind a net, through hold buffers and logic
-proc sink_kinds {net pattern} {
+# Kinds of pin reached from a net through hold buffers and logic, backwards to the
+# drivers or forwards to the loads, nearest first
+proc reach {net pattern forward} {
   set kinds {}
   set pending [list $net]
   set seen {}
@@ -56,21 +32,23 @@ proc sink_kinds {net pattern} {
     set pending [lrange $pending 1 end]
     if {$current eq "NULL" || [dict exists $seen [$current getName]]} continue
     dict set seen [$current getName] 1
-    if {[llength [$current getBTerms]] > 0} { dict set kinds "output port" 1 }
+    if {[llength [$current getBTerms]] > 0} {
+      dict set kinds [expr {$forward ? "output port" : "input port"}] 1
+    }
     foreach term [$current getITerms] {
-      if {![$term isInputSignal]} continue
+      if {$forward ? ![$term isInputSignal] : ![$term isOutputSignal]} continue
       set inst [$term getInst]
       set master [$inst getMaster]
       if {[is_hold $inst $pattern] || !([$master isSequential] || [$master isBlock])} {
-        foreach output [$inst getITerms] {
-          if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+        foreach other [$inst getITerms] {
+          if {$forward ? [$other isOutputSignal] : [$other isInputSignal]} { lappend pending [$other getNet] }
         }
       } else {
         dict set kinds [end_kind $term] 1
       }
     }
   }
-  return [lsort [dict keys $kinds]]
+  return [dict keys $kinds]
 }
 
 set classes {}
@@ -78,8 +56,9 @@ set total 0
 foreach inst [$block getInsts] {
   if {![is_hold $inst $pattern]} continue
   incr total
-  set source [source_kind [[$inst findITerm A] getNet] $pattern]
-  set sinks [sink_kinds [[$inst findITerm Y] getNet] $pattern]
+  set source [lindex [reach [[$inst findITerm A] getNet] $pattern 0] 0]
+  if {$source eq ""} { set source logic }
+  set sinks [lsort [reach [[$inst findITerm Y] getNet] $pattern 1]]
   if {[llength $sinks] == 0} { set sinks none }
   dict incr classes "$source -> [join $sinks {, }]"
 }
