@@ -92,7 +92,7 @@ top-view-files:
 	mkdir -p $(VIEWS_OUT)/tieke_dcg
 	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_ss VIEW_CORNER=slow VIEW_LIBRARY=tieke_dcg_ss \
 		VIEW_LIB=$(VIEWS_OUT)/tieke_dcg/tieke_dcg_ss.lib VIEW_LEF=$(VIEWS_OUT)/tieke_dcg/tieke_dcg.lef
-	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=fast VIEW_LIBRARY=tieke_dcg_ff \
+	$(TOP_VIEW_RUN) RUN_LOG_NAME_STEM=views_ff VIEW_CORNER=fast VIEW_LIBRARY=tieke_dcg_ff VIEW_EARLY=1 \
 		VIEW_LIB=$(VIEWS_OUT)/tieke_dcg/tieke_dcg_ff.lib
 	cp $(TOP_RESULTS)/6_final.v $(VIEWS_OUT)/tieke_dcg/tieke_dcg.v
 	cp $(TOP_RESULTS)/6_final.gds $(VIEWS_OUT)/tieke_dcg/tieke_dcg.gds

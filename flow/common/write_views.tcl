@@ -25,26 +25,38 @@ if {[info exists ::env(VIEW_EARLY)] && $::env(VIEW_EARLY)} {
   report_checks -unconstrained -path_delay min_max -to [get_ports -filter "direction == output"] \
     -format end > /dev/null
   set advance {}
+  set unclocked 0
   foreach port [get_ports -filter "direction == output"] {
     set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
     foreach transition {rise fall} {
-      set times {}
+      set clocks {}
+      set arrivals {}
       foreach side {min max} {
         set paths [$vertex path_iterator $transition $side]
         while {[$paths has_next]} {
           set path [$paths next]
-          if {![string match "* clk_core *" [$path tag]]} continue
-          dict lappend times $side [$path arrival]
+          if {![regexp {^\S+ \S+ \S+ (\S+) [v^]} [$path tag] -> clock]} continue
+          if {[sta::find_clock $clock] eq "NULL"} continue
+          dict set clocks $clock 1
+          dict lappend arrivals $side [$path arrival]
         }
         $paths finish
       }
-      if {![dict exists $times min] || ![dict exists $times max]} {
-        error "views: no clk_core arrival at [get_full_name $port] ($transition)"
+      if {[dict size $clocks] == 0} {
+        incr unclocked
+        continue
       }
-      set spread [expr {[tcl::mathfunc::max {*}[dict get $times max]] - [tcl::mathfunc::min {*}[dict get $times min]]}]
+      if {[dict size $clocks] > 1} {
+        error "views: [get_full_name $port] has arcs from [join [dict keys $clocks] { and }]"
+      }
+      if {![dict exists $arrivals min] || ![dict exists $arrivals max]} {
+        error "views: no early and late arrival at [get_full_name $port] ($transition)"
+      }
+      set spread [expr {[tcl::mathfunc::max {*}[dict get $arrivals max]] - [tcl::mathfunc::min {*}[dict get $arrivals min]]}]
       dict set advance [get_full_name $port] $transition [expr {$spread * 1e12}]
     }
   }
+  puts "views: $unclocked output transitions without a clocked path"
 
   set library [open $::env(VIEW_LIB)]
   set lines [split [read $library] "\n"]
