@@ -219,9 +219,10 @@ what was done with each:
    * - CT-10
      - BUFx12f is a costly delay element and the plan gives no count.
      - low
-     - Not changed. The run record gives the count, and the buffers are in the power
-       and IR analyses like every other cell.
-     - runs/007 (count), signoff power and ir
+     - Changed for 1.1. The 233 BUFx12f of 1.0 drew 1.96 mW (runs/011). The balance now
+       moves ``clock_top_buffer`` up the root tree by the top branch's lead and builds each
+       remaining delay from BUFx2 with a BUFx4f (BUFx12f at an SRAM) next to the point.
+     - runs/011 (1.0 count and power), runs/013
    * - CT-11
      - A rebuild can move the figures, and the tile's share has 6.4 ps of headroom.
      - medium

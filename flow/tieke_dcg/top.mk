@@ -12,7 +12,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-final
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-eco-again top-final
 .PHONY: top-report top-image top-check top-final-report top-scan-enable top-grid-study
 
 # TILE VIEWS
@@ -76,6 +76,19 @@ top-eco:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 		ECO_INPUT=$(TOP_RESULTS)/5_2_route_pre_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb
 	test -f $(TOP_RESULTS)/5_2_route.odb
+	rm -f $(TOP_LOGS)/5_2_eco_2.log $(TOP_RESULTS)/5_2_route_eco1.odb
+	$(MAKE) --no-print-directory top-eco-again
+
+# Routing the whole die again moves hold on the long SRAM input nets by up to 17 ps (runs/013).
+# Where the first round leaves a hold miss, a second round repairs its routed result with a
+# 16 ps margin.
+top-eco-again:
+	if grep -q "^eco: after, .* hold at FF -" $(TOP_LOGS)/5_2_eco.log; then \
+		mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb && \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_2 ECO_HOLD_MARGIN=16 \
+			ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco1.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb && \
+		test -f $(TOP_RESULTS)/5_2_route.odb; \
+	fi
 	rm -f $(TOP_RESULTS)/eco_swaps.txt
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap \
 		ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb ECO_SWAPS=$(TOP_RESULTS)/eco_swaps.txt
