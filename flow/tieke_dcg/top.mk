@@ -12,7 +12,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-eco-again top-final
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-eco-again top-eco-swap top-final
 .PHONY: top-report top-image top-check top-final-report top-scan-enable top-grid-study
 
 # TILE VIEWS
@@ -72,11 +72,11 @@ top-route:
 # place. clean_route removes both, so a new route starts the ECO afresh.
 top-eco:
 	test -f $(TOP_RESULTS)/5_2_route_pre_eco.odb || mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_pre_eco.odb
-	rm -f $(TOP_RESULTS)/5_2_route.odb
+	rm -f $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb $(TOP_LOGS)/5_2_eco_2.log
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco \
 		ECO_INPUT=$(TOP_RESULTS)/5_2_route_pre_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb
 	test -f $(TOP_RESULTS)/5_2_route.odb
-	rm -f $(TOP_LOGS)/5_2_eco_2.log $(TOP_RESULTS)/5_2_route_eco1.odb
+	$(MAKE) --no-print-directory top-eco-swap
 	$(MAKE) --no-print-directory top-eco-again
 
 # Routing the whole die again moves hold on the long SRAM input nets by up to 17 ps (runs/013).
@@ -87,8 +87,11 @@ top-eco-again:
 		mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb && \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_2 ECO_HOLD_MARGIN=16 \
 			ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco1.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb && \
-		test -f $(TOP_RESULTS)/5_2_route.odb; \
+		test -f $(TOP_RESULTS)/5_2_route.odb && \
+		$(MAKE) --no-print-directory top-eco-swap; \
 	fi
+
+top-eco-swap:
 	rm -f $(TOP_RESULTS)/eco_swaps.txt
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap \
 		ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb ECO_SWAPS=$(TOP_RESULTS)/eco_swaps.txt
