@@ -208,3 +208,13 @@ the classes that stock blocks also show.
      - 0
      - 2,065.3
      - 012_tile_power.rst
+   * - Top power: clock_top_buffer moved up the root tree, BUFx2 balance chains, BUFx6f tree, HB hold pads, two ECO rounds (130.982 mW)
+     - top
+     - GDS, SIGNOFF PASS (recorded), every own check passes
+     - +8.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,737.4 of cells
+     - 013_top_power.rst
