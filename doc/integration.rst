@@ -105,6 +105,12 @@ the final netlists and SPEF. Over every ``clk_core`` register and SRAM the inser
 46.3 ps at FF against the 100 ps limit (runs/009, 2aa8571). There are no TT figures,
 because flat timing runs at SS and FF only.
 
+These are the figures of Release 1.0. The layout prepared for 1.1 (runs/013) lands
+earlier, because its top no longer delays the tiles to its own registers: 375.5 to
+440.6 ps at SS and 213.1 to 259.9 ps at FF, and the ``cell_code`` registers 36 ps
+earlier on average (``runs/013_port_insertion.csv``). The port budgets keep counting from
+the mean register arrival, which is 379.3 ps at SS there.
+
 The table below is the output of ``scripts/port_summary.py`` on the committed table of
 run 009 (``runs/009_port_insertion.csv``, commit 2aa8571). It is replaced as a whole by
 the output of ``make port-summary`` (``build/flat_timing/port_summary.rst``) once a later
@@ -350,11 +356,14 @@ estimate.
 
 ``write_timing_model`` gives each output one clock-to-output arc, taken from the slowest
 path behind it, so hold checks on the block's outputs read optimistic when the SoC is
-timed on the Liberty views. Inside the block the same effect came to 13.7 ps on one tile
-output (runs/008), and the top's ECO repairs hold from the tiles with an early derate of
-0.86 on their data arcs for that reason. For hold on ``cell_code``, the SoC should use
-the early insertion figures of the port table (``ss_early_ps``, ``ff_early_ps``) or
-time the block flat.
+timed on the Liberty views of 1.0. Inside the block the same effect came to 13.7 ps on
+one tile output (runs/008), and the 1.0 ECO repaired hold from the tiles with an early
+derate of 0.86 on their data arcs for that reason. For hold on ``cell_code`` with 1.0,
+the SoC should use the early insertion figures of the port table (``ss_early_ps``,
+``ff_early_ps``) or time the block flat. From 1.1 the FF Liberty of both levels carries
+early arcs instead: each output's arcs are moved down by the spread between its latest
+and earliest path, so they come from its fastest path (up to 12.7 ps on a tile output and
+10.9 ps on a top output), and the ECO reads the tiles' FF view without a derate.
 
 Open items
 ----------

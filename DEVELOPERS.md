@@ -48,3 +48,6 @@ rows are recorded by a plain `signoff run --record` of their own.
 
 `make top-eco` keeps the routed top as `5_2_route_pre_eco.odb` and writes the repaired
 one in its place. `make top-route` removes both, so a new route starts the ECO afresh.
+Each round ends with threshold swaps in place (`top-eco-swap`). Where the first round's
+reroute leaves a hold miss, `top-eco-again` keeps its result as `5_2_route_eco1.odb` and
+repairs it once more with a 16 ps hold margin (log `5_2_eco_2.log`).

@@ -112,17 +112,20 @@ placement, `post_detail_place.tcl` runs these steps:
 
 ## Clock tree
 
-The tree is built with BUFx12f_ASAP7_75t_L, leaf clusters of at most 12 sinks within
-30 um, and clock wires estimated on M5. The builder puts the tiles and every clock gate
-on one macro tree and reads the tiles' internal insertion delay from their Liberty view.
+The builder uses BUFx6f_ASAP7_75t_L without dummy loads, and clock wires are estimated
+on M5. The spine from `clock_top_buffer` is BUFx12f.
 
 - `pre_cts.tcl` takes the SRAM clock pins off the net before the build.
 - `post_cts.tcl` clocks each SRAM from the input net of its table's command gate through
   three buffers, so it lands among the registers rather than with the tiles.
-- `balance_tree.tcl` then delays early tile pins and clock gates one buffer at a time
-  until the spread of the arrivals at SS is under 85 ps, or until no early group can
-  move without passing the latest sink. Each tile's registers count with its pin
-  arrival plus the Liberty view's minimum and maximum clock tree paths.
+- `balance_tree.tcl` first moves `clock_top_buffer` up the root tree by the top
+  branch's lead over the latest tile, then delays early tile pins, clock gates, SRAM pins
+  and ungated registers one buffer at a time (BUFx2 in a chain, BUFx4f next to the point,
+  BUFx12f next to an SRAM) until every centre lies within 12 ps of the target. Each
+  tile's registers count with its pin arrival plus the Liberty view's minimum and maximum
+  clock tree paths.
+- Hold is padded with the HB delay cells first and with buffers where a delay cell would
+  break setup.
 - Setup is repaired with a margin of 15 ps and `scan_enable` held at 0, hold with a
   margin of 20 ps and `scan_enable` free, so that scan paths are repaired too.
 
