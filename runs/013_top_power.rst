@@ -81,6 +81,13 @@ the routed result, and the swaps took setup back::
     eco: after, setup at SS -1.9 ps at u_table_engine.fetched_word[11]$_SDFF_PN0_/D, hold at FF 11.5 ps at u_table_4.u_ram/we_in
     eco swap: after, setup at SS 8.8 ps at u_table_engine.fetched_word[19]$_SDFF_PN0_/D, hold at FF 11.5 ps at u_table_4.u_ram/we_in
 
+Global routing before the ECO (``route_gate.py`` and the final congestion report)::
+
+    route gate: total overflow 0
+    route gate: globalroute__timing__setup__ws = 15.2 ps
+    route gate: globalroute__timing__hold__ws = 11.7 ps
+    Total          3434347        348814           10.16%             0 /  0 /  0
+
 Hold pads by path on the final database (``make hold-classes``), against 1.0::
 
     1.0 (3,033)                                   1.1 (1,628)
