@@ -81,7 +81,7 @@ Figures of the layouts of runs/012 and runs/013 (flow of commit 3855013), agains
 | Clock-pin slew, sign-off at TT (top) / flat at SS / flat at FF | at most 60 ps | 20.1 / 29.9 / 22.6 ps | 23.3 / 54.2 / 36.6 ps | runs/013 |
 | Insertion at the `cell_code` registers, mean at SS / FF | report | 450.4 / 276.5 ps | 414.0 / 230.7 ps | runs/009_port_insertion.csv, runs/013_port_insertion.csv |
 | Outlines and every pin's position, layer and order | as in 1.0 | reference | identical (`make pin-check`) | signoff/pins |
-| Static IR drop, top VDD / VSS | at most 2.0% | 1.17 / 1.32% | 1.03 / 1.15% | runs/013 |
+| Static IR drop, top VDD / VSS | at most 2.0% | 1.17 / 1.32% | 1.03 / 1.15%, each SRAM at 3.20 to 3.38 mW from its Liberty (no change stops an SRAM's clock while streaming, so power.macro_mw adds nothing) | runs/013 |
 | Latency, throughput | 15 cycles, 8 samples a cycle | 15, 8 | 15, 8 | signoff bench |
 | SLVT share | at most 25% | 0% | 0% | `make slvt-share` |
 | Scan shift, four-state simulation | pass | pass | pass | `make signoff-checks` |
