@@ -31,7 +31,7 @@ built on the development build of the flow of commit 3855013 and signed off ther
 recorded, every check of the project's own passing, and the block at 130.98 mW against
 147.03 mW for 1.0 counted the same way (runs/011). The clean `make signoff` of the
 release and `signoff run --release` have not been run yet. Its figures are in the second
-table below.
+table below, and its routed top is pictured in `runs/013_top_power.png`.
 
 ## Targets and measured figures
 
