@@ -143,6 +143,16 @@ tile +10.8 ps. Sign-off's worst hold is ``u_table_4.write_held`` to ``u_ram/we_i
 timing agrees with it. The LEF and DEF pins and outlines of both levels equal 1.0's
 (``make pin-check``). ``make signoff-checks`` passed every own check.
 
+Rebuild from the committed files
+--------------------------------
+
+A fresh clone of commit 4b3cf16 with an empty build folder ran ``make signoff-tile-build``
+and the top's ``top-synth top-floorplan top-place top-cts``. The tile's final DEF and
+netlist and its three views and LEF came out byte-identical to those of runs/012, and the
+top's ``3_place.odb``, ``4_1_cts_tree.odb`` and ``4_cts.odb`` byte-identical to those of
+this run. Routing, the two ECO rounds and sign-off were not repeated in the clone, so the
+release run will show whether the rest rebuilds exactly.
+
 Open and noted
 --------------
 
