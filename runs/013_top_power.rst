@@ -146,7 +146,7 @@ timing agrees with it. The LEF and DEF pins and outlines of both levels equal 1.
 Rebuild from the committed files
 --------------------------------
 
-A fresh clone of commit 4b3cf16 with an empty build folder ran ``make signoff-tile-build``
+A fresh clone of commit 5ddaa7a with an empty build folder ran ``make signoff-tile-build``
 and the top's ``top-synth top-floorplan top-place top-cts``. The tile's final DEF and
 netlist and its three views and LEF came out byte-identical to those of runs/012, and the
 top's ``3_place.odb``, ``4_1_cts_tree.odb`` and ``4_cts.odb`` byte-identical to those of
