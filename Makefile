@@ -129,3 +129,4 @@ include scripts/flat_timing.mk
 include scripts/power.mk
 include scripts/pins.mk
 include scripts/activity.mk
+include scripts/views.mk
