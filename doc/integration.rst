@@ -8,9 +8,13 @@ on the north edge. The function is described in ``spec.rst`` and the ports and r
 in ``interface.rst``. Every figure here names its run record in ``runs/`` and the commit
 of the layout it was measured on. Where a figure does not exist yet, we say so.
 
-Release 1.0 is commit 1c96e4d. Both levels pass sign-off and its release bars on the layout
-that ``make signoff`` builds from a clean checkout of it (runs/010), which is the layout of
-runs/009.
+Release 1.1 is commit a9ff2b9. Both levels pass sign-off and its release bars on the layout
+that ``make signoff`` builds from a clean checkout of it (runs/014), which is the layout of
+runs/012 (tile) and runs/013 (top). Release 1.1 draws less power while streaming and keeps
+1.0's outline, pins, SRAM and tile placement, port budgets and latency. What an SoC sees
+change is the clock insertion and the boundary timing of the Liberty views, given under
+`Changes at the boundary since 1.0`_. Release 1.0 is commit 1c96e4d (runs/010, the layout
+of runs/009). Figures below are of 1.1 unless 1.0 is named.
 
 Block at its boundary
 ---------------------
@@ -21,8 +25,8 @@ eef68ca). The eight tiles (``dcg_tile``, 87.972 x 45.066 um in the LEF of runs/0
 b2a50f5) form one column on the east side with tile 0 at the north. The eight table
 SRAMs (``fakeram_256x64``, 16.720 x 42.000 um) sit against the west core edge, each
 centred beside its tile. A 5.3 um strip east of the tiles holds the cell-code port
-buffers. The lower left corners in the final layout of runs/006 (eef68ca), which runs/007 keeps,
-are, in um:
+buffers. The lower left corners in the final layout of runs/006 (eef68ca), which every later
+layout keeps (1.0 and 1.1 have the same macro placement lines in their final DEF), are, in um:
 
 ====  ============  ===============  ===========  =====================  ===============  ===========
 Lane  Tile          Tile corner      Orientation  SRAM                   SRAM corner      Orientation
@@ -101,47 +105,51 @@ Clock insertion
 The interpolator and the DAC array balance their clocks to the block's insertion delay.
 All figures are late arrivals with the 5% derate, from flat timing across both levels on
 the final netlists and SPEF. Over every ``clk_core`` register and SRAM the insertion is
-437.1 to 491.8 ps at SS and 263.7 to 310.0 ps at FF, a skew of 54.7 ps at SS and
-46.3 ps at FF against the 100 ps limit (runs/009, 2aa8571). There are no TT figures,
-because flat timing runs at SS and FF only.
+375.5 to 440.6 ps at SS and 213.1 to 259.9 ps at FF, a skew of 65.1 ps at SS and
+46.8 ps at FF against the 100 ps limit (runs/013 and the release run runs/014, a9ff2b9).
+In 1.0 it was 437.1 to 491.8 ps at SS and 263.7 to 310.0 ps at FF (runs/009). There are
+no TT figures, because flat timing runs at SS and FF only.
 
-These are the figures of Release 1.0. The layout prepared for 1.1 (runs/013) lands
-earlier, because its top no longer delays the tiles to its own registers: 375.5 to
-440.6 ps at SS and 213.1 to 259.9 ps at FF, and the ``cell_code`` registers 36 ps
-earlier on average (``runs/013_port_insertion.csv``). The port budgets keep counting from
-the mean register arrival, which is 379.3 ps at SS there.
+1.1 lands earlier because its top no longer delays the tiles to its own registers: the
+``cell_code`` registers by 36.4 ps at SS and 45.8 ps at FF on average, and the top's own
+``clk_core`` registers by about 51 ps at SS and 46 ps at FF (mean late arrival over their
+1,533 clock pins in flat timing, 458.0 to 406.7 ps at SS and 287.4 to 241.4 ps at FF,
+from the 1.0 rebuild of runs/011 to runs/014). A delay at the clock pin
+cannot restore 1.0's figures at both corners and at both kinds of register at once (see
+`Changes at the boundary since 1.0`_), so none was added.
 
 The table below is the output of ``scripts/port_summary.py`` on the committed table of
-run 009 (``runs/009_port_insertion.csv``, commit 2aa8571). It is replaced as a whole by
-the output of ``make port-summary`` (``build/flat_timing/port_summary.rst``) once a later
-port-insertion run is accepted.
+run 013 (``runs/013_port_insertion.csv``), which the release run of a9ff2b9 reproduced
+byte for byte. It is replaced as a whole by the output of ``make port-summary``
+(``build/flat_timing/port_summary.rst``) once a later port-insertion run is accepted. The
+table of 1.0 is ``runs/009_port_insertion.csv``.
 
 .. PORT SUMMARY BEGIN. Replace up to PORT SUMMARY END with a new port_summary.rst.
 
 .. Written by scripts/port_summary.py. Regenerate it instead of editing it.
 
 Late clock insertion at the register that launches each output port, in ps, from
-``runs/009_port_insertion.csv`` (commit ``2aa8571``). Lane l holds ``cell_code`` bits
+``runs/013_port_insertion.csv`` (commit ``a9ff2b9``). Lane l holds ``cell_code`` bits
 272l to 272l+271.
 
 ==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
 Group               Ports  Registers  Clock              SS min  SS max  SS mean  FF min  FF max  FF mean
 ==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
-cell_code            2176       2176  clk_core            440.1   467.0    450.4   263.7   294.2    276.5
-csr_ack                 1          1  clk_csr             119.8   119.8    119.8    67.4    67.4     67.4
-csr_error               1          1  clk_csr             127.7   127.7    127.7    72.8    72.8     72.8
-csr_rdata              32         32  clk_csr             126.8   127.7    127.3    71.9    72.8     72.3
-scan_out                9          9  clk_core, clk_csr   127.8   469.5    430.5    72.3   298.5    272.3
-scan_out, clk_core      8          8  clk_core            465.6   469.5    468.3   294.7   298.5    297.3
-scan_out, clk_csr       1          1  clk_csr             127.8   127.8    127.8    72.3    72.3     72.3
-cell_code, lane 0     272        272  clk_core            460.9   467.0    463.6   288.2   294.2    290.8
-cell_code, lane 1     272        272  clk_core            451.4   457.5    454.1   279.7   285.6    282.2
-cell_code, lane 2     272        272  clk_core            440.2   446.3    442.9   263.7   269.6    266.3
-cell_code, lane 3     272        272  clk_core            449.0   455.1    451.7   272.5   278.5    275.1
-cell_code, lane 4     272        272  clk_core            440.1   446.2    442.8   266.0   271.9    268.5
-cell_code, lane 5     272        272  clk_core            451.0   457.1    453.7   270.2   276.2    272.8
-cell_code, lane 6     272        272  clk_core            440.7   446.8    443.4   272.0   277.9    274.5
-cell_code, lane 7     272        272  clk_core            448.4   454.5    451.1   278.9   284.8    281.4
+cell_code            2176       2176  clk_core            401.2   428.8    414.0   220.8   243.6    230.7
+csr_ack                 1          1  clk_csr             116.3   116.3    116.3    63.1    63.1     63.1
+csr_error               1          1  clk_csr             125.8   125.8    125.8    68.7    68.7     68.7
+csr_rdata              32         32  clk_csr             124.0   126.6    125.5    67.7    69.4     68.6
+scan_out                9          9  clk_core, clk_csr   125.3   396.6    362.3    68.4   233.4    213.2
+scan_out, clk_core      8          8  clk_core            381.1   396.6    392.0   226.5   233.4    231.2
+scan_out, clk_csr       1          1  clk_csr             125.3   125.3    125.3    68.4    68.4     68.4
+cell_code, lane 0     272        272  clk_core            407.0   416.8    412.9   229.2   236.2    232.5
+cell_code, lane 1     272        272  clk_core            401.2   411.0    407.1   223.7   230.7    227.0
+cell_code, lane 2     272        272  clk_core            406.4   416.1    412.2   220.8   227.8    224.1
+cell_code, lane 3     272        272  clk_core            414.6   424.4    420.5   229.0   235.9    232.3
+cell_code, lane 4     272        272  clk_core            408.4   418.1    414.2   226.7   233.7    230.1
+cell_code, lane 5     272        272  clk_core            404.0   413.7    409.8   222.6   229.5    225.9
+cell_code, lane 6     272        272  clk_core            419.0   428.8    424.9   236.7   243.6    240.0
+cell_code, lane 7     272        272  clk_core            404.9   414.6    410.7   230.6   237.6    233.9
 ==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
 
 .. PORT SUMMARY END
@@ -155,13 +163,14 @@ Port budgets
 
 Budgets count from the mean clock arrival at the top's own ``clk_core`` registers (the
 tiles' and the SRAMs' excluded), because the neighbours balance to our insertion delay.
-That mean is 426.1 ps at SS and 268.7 ps at FF in the final layout (runs/009, 2aa8571).
 The SDCs find it with ``at_mean_arrival`` from the sign-off tool's ``sdc.tcl``, which
-takes the register nearest the mean as the reference. In sign-off's sessions, one corner
-each, that is ``u_dwa.u_slot_b.prefix_held[48]`` at SS and ``u_dwa.u_slot_a.prefix_held[42]``
-at FF. Note that at FF the feeders of lanes 5 to 7 are clocked after that reference. Hold
-at their I/Q inputs passes in sign-off and in flat timing at FF in both modes (runs/009,
-runs/010).
+takes the register nearest the mean as the reference. In sign-off's sessions of 1.1, one
+corner each, that is ``u_dwa.u_slot_a.prefix_held[10]`` at SS and
+``u_bridge_core.acknowledge_rdata[5]`` at FF, whose late arrivals in flat timing are
+405.9 and 241.3 ps (runs/014). In 1.0 they were ``u_dwa.u_slot_b.prefix_held[48]`` and
+``u_dwa.u_slot_a.prefix_held[42]``, at 449.8 and 292.0 ps in flat timing of the same
+layout (the 1.0 rebuild of runs/011). Hold at every I/Q input passes in sign-off and in
+flat timing at FF in both modes (runs/013, runs/014).
 
 The SoC must meet the following, with the maximum at SS and the minimum at FF:
 
@@ -239,8 +248,9 @@ flops (runs/004, b2a50f5). The top registers come from the chain check on the fi
 database, and the lengths and inversions from ``make scan-shift-top`` on the final
 netlists (runs/006, eef68ca). Run 007 reorders the top registers within each chain by
 clock group and keeps every chain's members, and ``make scan-shift-top`` passes on its
-final netlists. An inverted chain delivers the complement of the data
-shifted in.
+final netlists. 1.1 keeps every chain: ``make scan-shift-top`` on the release build of
+a9ff2b9 gives the lengths and inversions below, as on 1.0's (runs/014). An inverted chain
+delivers the complement of the data shifted in.
 
 =====  ========  =============  =============  ======  =======  ===============================
 Chain  Clock     Tile segments  Top registers  Length  Inverts  Ports
@@ -257,30 +267,35 @@ Chain  Clock     Tile segments  Top registers  Length  Inverts  Ports
 Total                                          18,101
 =====  ========  =============  =============  ======  =======  ===============================
 
-Shift timing on the flat netlists is +624.7 ps of setup at SS and +0.5 ps of hold at FF
-(runs/009, 2aa8571). No test patterns or fault coverage figures exist yet.
+Shift timing on the flat netlists is +625.1 ps of setup at SS and +8.1 ps of hold at FF
+in 1.1 (runs/014, a9ff2b9; +624.7 and +0.5 ps in 1.0). No test patterns or fault coverage
+figures exist yet.
 
 Power and supply
 ----------------
 
-=============================================  =======================  =======================
-Figure                                         Value                    Source
-=============================================  =======================  =======================
-Power on the workload, whole block, at TT      162 mW                   runs/009, 2aa8571
-Power of one tile, full-rate workload          13.52 mW                 tile's run, signoff.csv
-Power of one SRAM                              3 mW, assumed            tieke_dcg.limits.toml
-Mean current per rail (162 mW at 0.7 V)        about 230 mA             runs/009, 2aa8571
-Static drop, top grid (share 2.0%)             1.17% VDD, 1.32% VSS     runs/009, 2aa8571
-Static drop, tile (share 1.0%)                 0.43% VDD, 0.47% VSS     tile's run, signoff.csv
+=============================================  ===============================  =============================
+Figure                                         Value                            Source
+=============================================  ===============================  =============================
+Power while streaming, whole block, at TT      131.0 mW (1.0: 147.0 mW)         runs/013, runs/014; runs/011
+Power of one tile, full-rate workload          11.83 mW (1.0: 13.52 mW)         runs/012, runs/014
+Power of one SRAM, from its Liberty            3.20 to 3.38 mW                  runs/013
+Mean current per rail (131 mW at 0.7 V)        about 187 mA                     runs/013, runs/014
+Static drop, top grid (share 2.0%)             1.03% VDD, 1.15% VSS             runs/013, runs/014
+Static drop, tile (share 1.0%)                 0.38% VDD, 0.41% VSS             runs/012, runs/014
 Dynamic drop, peak current, electromigration   not analysed
-=============================================  =======================  =======================
+=============================================  ===============================  =============================
 
 The block's figure counts every tile at the power of its own bench, which streams at full
-rate for its whole run, while the top's workload run streams about 13% of its time.
-The activity comes from runs without cell delays, so glitch power is left out, and the
-SRAMs count only with their Liberty and the assumed 3 mW, so power and drop are
-estimates. The top's drop is worst at the tiles, 1.32% on VSS at ``u_tile_7``, and with
-the tile's own 0.47% the block stays under 3% on each rail.
+rate for its whole run, and the top's own cells and the SRAMs over the streaming window of
+the top's workload run (35,595 to 40,923 ns of 40.9 us; the rest of that run loads the
+tables). 1.0 was released at 161.6 mW, which counted the top over the whole run and
+added 3 mW to each SRAM's Liberty power; counted as for 1.1, the 1.0 layout draws
+147.0 mW (runs/011). No change in 1.1 stops an SRAM's clock while streaming, so the
+static drop analysis counts each SRAM at its Liberty power, 3.20 to 3.38 mW, and adds
+nothing for it. The activity comes from runs without cell delays, so glitch power is left
+out, and power and drop are estimates. The top's drop is worst at the tiles, and with the
+tile's own 0.41% the block stays under 3% on each rail.
 
 The supply pins are 24 straps on M9, 1.6 um wide and running from y = 1.071 to
 454.689 um, twelve for each rail at a pitch of 10.8 um. VSS straps start at x = 4.28 um
@@ -313,8 +328,8 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both levels to ``build/views/``. The block's own views
-are in ``build/views/tieke_dcg/``, taken from the final database of the top (runs/009,
-2aa8571).
+are in ``build/views/tieke_dcg/``, taken from the final database of the top (runs/014,
+a9ff2b9; the Liberty views of the release build equal those of runs/013 byte for byte).
 
 ==============  =======================  ======================================================
 View            File                     Made from
@@ -365,10 +380,69 @@ early arcs instead: each output's arcs are moved down by the spread between its 
 and earliest path, so they come from its fastest path (up to 12.7 ps on a tile output and
 10.9 ps on a top output), and the ECO reads the tiles' FF view without a derate.
 
+Changes at the boundary since 1.0
+---------------------------------
+
+Release 1.1 changes no RTL, SDC, port, pin, outline or macro placement: ``rtl/``,
+``constraints/`` and the bench are as in 1c96e4d, ``make pin-check`` finds the LEF and DEF
+pins and outlines of both levels equal to 1.0's, and the latency stays 15 cycles. The
+port budgets are the same and count from the same kind of reference, the register
+nearest the mean arrival of the top's own registers. What moves is where the clock lands
+and, with it, the boundary timing of the Liberty views.
+
+``make view-compare OLD_VIEWS=...`` compares the top's Liberty views at SS and FF with an
+earlier release's, by port group: clock tree paths, clock to output at the SDCs' 10 fF
+load, and the setup and hold requirements of each input. The output for 1.0 (the views of
+the rebuild of runs/011, whose layout is byte-identical to the release of runs/010)
+against 1.1 (runs/014) is committed as ``runs/014_views_ss.rst`` and
+``runs/014_views_ff.rst``, with each lane apart. By group, in ps, a positive change being
+later or a larger requirement (min / mean / max over the ports):
+
+=================  =================  =======================  =====================
+Figure             Ports              Change at SS             Change at FF
+=================  =================  =======================  =====================
+Clock to output    ``cell_code``      -31.0 / -2.9 / +25.0     -64.1 / -45.1 / -27.8
+Clock to output    ``scan_out[7:0]``  -121.2 / -78.4 / -52.0   -96.3 / -75.9 / -63.7
+Clock to output    ``csr_*`` outputs  -20.2 / -0.6 / +20.4     -18.6 / -9.8 / +0.6
+Setup requirement  ``iq_i``           +30.1 / +67.5 / +109.5   +25.9 / +50.4 / +76.5
+Setup requirement  ``iq_q``           +11.9 / +68.0 / +162.3   +18.5 / +50.2 / +85.9
+Setup requirement  ``scan_in[7:0]``   +29.5 / +101.7 / +145.4  +46.6 / +77.3 / +96.8
+Setup requirement  ``csr_*`` inputs   -0.6 / +55.8 / +84.5     +1.0 / +24.8 / +37.3
+Hold requirement   ``iq_i``           -125.4 / -80.0 / -41.1   -86.6 / -59.8 / -36.4
+Hold requirement   ``iq_q``           -140.1 / -77.3 / -21.2   -93.1 / -59.1 / -28.9
+Hold requirement   ``scan_in[7:0]``   -117.9 / -84.0 / -35.5   -93.4 / -75.6 / -50.5
+Hold requirement   ``csr_*`` inputs   -65.8 / -37.7 / -1.7     -38.9 / -26.3 / -3.3
+=================  =================  =======================  =====================
+
+- ``cell_code``: at SS the arcs moved by -31 to +25 ps by lane (``runs/014_views_ss.rst``),
+  since the earlier clock is offset by a register-to-pin part about 33 ps slower in every
+  lane (the 1.1 tiles' flops are RVT; see runs/014).
+  At FF they are 28 to 64 ps earlier. Part of that is the view itself: 1.0's FF view took
+  each arc from the slowest path behind the output and 1.1's from the fastest (see
+  `Hand-off views`_). An SoC that closed hold at the DAC array on 1.0's FF view must time
+  it again on 1.1's. The output budget (at least 0 ps after the reference edge) holds in
+  sign-off and in flat timing.
+- ``iq_i``, ``iq_q`` and ``scan_in[7:0]``: the capture registers are clocked earlier, so
+  data must arrive earlier (setup) and may change earlier (hold) than 1.0's views
+  allowed. Both stay inside the input budget of 0 to 400 ps after the reference edge,
+  which sign-off and flat timing check.
+- ``csr_*`` inputs: the ``clk_csr`` tree is unchanged (its clock tree paths moved by less
+  than 3 ps), but the setup requirement of ``csr_addr``, ``csr_wdata`` and ``csr_write``
+  grew by up to 84.5 ps at SS, inside the 2.0 ns budget of the 4.0 ns ``clk_csr`` period.
+  In the 1.1 netlist each such input first passes a hold pad, an ``HB4xp67`` delay cell
+  (``hold6193`` on ``csr_addr[3]``, ``hold6137`` on ``csr_wdata[0]``), ahead of its input
+  buffer.
+
+A delay at the ``clk_core`` pin would move every ``clk_core`` figure above by the same
+amount. About 45 ps at SS would restore the input requirements at SS, but it would make
+``cell_code`` about 40 ps later than 1.0 at SS, and at FF, where such a chain gives about
+27 ps, it would restore neither. No delay was added, and the SoC takes the 1.1 figures
+from the 1.1 views.
+
 Open items
 ----------
 
-``signoff/pending`` is empty. ``make signoff`` from a clean checkout of 1c96e4d gave
+``signoff/pending`` is empty. ``make signoff`` from a clean checkout of a9ff2b9 gave
 SIGNOFF PASS at both levels with every own check passing, and ``signoff run --release``
-passed at both levels (runs/010). Dynamic drop and test patterns with their fault coverage
-do not exist yet.
+passed at both levels (runs/014), as it did for 1.0 at 1c96e4d (runs/010). Dynamic drop
+and test patterns with their fault coverage do not exist yet.

@@ -33,7 +33,8 @@ A release run starts from a clean clone with `build/` linked to an empty cache f
 
 `make signoff` builds the tile, then builds the top while the tile's sign-off runs, then
 runs the top's sign-off beside the project's own checks. It took 3 h 14 min on
-15 cores (runs/010). The verdicts are in `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`
+15 cores for 1.0 (runs/010) and 1 h 53 min for 1.1 (runs/014), with nothing else
+running. The verdicts are in `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`
 and `build/signoff/checks.txt`. The release bars are then run at both levels, each with
 its own output folder:
 
@@ -41,6 +42,11 @@ its own output folder:
     signoff run signoff/tieke_dcg.toml --release --out build/release/tieke_dcg
 
 Give every `signoff run --only` its own `--out` too, since a run empties its folder.
+
+After a release, `make pin-check` and `make view-compare OLD_VIEWS=<earlier release's
+build>/views` compare the new layout's pins and Liberty boundary timing with the earlier
+release's; the latter's output goes into the release's run record and the integration
+notes.
 A release run compares its figures with `runs/signoff.csv` and refuses `--record`, so
 rows are recorded by a plain `signoff run --record` of their own.
 
