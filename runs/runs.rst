@@ -218,3 +218,13 @@ the classes that stock blocks also show.
      - 0
      - 1,737.4 of cells
      - 013_top_power.rst
+   * - Release 1.1: make signoff from a clean checkout of a9ff2b9, then --release at both levels (layouts of 012 and 013, byte-identical)
+     - both
+     - GDS, SIGNOFF PASS at both levels, every own check passes, release bars pass
+     - +8.8
+     - 0
+     - +11.5
+     - 0
+     - 0
+     - 1,737.4 of cells
+     - 014_release.rst

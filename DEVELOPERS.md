@@ -33,8 +33,7 @@ A release run starts from a clean clone with `build/` linked to an empty cache f
 
 `make signoff` builds the tile, then builds the top while the tile's sign-off runs, then
 runs the top's sign-off beside the project's own checks. It took 3 h 14 min on
-15 cores for 1.0 (runs/010) and 1 h 53 min for 1.1 (runs/014), with nothing else
-running. The verdicts are in `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`
+15 cores for 1.0 (runs/010) and 1 h 53 min for 1.1 (runs/014). The verdicts are in `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`
 and `build/signoff/checks.txt`. The release bars are then run at both levels, each with
 its own output folder:
 
