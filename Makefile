@@ -122,6 +122,7 @@ hold-classes:
 	grep "^hold class" $(FLOW_BUILD)/hold_classes_tile.txt $(FLOW_BUILD)/hold_classes_top.txt
 
 include flow/tieke_dcg/top.mk
+include flow/eco/eco.mk
 include ci.mk
 include signoff.mk
 include scripts/scan_shift.mk

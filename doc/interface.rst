@@ -82,7 +82,7 @@ Addresses are word addresses on ``csr_addr``. Unused bits read as 0 and ignore w
 =======  ==================  ======  ======================================================  ===========
 Address  Name                Access  Fields                                                  Reset
 =======  ==================  ======  ======================================================  ===========
-0x0      ``CTRL``            RW      bit 0 ``MUTE``                                          0x00000001
+0x0      ``CTRL``            RW      bit 0 ``MUTE``, bit 1 ``DWA_OFF``                       0x00000001
 0x1      ``STATUS``          RO      bit 0 ``MUTED``                                         0x00000001
 0x2      ``TABLE_ADDR``      RW      bits 7:0 word address {sector, bin}, bits 10:8 copy     0x00000000
                                      selected for reads
@@ -91,9 +91,18 @@ Address  Name                Access  Fields                                     
 0x5      ``TABLE_WRITE``     WO      any write commits the staged word                       none
 0x6      ``TABLE_RDATA_LO``  RO      a read fetches a word and returns its bits 31:0         none
 0x7      ``TABLE_RDATA_HI``  RO      bits 63:32 of the last fetched word                     0x00000000
-0x8      ``INFO``            RO      bits 4:0 ``COEF_WIDTH``, bits 15:8 latency in cycles    constant
-                                     (15), bits 31:16 0xDC60
+0x8      ``INFO``            RO      bits 4:0 ``COEF_WIDTH``, bits 7:5 ``REVISION`` (1),     0xDC600F30
+                                     bits 15:8 latency in cycles (15), bits 31:16 0xDC60
 =======  ==================  ======  ======================================================  ===========
+
+``CTRL.MUTE`` forces the samples to zero and flushes the pipeline (``spec.rst``, "Mute
+and flush"). ``CTRL.DWA_OFF`` starts every lane at cell 0, so the unary codes are plain
+thermometer codes, while the running pointers keep advancing (``spec.rst``, "DWA
+bypass"). Both take effect on the first sample group captured after the write takes
+effect in the core domain, which is before the write is acknowledged.
+
+``INFO.REVISION`` tells the register maps apart. It reads 1 in Release 1.2. In 1.0 and
+1.1 it reads 0, ``CTRL`` bit 1 reads 0 and writes to it are ignored.
 
 Writing ``TABLE_WRITE`` writes the staged 64-bit word to address ``TABLE_ADDR[7:0]`` of
 all eight table copies. The access is acknowledged after the last copy is written.
@@ -126,6 +135,23 @@ Access outstanding when the core domain enters reset   ends once with ``csr_erro
 Staging registers, ``TABLE_ADDR`` and ``CTRL`` can be written at any time outside core
 reset.
 
+First access after a reset
+--------------------------
+
+==========================================  ==============================================
+Reset                                       First access, in the first cycle allowed
+==========================================  ==============================================
+``rst_core_n`` alone                        refused with ``csr_error`` while the core is
+                                            still in reset (``spec.rst``, "Resets"), then
+                                            ``CTRL`` reads 0x00000001 (``DWA_OFF`` cleared)
+``rst_csr_n`` alone                         accepted in the first ``clk_csr`` cycle after
+                                            the reset. ``CTRL`` keeps its value, for
+                                            example 0x00000003 if ``MUTE`` and ``DWA_OFF``
+                                            were set
+Both together                               as for ``rst_core_n``: ``CTRL`` reads
+                                            0x00000001
+==========================================  ==============================================
+
 Where requests meet
 -------------------
 
@@ -142,6 +168,21 @@ Write of ``CTRL.MUTE`` = 0 after a table write         cannot overtake it: the w
 ``CTRL.MUTE`` = 0 while a flush is in progress         the flush ends, ``STATUS.MUTED`` stays 0 and the
                                                        next captured sample is live
 ``CTRL.MUTE`` = 1 while already muted                  no change
+One ``CTRL`` write that changes ``MUTE`` and           both change on the same sample group, the first
+``DWA_OFF``                                            captured after the write takes effect
+``CTRL.DWA_OFF`` changed during a flush                the zero groups show no unary cell either way and
+                                                       rp holds. The first live group after the next
+                                                       unmute uses the value in force when it is captured
+``CTRL.DWA_OFF`` written in the cycle the flush ends   as above: ``STATUS.MUTED`` rises as it would, and
+                                                       the value applies from the next captured group
+``CTRL.MUTE`` = 0 and ``DWA_OFF`` = 1 in one write     the first live group is bypassed
+after a flush
+``rst_core_n`` during a ``CTRL`` write                 the write is acknowledged, with ``csr_error`` if
+                                                       the core half saw it while the core was in reset.
+                                                       ``CTRL`` reads 0x00000001 after the reset either way
+``rst_csr_n`` during a ``CTRL`` write                  the write is dropped without acknowledge. Both
+                                                       bits of the write take effect together or neither
+                                                       does, and the write is never repeated
 ``rst_csr_n`` during an access                         the access is dropped without acknowledge. A
                                                        register write or table write may or may not have
                                                        taken effect, and is never repeated

@@ -199,6 +199,37 @@ taken in the order in which they reach the port registers.
 Modulo 127 is one's-complement addition on seven bits. The hardware adds with an
 end-around carry and maps the result 127 to 0.
 
+DWA bypass
+~~~~~~~~~~
+
+From Release 1.2, ``CTRL.DWA_OFF`` turns the rotation off, so that the SoC can measure
+the static mismatch of the DAC cells, which rotation hides. A group that is captured
+while the bit is 1 has p_l = 0 for every lane in both slots, so each unary code is the
+plain thermometer code (cells 0 to n_l - 1). rp still advances by the group's total,
+exactly as above, so when the bit returns to 0 the rotation goes on from rp as if it
+had never been bypassed.
+
+The setting travels with the sample, as mute does. A ``CTRL`` write takes effect in the
+core domain on one edge, and the first group captured after that edge is the first one
+with the new setting of both ``MUTE`` and ``DWA_OFF``. One write that changes both
+therefore changes them on the same group, and all eight lanes and both slots of a group
+always have the same setting.
+
+- Edge 0: the feeder takes the flag with the sample, on its own clock enable. A run
+  flag of the pointer logic would be one cycle late here, because the run flags' clock
+  gate opens one cycle after the feeder's when a flush ends (the first live group of an
+  unmute write would be missed).
+- Edges 1 to 11: the flag travels beside the run flags in the pointer logic, eleven
+  registers on the run flags' gated clock.
+- Edge 12: the edge-11 flag of the group that the start registers load gates the D input
+  of each of the 112 start registers (8 lanes, 2 slots, 7 bits) after the modulo-127
+  add. The pointer stage's clock gate is not used, because it also clocks rp.
+
+Release 1.0 and 1.1 have no bypass: ``CTRL`` bit 1 reads 0 and ignores writes, and
+``INFO.REVISION`` reads 0. Release 1.2 was made as an ECO on the routed top of 1.1 (the
+tile is unchanged), so the bypass flags and the force gates lie beside the 1.1 logic
+that they join.
+
 Pipeline and latency
 --------------------
 
@@ -257,6 +288,12 @@ Core reset sets ``CTRL.MUTE`` and ``STATUS.MUTED`` and loads the muted code into
 output register, so the block comes out of reset muted, with rp at zero. Only a
 register write clears mute.
 
+The forced-zero groups of a flush carry their ``DWA_OFF`` flag like any group, but their
+counts are zero, so no unary cell is on whatever their start pointers are. A change of
+``DWA_OFF`` during a flush or while muted is therefore not seen on ``cell_code``, and rp
+holds. The first live group after an unmute uses the setting in force when it is
+captured, which includes a ``DWA_OFF`` change made by the unmute write itself.
+
 Table writes and table reads through the register port are accepted only while
 ``STATUS.MUTED`` is set. A table write goes to one address of all eight copies and is
 acknowledged after the last copy is written, so a later unmute can never overtake it.
@@ -286,7 +323,7 @@ Each reset alone acts as follows.
 
 ``rst_core_n`` clears every register in the ``clk_core`` domain except the core half
 of the register-port bridge. Control registers take their reset values
-(``CTRL.MUTE`` = 1, ``STATUS.MUTED`` = 1), the staging and address registers clear,
+(``CTRL.MUTE`` = 1, ``CTRL.DWA_OFF`` = 0, ``STATUS.MUTED`` = 1), the staging and address registers clear,
 the pipelines clear, rp clears and the output registers load the muted code. While the
 core domain is in reset the bridge's core half answers every request with
 ``csr_error`` and no effect. If the core domain enters reset while an accepted access
