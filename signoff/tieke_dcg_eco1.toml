@@ -14,8 +14,40 @@ to_ns = "stream_end_ns"
 # The patched RTL's synthesis, and the layout of the ECO on the routed 1.1 top
 [files]
 synth = "build/eco/synth/1_2_yosys.v"
-odb = "build/eco/results/6_final.odb"
-gds = "build/eco/results/6_final.gds"
+odb = "build/eco/flow/results/asap7/tieke_dcg/base/6_final.odb"
+gds = "build/eco/flow/results/asap7/tieke_dcg/base/6_final.gds"
+
+# The ECO starts from the final 1.1 top and keeps its pins, outline, placement and clock
+# tree. Excepted, each for its reason:
+# - the thirteen added registers are new sinks of the clock tree (CTRL.DWA_OFF on the gated
+#   clock of CTRL.MUTE, the edge-0 flag on feeder 3's gated clock, the edge-1 to edge-11
+#   flags on the run flags' gated clock);
+# - the logic difference removes no gate, so no removed cell is listed.
+[frozen]
+start = "build/flow_top/results/asap7/tieke_dcg/base/6_final.odb"
+keep = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_mute_control.dwa_off*", "u_feeder_3.sample_dwa_off*", "u_dwa.dwa_off_held*"]
+reason = "the added CTRL.DWA_OFF register and DWA_OFF flag pipeline are new clock sinks"
+
+# ECO GOALS
+# No 1.1 cell moves. The cells added are those of the logic difference: 13 registers,
+# 112 force gates, 12 reset gates of the flag stages, 9 buffers of the force fan-out and
+# 14 gates of the CTRL write and read logic, 160 in all, and at most one hold buffer for
+# each of the 26 data and scan inputs of the new registers.
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 186
+
+# The nets rerouted are the 291 nets that the patch creates or reconnects, the nets of the
+# held wiring that the router must move for them (one for each of the 3 violations that the
+# first splice route left against held wiring), and two for each hold buffer.
+[[goal]]
+figure = "nets_rerouted"
+max = 346
 
 [[mode]]
 name = "func"
