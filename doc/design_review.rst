@@ -305,3 +305,114 @@ Findings CL-1 to CL-8 and what was done with each (figures from runs/008):
        2.85 mW. A smaller buffer was not tried, and the buffers' moves in legalization were
        not measured.
      - signoff power
+
+Release 1.2 review
+------------------
+
+The DWA bypass of Release 1.2 is made as an ECO on the routed 1.1 top, so its plan was
+read against the 1.1 block (specification, interface and top RTL) for faults between the
+parts before the RTL patch was written (ECO-1 to ECO-3). The patch in ``eco/`` was then
+read by a reviewer who wrote none of it and had only the specification, the interface
+and the change (ECO-4 on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - ECO-1
+     - The 1.1 hold ECO routes the whole die again, since the router reworks every net
+       over old wires. That moved three untouched SRAM write-data paths by 17 ps, and 1.2
+       starts from setup +8.8 ps and flat hold +8.1 ps, so an untouched path such as
+       ``u_csr_regs.table_addr[8]`` to ``u_table_engine.fetched_word[19]`` could fail.
+       Legalization of the 1.1 ECO also moves resized cells.
+     - high
+     - The changed nets are routed in a scratch session from the DEF with every other
+       net held as special wiring, and their wires are spliced into the patched database
+       (``flow/eco/splice_route.py``). Every 1.1 cell is locked while the new cells are
+       legalized, and no 1.1 cell is resized.
+     - sign-off ``frozen`` (cells moved, nets rerouted), runs/015 (untouched paths)
+   * - ECO-2
+     - A flag pipeline of thirteen stages is one cycle late at both ends. With rp 40 and
+       counts of 10, a write that sets ``DWA_OFF`` before group G1 zeroes G2 instead (lane 3
+       of G1 shows cells 70 to 79, not 0 to 9). After a flush an edge-0 flag beside the run
+       flags misses G1 of an unmute write that also sets ``DWA_OFF``, because the run flags'
+       gate opens one cycle after the feeder's.
+     - high
+     - Twelve flag registers: edge 0 in the feeder on its own enable, edges 1 to 11 beside
+       the run flags, and the start registers forced by their group's edge-11 flag.
+     - bench runs ``mute`` and ``random`` against the model (the unmute write with
+       ``DWA_OFF`` after a flush, set and cleared in mid-traffic, with ``MUTE`` in one write)
+   * - ECO-3
+     - Forcing through the pointer stage's clock gate holds the old start pointers and
+       stops rp. With counts of 10 and rp 40, lane 3 keeps 70 instead of 0, and rp stays at
+       40 instead of 120, so rotation resumes from a pointer that 1.1 would not use. The
+       start registers have no clear pin of their own in the 1.1 netlist.
+     - medium
+     - A gate on the D input of each of the 112 start registers after the modulo-127 add,
+       driven by the edge-11 flag. No clock gate changes.
+     - bench (the first rotated group after a bypass matches the model, which advances rp
+       through it), sign-off ``equiv`` on the ECO netlist
+   * - ECO-4
+     - A request that ``clk_csr`` samples 300 ps before ``rst_core_n`` rises is performed,
+       not refused: the request level and the reset cross in separate two-stage
+       synchronizers, so both arrive on the same core edge. The block left reset unmuted
+       with ``DWA_OFF`` set, and the write was acknowledged without error. The
+       specification said that every request in the synchronizer delay is refused.
+     - medium
+     - Specification and interface corrected: a request within about two ``clk_core``
+       cycles of the end of core reset may be performed or refused, and later ones are
+       performed. The RTL is as in 1.1.
+     - reviewer's simulation (a sweep in 150 ps steps); the bench's reset runs check
+       refusal inside the reset only
+   * - ECO-5
+     - The interface said a ``CTRL`` write ends with ``csr_error`` during core reset only if
+       the core half saw it in reset. A write taken one cycle before the reset also ends
+       with ``csr_error``, because the reset ends the access before its acknowledge.
+     - low
+     - Interface row corrected. ``CTRL`` reads 0x00000001 after the reset in every case.
+     - reviewer's simulation (48 offsets), bench ``core_reset``
+   * - ECO-6
+     - With ``csr_req`` held high through ``rst_csr_n``, the bridge's ``clk_csr`` half sees a
+       new request when it leaves reset, so a write in progress ran twice (40 of 48
+       offsets). The interface said it is never repeated.
+     - low
+     - Interface: the initiator holds ``csr_req`` low while ``rst_csr_n`` is asserted, and the
+       rows say what happens otherwise. The RTL is as in 1.1.
+     - reviewer's simulation; the bench lowers ``csr_req`` during its register-port resets
+   * - ECO-7
+     - With ``clk_csr`` at 150 ps, the core half can leave reset after the ``clk_csr`` half
+       has raised its request, see the request already present and wait for it to fall,
+       while the ``clk_csr`` half waits for an acknowledge (2 of 12 phases). The interface
+       said the handshake works at any ratio.
+     - low
+     - Interface: the first access after ``rst_csr_n`` needs a ``clk_csr`` period of at least
+       300 ps. Timing is closed at 4.0 ns, where the case does not arise. The RTL is as in
+       1.1.
+     - reviewer's simulation at 4.0 ns, 300 ps and 150 ps; not in the bench
+   * - ECO-8
+     - The patch adds the edge-0 flag to all eight feeders, and only lane 3's is used.
+     - low
+     - No change. Synthesis removes the seven unused flags, so the patched netlist and the
+       ECO layout hold one (sign-off ``equiv`` against that netlist). The eight feeders
+       stay one module without a parameter.
+     - sign-off ``size`` and ``equiv`` on the ECO level
+   * - ECO-9
+     - The interface said a write of ``CTRL.MUTE`` = 1 while muted changes nothing, but the
+       write also loads ``DWA_OFF`` from bit 1, so 0x1 written while ``CTRL`` is 0x3 clears
+       ``DWA_OFF``.
+     - low
+     - Interface row corrected.
+     - bench ``refusals`` and ``mute`` (``CTRL`` read back after each write)
+   * - ECO-10
+     - The specification left out where the flag sits in the pipeline table, when
+       ``cell_code`` shows the new setting relative to ``csr_ack``, and that the ``INFO``
+       value holds for ``COEF_WIDTH`` 16 only.
+     - low
+     - Pipeline table, the bypass section (all groups after 15 cycles from ``csr_ack`` carry
+       the new setting) and the register map completed.
+     - documents

@@ -68,8 +68,12 @@ rising edge of ``clk_csr``.
 4. The block lowers ``csr_ack``. The initiator may raise ``csr_req`` for the next
    access in any cycle after it has seen ``csr_ack`` low.
 
-The handshake works at any ratio of the two clocks. Timing is closed with ``clk_csr`` at
-4.0 ns, and the testbench also runs the port faster than the flush, to reach its cases.
+The handshake works at any ratio of the two clocks in normal operation. Timing is closed
+with ``clk_csr`` at 4.0 ns, and the testbench also runs the port faster than the flush
+(0.75 ns), to reach its cases. After ``rst_csr_n`` the first access needs a ``clk_csr``
+period of at least 300 ps: at 150 ps the two halves of the bridge can leave reset in an
+order in which neither answers, which was seen in simulation in two of twelve clock
+phases. The initiator must hold ``csr_req`` low while ``rst_csr_n`` is asserted.
 
 One access is in progress at a time. An access normally completes within 12 ``clk_csr``
 cycles of the request.
@@ -91,8 +95,9 @@ Address  Name                Access  Fields                                     
 0x5      ``TABLE_WRITE``     WO      any write commits the staged word                       none
 0x6      ``TABLE_RDATA_LO``  RO      a read fetches a word and returns its bits 31:0         none
 0x7      ``TABLE_RDATA_HI``  RO      bits 63:32 of the last fetched word                     0x00000000
-0x8      ``INFO``            RO      bits 4:0 ``COEF_WIDTH``, bits 7:5 ``REVISION`` (1),     0xDC600F30
-                                     bits 15:8 latency in cycles (15), bits 31:16 0xDC60
+0x8      ``INFO``            RO      bits 4:0 ``COEF_WIDTH`` (16), bits 7:5 ``REVISION``     0xDC600F30
+                                     (1), bits 15:8 latency in cycles (15), bits 31:16
+                                     0xDC60
 =======  ==================  ======  ======================================================  ===========
 
 ``CTRL.MUTE`` forces the samples to zero and flushes the pipeline (``spec.rst``, "Mute
@@ -142,7 +147,9 @@ First access after a reset
 Reset                                       First access, in the first cycle allowed
 ==========================================  ==============================================
 ``rst_core_n`` alone                        refused with ``csr_error`` while the core is
-                                            still in reset (``spec.rst``, "Resets"), then
+                                            still in reset, and performed or refused
+                                            within about two ``clk_core`` cycles of its
+                                            end (``spec.rst``, "Resets"). After that
                                             ``CTRL`` reads 0x00000001 (``DWA_OFF`` cleared)
 ``rst_csr_n`` alone                         accepted in the first ``clk_csr`` cycle after
                                             the reset. ``CTRL`` keeps its value, for
@@ -167,7 +174,9 @@ Write of ``CTRL.MUTE`` = 0 after a table write         cannot overtake it: the w
                                                        after all eight copies are written
 ``CTRL.MUTE`` = 0 while a flush is in progress         the flush ends, ``STATUS.MUTED`` stays 0 and the
                                                        next captured sample is live
-``CTRL.MUTE`` = 1 while already muted                  no change
+``CTRL.MUTE`` = 1 while already muted                  ``MUTE`` and ``STATUS.MUTED`` do not change.
+                                                       ``DWA_OFF`` takes bit 1 of the write, so a write
+                                                       of 0x1 clears it
 One ``CTRL`` write that changes ``MUTE`` and           both change on the same sample group, the first
 ``DWA_OFF``                                            captured after the write takes effect
 ``CTRL.DWA_OFF`` changed during a flush                the zero groups show no unary cell either way and
@@ -178,14 +187,18 @@ One ``CTRL`` write that changes ``MUTE`` and           both change on the same s
 ``CTRL.MUTE`` = 0 and ``DWA_OFF`` = 1 in one write     the first live group is bypassed
 after a flush
 ``rst_core_n`` during a ``CTRL`` write                 the write is acknowledged, with ``csr_error`` if
-                                                       the core half saw it while the core was in reset.
+                                                       the core half saw it while the core was in reset
+                                                       or the core entered reset before the acknowledge.
                                                        ``CTRL`` reads 0x00000001 after the reset either way
 ``rst_csr_n`` during a ``CTRL`` write                  the write is dropped without acknowledge. Both
                                                        bits of the write take effect together or neither
-                                                       does, and the write is never repeated
+                                                       does, and the write is not repeated if ``csr_req``
+                                                       is low while ``rst_csr_n`` is asserted
 ``rst_csr_n`` during an access                         the access is dropped without acknowledge. A
                                                        register write or table write may or may not have
-                                                       taken effect, and is never repeated
+                                                       taken effect. It is not repeated if ``csr_req`` is
+                                                       low while ``rst_csr_n`` is asserted, and can be
+                                                       repeated if ``csr_req`` stays high through it
 ``rst_core_n`` during an access                        see the table above
 Two accesses                                           cannot meet: the handshake carries one at a time
 =====================================================  ==================================================

@@ -213,7 +213,9 @@ The setting travels with the sample, as mute does. A ``CTRL`` write takes effect
 core domain on one edge, and the first group captured after that edge is the first one
 with the new setting of both ``MUTE`` and ``DWA_OFF``. One write that changes both
 therefore changes them on the same group, and all eight lanes and both slots of a group
-always have the same setting.
+always have the same setting. The write takes effect before ``csr_ack`` rises, so from
+15 ``clk_core`` cycles after ``csr_ack`` rises ``cell_code`` shows only groups with the new
+setting.
 
 - Edge 0: the feeder takes the flag with the sample, on its own clock enable. A run
   flag of the pointer logic would be one cycle late here, because the run flags' clock
@@ -241,7 +243,8 @@ mute or table state.
 =====  ========  ===================================================================
 Edge   Place     Registered result
 =====  ========  ===================================================================
-0      top       I/Q port registers beside the west pins, mute forcing
+0      top       I/Q port registers beside the west pins, mute forcing, the group's
+                 ``DWA_OFF`` flag (from 1.2)
 1      tile      input registers
 2      tile      \|I\|, \|Q\|, quadrant, and \|I\| x T, \|Q\| x T
 3      tile      sector and bin, the table address at the tile's west edge
@@ -254,7 +257,8 @@ Edge   Place     Registered result
 9      tile      round and saturate, counts registered at the tile's west edge
 10     top       counts of all eight lanes, registered beside the pointer logic
 11     top       prefix sums of the counts and their total, mod 127
-12     top       lane start pointers p_l and running pointers rp
+12     top       lane start pointers p_l (0 for a bypassed group, from 1.2) and
+                 running pointers rp
 13     tile      start pointers, thermometer decode of the held values
 14     tile      rotator levels 1 to 4
 15     tile      rotator levels 5 to 7, into the output registers at the east edge
@@ -355,9 +359,12 @@ Reset          Minimum asserted time   Reason
 
 A reset released after its minimum length leaves every register of its domain in its
 reset value, from any start state. The first register access may start in the first
-``clk_csr`` cycle after ``rst_csr_n`` rises. An access that arrives while the core
-domain is still in reset, including the cycles of synchronizer delay after
-``rst_core_n`` rises, ends with ``csr_error``.
+``clk_csr`` cycle after ``rst_csr_n`` rises. A request that reaches the core half while
+the core domain is in reset ends with ``csr_error`` and has no effect. The request level
+and the reset come through separate two-stage synchronizers, so a request sampled within
+about two ``clk_core`` cycles of the rise of ``rst_core_n`` may be performed or refused.
+One sampled later is always performed. Software that must not have a write performed
+across a core reset waits for the reset to end before it starts the write.
 
 Clock-domain crossings
 ----------------------

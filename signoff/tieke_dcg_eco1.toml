@@ -31,8 +31,9 @@ reason = "the added CTRL.DWA_OFF register and DWA_OFF flag pipeline are new cloc
 
 # ECO GOALS
 # No 1.1 cell moves. The cells added are those of the logic difference: 13 registers,
-# 112 force gates, 12 reset gates of the flag stages, 9 buffers of the force fan-out and
-# 14 gates of the CTRL write and read logic, 160 in all, and at most one hold buffer for
+# 112 force gates, 12 reset gates of the flag stages, 9 buffers of the force fan-out, one
+# buffer on the wire from CTRL.DWA_OFF to feeder 3 and 14 gates of the CTRL write and read
+# logic, 161 in all, and at most one hold buffer for
 # each of the 26 data and scan inputs of the new registers.
 [[goal]]
 figure = "cells_moved"
@@ -40,7 +41,7 @@ max = 0
 
 [[goal]]
 figure = "cells_added"
-max = 186
+max = 187
 
 # The nets rerouted are the 291 nets that the patch creates or reconnects, the nets of the
 # held wiring that the router must move for them (one for each of the 3 violations that the

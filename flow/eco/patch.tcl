@@ -327,7 +327,12 @@ connect $rdata5 D $new_d
 # FLAG PIPELINE
 # Edge 0 on the feeder's gated clock beside sample_run, edges 1 to 11 on the run flags'
 # gated clock. Each stage is reset_n & previous flag, as NOR2(reset, previous QN).
-set previous_qn $bit_qn
+# CTRL.DWA_OFF lies about 120 um north of feeder 3, so a buffer drives that wire. Without
+# it the flop's own QN reached 407 ps of slew at SS, over the 320 ps limit.
+set previous_qn [new_net eco_dwa_off_n_far]
+set cell [new_cell BUFx4f eco_dwa_off_far_buf [inst_location $bit_flop]]
+connect $cell A $bit_qn
+connect $cell Y $previous_qn
 set flags {}
 set here [inst_location $feeder_run]
 set flag [new_flop $edge0_name $here $feeder_clock]
@@ -491,6 +496,10 @@ foreach name [lsort [dict keys $touched_nets]] {
 }
 close $out
 puts "eco patch: $count nets to route"
+
+set out [open $::env(ECO_NEW_CELLS) w]
+foreach inst $new_insts { puts $out [$inst getName] }
+close $out
 
 write_db $::env(ECO_PATCHED_DB)
 write_def $::env(ECO_PATCHED_DEF)

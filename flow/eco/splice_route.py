@@ -32,10 +32,74 @@ def wire_shapes(wire):
     return shapes
 
 
+def transformed(inst, box):
+    offset = inst.getTransform().getOffset()
+    orient = str(inst.getTransform().getOrient())
+    sign_x = {"R0": 1, "MX": 1, "MY": -1, "R180": -1}
+    sign_y = {"R0": 1, "MX": -1, "MY": 1, "R180": -1}
+    if orient not in sign_x:
+        fail(f"orientation {orient} of {inst.getName()}")
+    xs = [offset[0] + sign_x[orient] * x for x in (box.xMin(), box.xMax())]
+    ys = [offset[1] + sign_y[orient] * y for y in (box.yMin(), box.yMax())]
+    return min(xs), min(ys), max(xs), max(ys)
+
+
+# Held nets whose metal lies within MARGIN of a new cell's pins or obstructions on a
+# routing or cut layer. The new cells stand where the 1.1 router saw free sites, and
+# the router of the scratch session cannot move held wiring, so these nets are released.
+MARGIN = 50
+
+
+def nets_over_new_cells(block, tech, new_cells, skip):
+    routing_layers = {layer.getName() for layer in tech.getLayers()
+                      if layer.getType() in ("ROUTING", "CUT")}
+    boxes = {}
+    for name in new_cells:
+        inst = block.findInst(name)
+        if inst is None:
+            fail(f"new cell {name} is not in the patched DEF")
+        master = inst.getMaster()
+        shapes = list(master.getObstructions())
+        for term in master.getMTerms():
+            if term.getSigType() in ("POWER", "GROUND"):
+                continue
+            for pin in term.getMPins():
+                shapes += list(pin.getGeometry())
+        for shape in shapes:
+            layer = shape.getTechLayer()
+            if layer is None or layer.getName() not in routing_layers:
+                continue
+            x1, y1, x2, y2 = transformed(inst, shape)
+            boxes.setdefault(layer.getName(), []).append((x1 - MARGIN, y1 - MARGIN, x2 + MARGIN, y2 + MARGIN))
+
+    def near(layer, x1, y1, x2, y2):
+        for bx1, by1, bx2, by2 in boxes.get(layer, []):
+            if x1 < bx2 and x2 > bx1 and y1 < by2 and y2 > by1:
+                return True
+        return False
+
+    conflicts = []
+    for net in block.getNets():
+        if net.isSpecial() or net.getName() in skip or net.getWire() is None:
+            continue
+        for kind, name, x, y, x1, y1, x2, y2 in wire_shapes(net.getWire()):
+            if kind == "wire":
+                hit = near(name, x1, y1, x2, y2)
+            else:
+                via = tech.findVia(name) or block.findVia(name)
+                hit = any(near(box.getTechLayer().getName(), box.xMin() + x, box.yMin() + y,
+                               box.xMax() + x, box.yMax() + y) for box in via.getBoxes())
+            if hit:
+                conflicts.append(net.getName())
+                break
+    return conflicts
+
+
 def main():
     # Settings come from the environment, since openroad -python passes no arguments.
     names = ["ECO_LEFS", "ECO_PATCHED_DEF", "ECO_CHANGED_NETS", "ECO_PATCHED_DB", "ECO_SCRATCH_DB",
-             "ECO_ROUTED_DB", "ECO_ROUTED_NETS", "ECO_DRC_REPORT", "ECO_THREADS"]
+             "ECO_ROUTED_DB", "ECO_ROUTED_NETS", "ECO_RELEASED_NETS", "ECO_NEW_CELLS", "ECO_ROUTE_BOX", "ECO_DRC_REPORT",
+             "ECO_THREADS"]
     missing = [name for name in names if not os.environ.get(name)]
     if missing:
         fail(f"not set: {' '.join(missing)}")
@@ -47,11 +111,17 @@ def main():
     args.scratch_db = os.environ["ECO_SCRATCH_DB"]
     args.routed_db = os.environ["ECO_ROUTED_DB"]
     args.routed_list = os.environ["ECO_ROUTED_NETS"]
+    args.released_list = os.environ["ECO_RELEASED_NETS"]
+    args.new_cells = os.environ["ECO_NEW_CELLS"]
+    args.route_box = [int(value) for value in os.environ["ECO_ROUTE_BOX"].split()]
     args.drc_report = os.environ["ECO_DRC_REPORT"]
     args.threads = int(os.environ["ECO_THREADS"])
     changed = [line.strip() for line in open(args.changed) if line.strip()]
     if not changed:
         fail("no changed nets listed")
+    released = []
+    if os.path.exists(args.released_list):
+        released = [line.strip() for line in open(args.released_list) if line.strip()]
 
     # SCRATCH SESSION
     tech = Tech()
@@ -67,6 +137,18 @@ def main():
             fail(f"changed net {name} is not in the patched DEF")
         if net.getWire() is not None:
             fail(f"changed net {name} still has wires")
+    new_cells = [line.strip() for line in open(args.new_cells) if line.strip()]
+    over_new_cells = nets_over_new_cells(block, tech.getDB().getTech(), new_cells, set(changed))
+    print(f"eco splice: {len(over_new_cells)} held nets pass within {MARGIN} nm of the {len(new_cells)} new cells",
+          flush=True)
+    released = sorted(set(released) | set(over_new_cells))
+    for name in released:
+        net = block.findNet(name)
+        if net is None or net.getWire() is None:
+            fail(f"released net {name} has no wires in the patched DEF")
+        odb.dbWire.destroy(net.getWire())
+    routed = changed + released
+    routed_set = set(routed)
 
     # HELD NETS
     # Every other net becomes a special net, its wires special wiring, so that the router
@@ -74,7 +156,7 @@ def main():
     held = 0
     shapes = 0
     for net in block.getNets():
-        if net.isSpecial() or net.getName() in changed_set:
+        if net.isSpecial() or net.getName() in routed_set:
             continue
         wire = net.getWire()
         if wire is not None:
@@ -95,62 +177,56 @@ def main():
             odb.dbWire.destroy(wire)
         net.setSpecial()
         held += 1
-    print(f"eco splice: {held} nets held as special wiring ({shapes} shapes), {len(changed)} nets to route",
-          flush=True)
+    print(f"eco splice: {held} nets held as special wiring ({shapes} shapes), {len(changed)} changed and"
+          f" {len(released)} released nets to route", flush=True)
 
     # ROUTE
-    # A violation against held wiring cannot be repaired by the router, so each net of the
-    # held wiring that a violation names is released, and every routed net is routed again.
-    # Three rounds at most.
+    # A violation against held wiring cannot be repaired by the router. The held nets that
+    # a violation names are added to the released list and the stage stops with status 3,
+    # so that make starts a new scratch session that routes them too.
     design.evalTclString(f"set_thread_count {args.threads}")
     design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
     design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
-    routed = list(changed)
-    released = []
-    for round_number in range(1, 4):
-        for name in routed:
-            wire = block.findNet(name).getWire()
-            if wire is not None:
-                odb.dbWire.destroy(wire)
-        design.evalTclString("global_route -verbose")
-        report = f"{args.drc_report}.{round_number}"
-        design.evalTclString(f"detailed_route -output_drc {report} -verbose 1 -droute_end_iter 20")
-        violations = 0
-        to_release = set()
-        report_lines = open(report).readlines() if os.path.exists(report) else []
-        for line in report_lines:
-            if line.startswith("violation type"):
-                violations += 1
-            if line.strip().startswith("srcs:"):
-                for source in line.split()[1:]:
-                    if source.startswith("net:"):
-                        name = source[4:]
-                        net = block.findNet(name)
-                        if net is not None and net.isSpecial() and name not in changed_set:
-                            to_release.add(name)
-        print(f"eco splice: round {round_number}, {len(routed)} nets routed, {violations} violations,"
-              f" {len(to_release)} held nets named by them", flush=True)
-        if violations == 0:
-            break
-        if not to_release:
-            fail(f"{violations} violations between routed nets remain, see {report}")
-        for name in sorted(to_release):
-            net = block.findNet(name)
-            if net.getSigType() in ("POWER", "GROUND"):
-                fail(f"a violation names the supply net {name}")
-            for special_wire in list(net.getSWires()):
-                odb.dbSWire.destroy(special_wire)
-            net.clearSpecial()
-            released.append(name)
-            routed.append(name)
-            changed_set.add(name)
-    else:
-        fail(f"violations remain after three rounds, see {report}")
-    print(f"eco splice: {len(released)} held nets released and routed again: {' '.join(released)}", flush=True)
+    design.evalTclString("global_route -verbose")
+    design.evalTclString(f"detailed_route -output_drc {args.drc_report} -verbose 1 -droute_end_iter 20")
+    violations = 0
+    to_release = set()
+    report_lines = open(args.drc_report).readlines() if os.path.exists(args.drc_report) else []
+    for line in report_lines:
+        if line.startswith("violation type"):
+            violations += 1
+        if line.strip().startswith("srcs:"):
+            for source in line.split()[1:]:
+                if source.startswith("net:"):
+                    name = source[4:]
+                    net = block.findNet(name)
+                    if net is not None and net.isSpecial() and name not in routed_set:
+                        to_release.add(name)
+    print(f"eco splice: {len(routed)} nets routed, {violations} violations, {len(to_release)} held nets named"
+          f" by them", flush=True)
+    for name in sorted(to_release):
+        if block.findNet(name).getSigType() in ("POWER", "GROUND"):
+            fail(f"a violation names the supply net {name}")
+    if to_release:
+        with open(args.released_list, "w") as out:
+            out.write("\n".join(released + sorted(to_release)) + "\n")
+        print(f"eco splice: release {' '.join(sorted(to_release))} and route again", flush=True)
+        sys.exit(3)
+    if violations:
+        fail(f"{violations} violations between routed nets remain, see {args.drc_report}")
     unrouted = [name for name in routed if block.findNet(name).getWire() is None
                 and len(block.findNet(name).getITerms()) + len(block.findNet(name).getBTerms()) > 1]
     if unrouted:
         fail(f"{len(unrouted)} nets unrouted, such as {unrouted[:5]}")
+    # The check after the splice covers only the route box, so every routed wire must lie in it.
+    box_x1, box_y1, box_x2, box_y2 = args.route_box
+    for name in routed:
+        wire = block.findNet(name).getWire()
+        if wire is None:
+            continue
+        for shape in wire_shapes(wire):
+            if shape[4] < box_x1 or shape[5] < box_y1 or shape[6] > box_x2 or shape[7] > box_y2:
+                fail(f"net {name} leaves the route box")
     design.evalTclString(f"write_db {args.scratch_db}")
     with open(args.routed_list, "w") as out:
         out.write("\n".join(routed) + "\n")

@@ -27,6 +27,17 @@ foreach inst [$block getInsts] {
   if {[regexp {^eco_|dwa_off} $name]} { lappend new_cells $name }
 }
 puts "eco timing: [llength $new_cells] new cells"
+if {[llength $new_cells] == 0} {
+  set_case_analysis 0 [get_ports scan_enable]
+  lassign [worst_path max slow] setup setup_end
+  report_checks -path_delay max -corner slow -group_path_count 10 -digits 1 -format end
+  unset_case_analysis [get_ports scan_enable]
+  lassign [worst_path min fast] hold hold_end
+  report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 -format end
+  puts [format "eco timing: %s, setup at SS %.1f ps at %s, hold at FF %.1f ps at %s" \
+    $::env(ECO_TIMING_LABEL) $setup $setup_end $hold $hold_end]
+  exit
+}
 
 # WHOLE DIE
 set_case_analysis 0 [get_ports scan_enable]
@@ -45,7 +56,8 @@ unset_case_analysis [get_ports scan_enable]
 lassign [worst_path min fast -through $new_pins] hold hold_end
 puts [format "eco timing: %s, through new cells, setup at SS %.1f ps at %s, hold at FF %.1f ps at %s" \
   $::env(ECO_TIMING_LABEL) $setup $setup_end $hold $hold_end]
-set new_flop_pins [get_pins -of_objects [get_cells -filter "is_sequential" $new_cells] -filter "direction == input"]
+set new_flop_pins [get_pins -of_objects [get_cells {u_mute_control.dwa_off* u_feeder_3.sample_dwa_off* u_dwa.dwa_off_held*}] \
+  -filter "direction == input"]
 lassign [worst_path min fast -to $new_flop_pins] hold hold_end
 puts [format "eco timing: %s, into new registers, hold at FF %.1f ps at %s" $::env(ECO_TIMING_LABEL) $hold $hold_end]
 
