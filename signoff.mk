@@ -1,21 +1,24 @@
 # FULL SIGN-OFF
 # make signoff rebuilds both levels from synthesis to GDS, writes the views, runs the
 # signoff command at each level and then the project's own checks. The tile's sign-off
-# runs beside the top's build, and the top's sign-off beside the own checks, since
-# neither pair reads what the other writes; each flow keeps its pinned thread count, so
-# the layout is the same as in a serial run. Every step runs even after a failure, and the
+# runs beside the top's build, and the top's sign-off beside the own checks and the 1.2
+# ECO on the finished top, since none of them reads what another writes; each flow keeps
+# its pinned thread count, so the layout is the same as in a serial run. The ECO level's
+# sign-off and its own checks come last. Every step runs even after a failure, and the
 # exit status gives the verdict of all of them.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := fourstate tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share scan-shift-tile scan-shift-top
 
 .PHONY: signoff signoff-build signoff-tile-build signoff-top-build signoff-run signoff-run-tile signoff-run-top
+.PHONY: signoff-eco-build signoff-run-eco signoff-eco-checks
 .PHONY: signoff-checks views tile-view-files top-view-files top-final-check fourstate
 
 signoff:
 	$(MAKE) --no-print-directory signoff-tile-build
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-top-build signoff-run-tile || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-run-top signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-run-top signoff-checks signoff-eco-build || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-run-eco signoff-eco-checks || status=1; \
 	exit $$status
 
 signoff-build: signoff-tile-build
@@ -30,6 +33,17 @@ signoff-top-build:
 	$(MAKE) --no-print-directory -j1 views
 
 signoff-run: signoff-run-tile signoff-run-top
+
+# The ECO starts only on a 1.1 top equal to the release's.
+signoff-eco-build:
+	$(MAKE) --no-print-directory -j1 eco-base-check eco-synth eco-diff eco-patch eco-route eco-timing eco-final eco-views eco-image
+
+signoff-run-eco:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/tieke_dcg_eco1.toml --out $(SIGNOFF_OUT)/tieke_dcg_eco1 > $(SIGNOFF_OUT)/tieke_dcg_eco1.log 2>&1; \
+	status=$$?; tail -3 $(SIGNOFF_OUT)/tieke_dcg_eco1.log; exit $$status
+
+signoff-eco-checks: eco-checks
 
 signoff-run-tile:
 	mkdir -p $(SIGNOFF_OUT)

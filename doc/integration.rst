@@ -16,6 +16,29 @@ change is the clock insertion and the boundary timing of the Liberty views, give
 `Changes at the boundary since 1.0`_. Release 1.0 is commit 1c96e4d (runs/010, the layout
 of runs/009). Figures below are of 1.1 unless 1.0 is named.
 
+Release 1.2
+-----------
+
+Release 1.2 adds the DWA bypass (``CTRL.DWA_OFF``) and the register map's revision
+(``INFO.REVISION``), made as an ECO on the routed 1.1 top (``interface.rst`` and
+``spec.rst``, "DWA bypass"). No 1.1 cell moved, and the outline, pins, pin order, tiles,
+SRAMs and port budgets are those of 1.1. The ECO's figures below come from the
+development build of runs/018, signed off as ``tieke_dcg_eco1``. Release 1.2 has not been
+made yet: the run of ``make signoff`` from a clean checkout and the release bars are still
+to come.
+
+The register map changes in two fields. Software tells the maps apart by
+``INFO.REVISION``:
+
+==================  ================================  ===========================
+Field               1.0 and 1.1                       1.2
+==================  ================================  ===========================
+``CTRL`` bit 1      reads 0, writes ignored           ``DWA_OFF``, reset 0
+``INFO`` bits 7:5   0 (``INFO`` reads 0xDC600F10)     1 (``INFO`` reads 0xDC600F30)
+==================  ================================  ===========================
+
+A 1.1 driver that writes ``CTRL`` with bit 1 clear keeps rotation on in 1.2.
+
 Block at its boundary
 ---------------------
 
@@ -267,6 +290,12 @@ Chain  Clock     Tile segments  Top registers  Length  Inverts  Ports
 Total                                          18,101
 =====  ========  =============  =============  ======  =======  ===============================
 
+1.2 adds thirteen ``clk_core`` registers to two chains (runs/018). The flags of edges 0
+to 11 follow ``u_feeder_3.sample_run`` on chain 4, which becomes 2,268 flops long, and
+``CTRL.DWA_OFF`` follows ``u_mute_control.muted`` on chain 6, which becomes 2,256 long and
+no longer inverts. The other chains are as in 1.1, 18,114 flops in all, and ``make
+scan-shift-top`` passes on the ECO's final netlist.
+
 Shift timing on the flat netlists is +625.1 ps of setup at SS and +8.1 ps of hold at FF
 in 1.1 (runs/014, a9ff2b9; +624.7 and +0.5 ps in 1.0). No test patterns or fault coverage
 figures exist yet.
@@ -438,6 +467,31 @@ amount. About 45 ps at SS would restore the input requirements at SS, but it wou
 ``cell_code`` about 40 ps later than 1.0 at SS, and at FF, where such a chain gives about
 27 ps, it would restore neither. No delay was added, and the SoC takes the 1.1 figures
 from the 1.1 views.
+
+Changes at the boundary since 1.1
+---------------------------------
+
+``make view-compare`` on the views of the ECO database against 1.1's
+(``runs/018_views_ss.rst``, ``runs/018_views_ff.rst``) finds no change on the register
+port and small ones on the ``clk_core`` ports. The clock of lanes 4 to 7 arrives up to
+3.4 ps earlier, and their ``cell_code`` outputs are as much earlier. No net of the clock
+branch to those tiles was routed again, so we take the change to come from the
+coupling of wires that the ECO routed again beside it. Changes in ps, minimum / mean /
+maximum:
+
+=================  ==============  =====================  =====================
+Figure             Ports           Change at SS           Change at FF
+=================  ==============  =====================  =====================
+Clock to output    ``cell_code``   -3.4 / -1.2 / +0.1     -2.4 / -0.7 / +0.1
+Setup requirement  ``iq_i``        -5.1 / -0.2 / +1.0     -2.5 / -0.1 / +0.6
+Setup requirement  ``iq_q``        -3.5 / -0.1 / +1.1     -2.1 / -0.0 / +0.4
+Hold requirement   ``iq_i``        -1.5 / +0.2 / +6.2     -0.5 / +0.1 / +2.6
+Hold requirement   ``iq_q``        -0.7 / +0.1 / +3.7     -0.4 / +0.0 / +2.3
+=================  ==============  =====================  =====================
+
+Insertion at the ``cell_code`` registers is 401.2 to 425.1 ps at SS and 220.8 to 241.1 ps
+at FF (1.1: 401.2 to 428.8 and 220.8 to 243.6), from ``make eco-port-insertion``
+(``build/eco/flat_timing/port_insertion.csv``).
 
 Open items
 ----------

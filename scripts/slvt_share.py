@@ -8,6 +8,8 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TILE_NETLIST = ROOT / "build/flow/results/asap7/dcg_tile/base/6_final.v"
 TOP_NETLIST = ROOT / "build/flow_top/results/asap7/tieke_dcg/base/6_final.v"
+# The final top of the 1.2 ECO is a sign-off netlist too.
+FINAL_TOP_NETLISTS = [TOP_NETLIST, ROOT / "build/eco/flow/results/asap7/tieke_dcg/base/6_final.v"]
 DEV_TOP_NETLIST = ROOT / "build/flat_timing/dev/tieke_dcg_dev.v"
 TILE = "dcg_tile"
 TOP = "tieke_dcg"
@@ -143,7 +145,8 @@ def main():
     for reason in failing:
         lines.append(f"failing: {reason}")
 
-    if args.dev or top_path.resolve() != TOP_NETLIST.resolve() or args.tile.resolve() != TILE_NETLIST.resolve():
+    final_tops = [path.resolve() for path in FINAL_TOP_NETLISTS]
+    if args.dev or top_path.resolve() not in final_tops or args.tile.resolve() != TILE_NETLIST.resolve():
         verdict = "SLVT SHARE FAIL (netlists other than the final ones, not a sign-off figure)"
     elif args.limit > LIMIT_PCT:
         verdict = "SLVT SHARE FAIL (limit looser than the requirement)"

@@ -85,9 +85,9 @@ ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 
 # A session that must release held nets stops with status 3, and the next one routes them
 # too. After a clean session the router's own checker compares the spliced wires with the
-# 1.1 top in the west strip, where every change lies, and a new violation that names a
+# 1.1 top over the whole die, and a new violation that names a
 # held net releases that net for the next session. Six sessions at most.
-ECO_DRC_BOX := 0 0 45000 456000
+ECO_DRC_BOX := 0 0 130464 455760
 ECO_SPLICE = ECO_LEFS='$(ECO_LEFS)' ECO_PATCHED_DEF=$(ECO_OUT)/eco_1_patched.def \
 	ECO_CHANGED_NETS=$(ECO_OUT)/changed_nets.txt ECO_RELEASED_NETS=$(ECO_OUT)/released_nets.txt \
 	ECO_NEW_CELLS=$(ECO_OUT)/new_cells.txt ECO_ROUTE_BOX='$(ECO_DRC_BOX)' \
@@ -101,6 +101,7 @@ eco-route:
 	test -s $(ECO_OUT)/eco_1_patched.odb
 	rm -f $(ECO_OUT)/eco_2_routed.odb $(ECO_OUT)/released_nets.txt $(ECO_OUT)/eco_2_route_drc_*.rpt $(ECO_OUT)/drc_*.rpt
 	mkdir -p $(ECO_LOGS)
+	rm -f $(ECO_LOGS)/eco_2_route_*.log $(ECO_LOGS)/eco_2_drc_*.log
 	$(ECO_CHECK_DRC) ECO_DRC_DB=$(TOP_RESULTS)/6_final.odb ECO_DRC_OUT=$(ECO_OUT)/drc_baseline.rpt \
 		$(ECO_DRC_COMMAND) > $(ECO_LOGS)/eco_2_drc_baseline.log 2>&1
 	test -f $(ECO_OUT)/drc_baseline.rpt
@@ -135,6 +136,7 @@ eco-timing:
 		ECO_TIMING_DB=$(ECO_TIMING_SOURCE) ECO_TIMING_SPEF=$(ECO_OUT)/timing_$(ECO_STAGE).spef \
 		ECO_TIMING_LABEL=$(ECO_STAGE)
 	grep "^eco timing" $(ECO_LOGS)/timing_$(ECO_STAGE).log
+	grep -q "^eco timing: pass" $(ECO_LOGS)/timing_$(ECO_STAGE).log
 
 # FINISH
 # The repaired database takes the place of the routed top in the ECO's own flow folder,
@@ -185,7 +187,7 @@ eco-views:
 # OWN CHECKS ON THE ECO LAYOUT
 # The checks of the 1.1 top, pointed at the ECO database and its views, each with its own
 # output folder. The chain trace and the scan enable tree read the final database.
-ECO_OWN_CHECKS := eco-fourstate eco-chains eco-scan-enable eco-flat-timing eco-port-insertion eco-slvt-share \
+ECO_OWN_CHECKS := eco-base-check eco-fourstate eco-chains eco-scan-enable eco-flat-timing eco-port-insertion eco-slvt-share \
 	eco-scan-shift eco-pin-check eco-view-compare
 ECO_CHECK_OUT := $(CURDIR)/build/signoff
 
@@ -245,3 +247,30 @@ eco-image:
 		IMAGE_DB=$(ECO_RESULTS)/6_final.odb IMAGE_NEW_CELLS=$(ECO_OUT)/new_cells.txt \
 		IMAGE_CSV=$(ECO_BUILD)/eco_cells.csv
 	IMAGE_CSV=$(ECO_BUILD)/eco_cells.csv IMAGE_PNG=$(ECO_BUILD)/eco_top.png python3 $(CURDIR)/flow/eco/image.py
+
+# THE 1.1 LAYOUTS UNDER THE ECO
+# The rebuilt 1.1 tile and top must equal the Release 1.1 build (first 12 hex digits of the
+# md5 of the final netlists and DEFs, runs/014), since the ECO is made on that top.
+# ECO_BASE_BUILD names another build folder; the selftest alters one file and must fail.
+ECO_BASE_BUILD ?= $(CURDIR)/build
+
+.PHONY: eco-base-check eco-base-check-selftest
+
+eco-base-check:
+	while read digest path; do \
+		test -f $(ECO_BASE_BUILD)/$$path || { echo "eco base: FAIL $$path missing"; exit 1; }; \
+		found=$$(md5sum < $(ECO_BASE_BUILD)/$$path | cut -c1-12); \
+		if [ "$$found" = "$$digest" ]; then echo "eco base: $$path $$found as in 1.1"; \
+		else echo "eco base: FAIL $$path $$found, 1.1 has $$digest"; exit 1; fi; \
+	done < flow/eco/base_md5.txt
+
+eco-base-check-selftest:
+	rm -rf $(ECO_BUILD)/base_selftest
+	mkdir -p $(ECO_BUILD)/base_selftest/flow_top/results/asap7/tieke_dcg/base $(ECO_BUILD)/base_selftest/flow/results/asap7/dcg_tile/base
+	for path in $$(cut -d' ' -f2 flow/eco/base_md5.txt); do cp $(CURDIR)/build/$$path $(ECO_BUILD)/base_selftest/$$path; done
+	$(MAKE) --no-print-directory eco-base-check ECO_BASE_BUILD=$(ECO_BUILD)/base_selftest
+	sed -i '1s/$$/ /' $(ECO_BUILD)/base_selftest/flow/results/asap7/dcg_tile/base/6_final.def
+	! $(MAKE) --no-print-directory eco-base-check ECO_BASE_BUILD=$(ECO_BUILD)/base_selftest
+	rm $(ECO_BUILD)/base_selftest/flow_top/results/asap7/tieke_dcg/base/6_final.v
+	! $(MAKE) --no-print-directory eco-base-check ECO_BASE_BUILD=$(ECO_BUILD)/base_selftest
+	echo "eco base selftest: pass"

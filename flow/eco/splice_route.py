@@ -152,7 +152,9 @@ def main():
 
     # HELD NETS
     # Every other net becomes a special net, its wires special wiring, so that the router
-    # treats them as fixed metal and routes only the changed nets.
+    # treats them as fixed metal and routes only the changed nets. The shapes are of type
+    # COREWIRE, since the router extends the ends of untyped special wires by half their
+    # width, and the corners that it then checks are not those of the 1.1 wires.
     held = 0
     shapes = 0
     for net in block.getNets():
@@ -165,14 +167,14 @@ def main():
                 kind, name, x, y, x_min, y_min, x_max, y_max = shape
                 if kind == "wire":
                     layer = tech.getDB().getTech().findLayer(name)
-                    odb.dbSBox.create(special_wire, layer, x_min, y_min, x_max, y_max, "NONE")
+                    odb.dbSBox.create(special_wire, layer, x_min, y_min, x_max, y_max, "COREWIRE")
                 else:
                     via = tech.getDB().getTech().findVia(name)
                     if via is None:
                         via = block.findVia(name)
                     if via is None:
                         fail(f"via {name} of net {net.getName()} not found")
-                    odb.dbSBox.create(special_wire, via, x, y, "NONE")
+                    odb.dbSBox.create(special_wire, via, x, y, "COREWIRE")
                 shapes += 1
             odb.dbWire.destroy(wire)
         net.setSpecial()

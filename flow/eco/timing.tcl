@@ -47,6 +47,8 @@ unset_case_analysis [get_ports scan_enable]
 lassign [worst_path min fast] hold hold_end
 puts [format "eco timing: %s, setup at SS %.1f ps at %s, hold at FF %.1f ps at %s" \
   $::env(ECO_TIMING_LABEL) $setup $setup_end $hold $hold_end]
+set die_setup $setup
+set die_hold $hold
 
 # PATHS THROUGH THE NEW CELLS
 set new_pins [get_pins -of_objects [get_cells $new_cells] -filter "direction == output"]
@@ -69,3 +71,12 @@ unset_case_analysis [get_ports scan_enable]
 report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 -format end
 report_checks -path_delay min -corner fast -through $new_pins -group_path_count 5 -digits 1 -format end
 report_check_types -max_slew -max_capacitance -violators
+
+# GATE
+# The finishing stage runs only on a database that meets setup and hold here. No repair
+# step follows the splice route, so a miss stops the flow.
+if {$die_setup < 0 || $die_hold < 0} {
+  puts "eco timing: FAIL, the spliced database misses setup or hold"
+  exit 1
+}
+puts "eco timing: pass"

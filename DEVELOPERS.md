@@ -56,3 +56,21 @@ one in its place. `make top-route` removes both, so a new route starts the ECO a
 Each round ends with threshold swaps in place (`top-eco-swap`). Where the first round's
 reroute leaves a hold miss, `top-eco-again` keeps its result as `5_2_route_eco1.odb` and
 repairs it once more with a 16 ps hold margin (log `5_2_eco_2.log`).
+
+## Release 1.2 ECO
+
+The ECO level `tieke_dcg_eco1` is built on the final 1.1 top by the targets in
+`flow/eco/eco.mk` (see `flow/eco/README.md`). From a build with both 1.1 levels:
+
+    make eco-base-check eco-synth eco-diff eco-patch eco-route eco-timing eco-final eco-views
+    signoff run signoff/tieke_dcg_eco1.toml --out build/signoff/tieke_dcg_eco1
+    make eco-checks
+
+`eco-route` routes on eight threads (`ECO_THREADS`). Each scratch session takes about six
+minutes, and a route that releases held nets needs three or four sessions. `make signoff`
+runs the ECO beside the top's sign-off and the 1.1 checks, then the ECO level's sign-off
+and its own checks.
+
+The RTL, model and bench of 1.2 exist only as the patches in `eco/`. To change them, edit
+a copy under `build/eco/src` and write the patch again with `diff -ruN` against a fresh
+`make eco-sources`, paths as `a/...` and `b/...`.
