@@ -51,3 +51,74 @@ max = 187
 [[goal]]
 figure = "nets_rerouted"
 max = 380
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tieke_dcg/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tieke_dcg/shift.sdc"]
+
+# The kit's view ORs each write into the old word, so the project's own model stands in.
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.sv"]
+
+[[macro]]
+name = "dcg_tile"
+lef = "$tile_views/dcg_tile.lef"
+gds = "build/flow/results/asap7/dcg_tile/base/6_final.gds"
+lib = { slow = "$tile_views/dcg_tile_ss.lib", typical = "$tile_views/dcg_tile_tt.lib", fast = "$tile_views/dcg_tile_ff.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_csr_n"]
+modes = ["func"]
+reason = "outside reset pins, each taken into its domains through a two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_bridge_csr.request_level", "u_bridge_core.acknowledge_level"]
+reason = "the register-port bridge's request and acknowledge levels, one two-flop synchronizer each"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_bridge_csr.request_write", "u_bridge_csr.request_addr", "u_bridge_csr.request_wdata", "u_bridge_core.acknowledge_error", "u_bridge_core.acknowledge_rdata"]
+reason = "held stable while the synchronized request or acknowledge level that qualifies them is high"
+
+[[inserted]]
+hold = { scan_enable = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flip-flops are swapped in and their chains stitched after synthesis"
+
+# Port budgets that the locked limits leave open: scan ports, shift mode, drivers and loads
+[[timing.port]]
+name = "*"
+driver = "BUFx4f_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "iq_*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "cell_*"
+modes = ["shift"]
+output_ns = [0.0, 0.311]
+
+[[timing.port]]
+name = "csr_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
