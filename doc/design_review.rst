@@ -345,8 +345,9 @@ and the change (ECO-4 on).
      - high
      - Twelve flag registers: edge 0 in the feeder on its own enable, edges 1 to 11 beside
        the run flags, and the start registers forced by their group's edge-11 flag.
-     - bench runs ``mute`` and ``random`` against the model (the unmute write with
-       ``DWA_OFF`` after a flush, set and cleared in mid-traffic, with ``MUTE`` in one write)
+     - bench runs ``mute`` and ``flush`` against the model (the unmute write with
+       ``DWA_OFF`` after a flush, set and cleared in mid-traffic, with ``MUTE`` in one
+       write, written during and at the end of a flush)
    * - ECO-3
      - Forcing through the pointer stage's clock gate holds the old start pointers and
        stops rp. With counts of 10 and rp 40, lane 3 keeps 70 instead of 0, and rp stays at
@@ -375,7 +376,8 @@ and the change (ECO-4 on).
        with ``csr_error``, because the reset ends the access before its acknowledge.
      - low
      - Interface row corrected. ``CTRL`` reads 0x00000001 after the reset in every case.
-     - reviewer's simulation (48 offsets), bench ``core_reset``
+     - reviewer's simulation (48 offsets), bench ``core_reset`` (core reset in each
+       offset of a ``CTRL`` write)
    * - ECO-6
      - With ``csr_req`` held high through ``rst_csr_n``, the bridge's ``clk_csr`` half sees a
        new request when it leaves reset, so a write in progress ran twice (40 of 48
@@ -407,7 +409,7 @@ and the change (ECO-4 on).
        ``DWA_OFF``.
      - low
      - Interface row corrected.
-     - bench ``refusals`` and ``mute`` (``CTRL`` read back after each write)
+     - bench ``mute`` (``CTRL`` read back after the writes of each flush round)
    * - ECO-10
      - The specification left out where the flag sits in the pipeline table, when
        ``cell_code`` shows the new setting relative to ``csr_ack``, and that the ``INFO``

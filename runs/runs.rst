@@ -228,3 +228,43 @@ the classes that stock blocks also show.
      - 0
      - 1,737.4 of cells
      - 014_release.rst
+   * - 1.2 ECO, first splice: held wiring untyped, no check of held wires against new cells (160 cells, 293 nets rerouted)
+     - ECO
+     - GDS; routing, DRC, LVS (12 shorts) and slew fail
+     - +8.1
+     - 0
+     - +10.9
+     - 0
+     - 75 routing, 31 DRC
+     - 
+     - 015_eco_first_splice.rst
+   * - 1.2 ECO, held nets over the new cells released, buffer on the DWA_OFF wire (161 cells, 350 nets)
+     - ECO
+     - GDS; routing and DRC fail (corner spacing, end of line)
+     - +2.2
+     - 0
+     - +11.0
+     - 0
+     - 57 routing, 43 DRC
+     - 
+     - 016_eco_release.rst
+   * - 1.2 ECO, router's DRC check after each session, held wiring untyped
+     - ECO
+     - splice route stopped in session 4 (58, then 42 new violations)
+     - 
+     - 
+     - 
+     - 0
+     - 
+     - 
+     - 017_eco_drc_loop.rst
+   * - 1.2 ECO, held wiring as COREWIRE, DRC check after each session (161 cells, 361 nets rerouted)
+     - ECO
+     - GDS, SIGNOFF PASS (recorded), every own check passes
+     - +2.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,755.3 of cells
+     - 018_eco.rst

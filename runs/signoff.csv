@@ -34,3 +34,21 @@ tieke_dcg,setup_slack_ns,0.008753
 tieke_dcg,synth_cells,8442
 tieke_dcg,timed_endpoints,14086
 tieke_dcg,wire_length_um,200648
+tieke_dcg_eco1,bench_cycles,46084
+tieke_dcg_eco1,bench_latency_cycles,15
+tieke_dcg_eco1,bench_samples_per_cycle,8
+tieke_dcg_eco1,bench_stream_end_ns,40923
+tieke_dcg_eco1,bench_stream_start_ns,35595
+tieke_dcg_eco1,cell_area_um2,1755.33
+tieke_dcg_eco1,core_area_um2,58198.7
+tieke_dcg_eco1,die_area_um2,59460.3
+tieke_dcg_eco1,excepted_endpoints,300
+tieke_dcg_eco1,exceptions,20
+tieke_dcg_eco1,hold_slack_ns,0.010805
+tieke_dcg_eco1,max_delays_ns,0.8888
+tieke_dcg_eco1,period_ns,0.8888
+tieke_dcg_eco1,power_mw,131.054
+tieke_dcg_eco1,setup_slack_ns,0.002186
+tieke_dcg_eco1,synth_cells,8413
+tieke_dcg_eco1,timed_endpoints,14138
+tieke_dcg_eco1,wire_length_um,201501

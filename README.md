@@ -10,21 +10,27 @@ averaging. The top (`tieke_dcg`) holds the input feeders, eight copies of the ta
 in `fakeram_256x64` macros, the DWA pointer logic and a request/acknowledge register
 port on its own 250 MHz clock.
 
-![Routed top of Release 1.1](runs/013_top_power.png)
+![Top of 1.2 with the ECO cells in red (runs/018)](runs/018_eco_top.png)
+
+**Release 1.2 is in preparation.** It adds a DWA bypass (`CTRL.DWA_OFF`), so that the SoC
+can measure the DAC cells' static mismatch, and the register map's revision
+(`INFO.REVISION` = 1). It is made as an ECO on the routed 1.1 top: the 1.1 RTL, SDCs,
+bench and flow are unchanged, the RTL, model and bench changes are the patches in `eco/`,
+and `flow/eco/` builds the change gate by gate on the final 1.1 database without moving
+a 1.1 cell. The ECO level `tieke_dcg_eco1` passes sign-off in the development build
+(runs/018), and every check of the project's own passes on its layout. Not done yet:
+`make signoff` of 1.2 from a clean checkout and `signoff run --release` at the three
+levels. Figures of 1.2 below come from runs/018 (development build) unless another run
+is named.
 
 **Release 1.1 is commit a9ff2b9.** `make signoff` from a clean checkout of that commit,
 with an empty build folder and the committed settings (runs/014_release.rst, 1 h 53 min),
 gave SIGNOFF PASS at the tile (`dcg_tile`, 28 checks) and at the top (`tieke_dcg`, 30
 checks), and every check of the project's own passed. `signoff run --release` then passed
-at both levels on that build, with `signoff/pending` empty. The clean build reproduced
-the development layouts of runs/012 (tile) and runs/013 (top) byte for byte (final
-netlists, DEFs and Liberty views), so their records, the picture above and the
-per-port insertion table of runs/013 stand for the release. 1.1 draws 130.98 mW while
-streaming, against 147.03 mW for 1.0 counted the same way, and keeps 1.0's RTL, bench,
-SDCs, outline, pins, macro placement, port budgets and latency. Its clock lands earlier,
-and the boundary timing of its Liberty views moved: `doc/integration.rst`, "Changes at
-the boundary since 1.0". Figures below come from the release run of a9ff2b9 (runs/014)
-unless another run is named.
+at both levels on that build, with `signoff/pending` empty. 1.1 draws 130.98 mW while
+streaming, against 147.03 mW for 1.0 counted the same way. To rebuild 1.1, check out
+a9ff2b9 and run `make signoff`; a checkout of this commit rebuilds the same 1.1 layouts
+(held to the release's digests by `make eco-base-check`) before it makes the ECO.
 
 **Release 1.0 is commit 1c96e4d** (runs/010, the layout of runs/009). To rebuild it, check
 out 1c96e4d and run `make signoff`. Its own limits counted each SRAM twice (3 mW on top
@@ -33,7 +39,22 @@ nothing else changes. Commit dbb03af holds 1.0's design and flow files with toda
 a clean `make signoff` of it rebuilt 1.0's layout byte for byte and passed every check but
 `record`, whose row held 1.0's 161.6 mW (runs/011).
 
-## What changed since 1.0
+## What changes in 1.2
+
+- Function: `CTRL` bit 1 `DWA_OFF` (reset 0) starts every lane at cell 0 in both slots,
+  so each unary code is the plain thermometer code, while the running pointers advance as
+  before. It takes effect from the same sample group as `MUTE`. `INFO` bits 7:5 read 1.
+  Latency, throughput, ports, pins and port budgets are unchanged (`doc/interface.rst`,
+  `doc/spec.rst`, "DWA bypass").
+- Layout: 161 cells added to the 1.1 top (13 registers, 112 force gates at the start
+  registers' D pins, the flag pipeline's gates, the fan-out buffers and the `CTRL` logic),
+  none moved, removed or resized; 361 of 17,236 nets routed again, in a scratch session
+  with every other net held as fixed wiring and spliced back (`flow/eco/README.md`).
+- Seen by the SoC: `INFO.REVISION`, two scan chains longer (chain 4 by 12, chain 6 by 1,
+  which no longer inverts), and boundary timing within 6.2 ps of 1.1's
+  (`doc/integration.rst`, "Changes at the boundary since 1.1").
+
+## What changed from 1.0 to 1.1
 
 - Power is counted as the locked limits now say: each SRAM from its Liberty alone, and the
   top over the streaming window of its workload run. So counted, 1.0 draws 147.03 mW
@@ -61,42 +82,53 @@ a clean `make signoff` of it rebuilt 1.0's layout byte for byte and passed every
 
 ## Targets and measured figures
 
-| Target | Limit | 1.1 (a9ff2b9) | 1.0 (1c96e4d) | Run of the 1.1 figure |
-| --- | --- | --- | --- | --- |
-| Power, tile, own workload | at most 12.0 mW | 11.835 mW | 13.52 mW | runs/012, runs/014 |
-| Power, whole block, streaming window | at most 132.3 mW | 130.98 mW (tiles 94.68, SRAMs 25.98, the top's own cells 10.32) | 147.03 mW counted as for 1.1 (runs/011); 161.6 mW as released | runs/013, runs/014 |
-| Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +71.3 ps | +104.8 ps | runs/012, runs/014 |
-| Hold, tile, at FF (sign-off) | slack >= 0 | +8.9 ps | +8.8 ps | runs/012, runs/014 |
-| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0 | +8.8 ps | +5.7 ps | runs/013, runs/014 |
-| Hold, top, at FF (sign-off, tile views) | slack >= 0 | +11.5 ps (func), +14.9 ps (shift) | +1.5 ps | runs/013, runs/014 |
-| Flat timing, both levels, setup at SS | slack >= 0 | +8.8 ps (func), +625.1 ps (shift) | +5.7 ps, +624.7 ps | runs/014 |
-| Flat timing, both levels, hold at FF | slack >= 0 | +8.1 ps (func and shift) | +0.5 ps | runs/014 |
-| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 440.6 ps at SS, 259.9 ps at FF | 491.8 ps, 310.0 ps | runs/014 |
-| Clock skew over every flop and SRAM (flat) | at most 100 ps | 65.1 ps at SS, 46.8 ps at FF | 54.7 ps, 46.3 ps | runs/014 |
-| Insertion at every output-port register | report at SS and FF | `cell_code` 401.2 to 428.8 ps (SS), 220.8 to 243.6 ps (FF); by lane in `doc/integration.rst` | 440.1 to 467.0 ps, 263.7 to 294.2 ps | runs/013_port_insertion.csv |
-| Clock-pin slew | at most 60 ps | sign-off at TT: tile 41.2 ps, top 23.3 ps; flat: 54.2 ps at SS, 36.6 ps at FF (tile registers) | 24.2, 20.1 ps; 29.9, 22.6 ps | runs/014 |
-| Signal slew at SS, top (sign-off) | at most 320 ps | passes; scan enable tree checked by `make top-scan-enable` | passes | runs/014 |
-| Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | 15 | signoff bench, top |
-| Throughput | 8 samples per cycle | 8 | 8 | signoff bench, top (workload run) |
-| Cells, tile and top | sign-off bound 30,000 and 12,500 synthesized cells | tile 14,897, top 8,442 synthesized (sign-off's synth_cells); placed without fill 14,494 and 13,800 | the same synthesized; placed 15,236 and 15,383 | runs/014, `make slvt-share` |
-| Die area | tile at most 3,970 um2, top at most 59,500 um2 | tile 3,964.6 um2, top 59,460.3 um2 (130.464 x 455.760 um) | the same | runs/004, runs/003 |
-| Tile shape, starting utilization | about 2:1, 52% | 1.95:1, 52.3% | the same | runs/002_tile_place.rst |
-| Outline | about 3.5:1, channels at most 12 um | 3.49:1, 11.09 um channels | the same | runs/003_top_place.rst |
-| Outlines and every pin's position, layer and order | as in 1.0 | identical (`make pin-check`) | reference | signoff/pins, runs/014 |
-| Routing layers | tile M6, top M7, power M8 and M9 | tile M2 to M6, top M2 to M7; sign-off's `drc` passes on the windows it draws (tile 36 of 45, top 129 of 644), with markers of the stock classes not judged | the same | runs/014 |
-| SLVT share | at most 25% | 0% at both levels (0 of 129,752 cells without fill) | 0% | `make slvt-share`, runs/014 |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.38% VDD, 0.41% VSS; top 1.03% VDD, 1.15% VSS, each SRAM at its Liberty power (3.20 to 3.38 mW) | tile 0.43, 0.47%; top 1.17, 1.32% | runs/014 |
-| Scan shift, every chain | every flop on one chain | tile 8 chains, 2,061 flops; top 9 chains, 18,101 flops | the same | `make scan-shift-tile scan-shift-top`, runs/014 |
-| Four-state simulation | no control output unknown after reset | pass | pass | `make fourstate`, runs/014 |
-| Mutants, top bench | 85% of all, 70% in control | 27 of 30, 18 of 20 at the release draw and in the plain run | 27 of 30, 18 of 20 | runs/014 |
-| Mutants, tile (its own bench alone) | 85% of all, 70% in control | 30 of 30, 17 of 20 at the release draw and in the plain run | 30 of 30, 15 of 20 at the release draw | runs/014 |
-| Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 470 lines, 97.6% of 168 branches | the same | signoff coverage, top |
-| Coverage, tile (its own bench) | 90% lines and branches | 100% of 185 lines and 63 branches | the same | signoff coverage, tile |
+The 1.2 column is the ECO level `tieke_dcg_eco1` in the development build of runs/018;
+the tile is 1.1's and its rows repeat 1.1's figures. The 1.1 column is the release run
+of a9ff2b9 (runs/014).
+
+| Target | Limit | 1.2 (runs/018) | 1.1 (a9ff2b9) |
+| --- | --- | --- | --- |
+| Power, tile, own workload | at most 12.0 mW | 11.835 mW (tile unchanged) | 11.835 mW |
+| Power, whole block, streaming window | at most 132.3 mW | 131.05 mW | 130.98 mW |
+| Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +71.3 ps (tile unchanged) | +71.3 ps |
+| Hold, tile, at FF (sign-off) | slack >= 0 | +8.9 ps (tile unchanged) | +8.9 ps |
+| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0 | +2.2 ps | +8.8 ps |
+| Hold, top, at FF (sign-off, tile views) | slack >= 0 | +10.8 ps (func and shift) | +11.5 ps (func), +14.9 ps (shift) |
+| Flat timing, both levels, setup at SS | slack >= 0 | +2.2 ps (func), +624.6 ps (shift) | +8.8 ps, +625.1 ps |
+| Flat timing, both levels, hold at FF | slack >= 0 | +7.4 ps (func and shift) | +8.1 ps |
+| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 436.9 ps at SS, 257.6 ps at FF | 440.6 ps, 259.9 ps |
+| Clock skew over every flop and SRAM (flat) | at most 100 ps | 61.4 ps at SS, 44.5 ps at FF | 65.1 ps, 46.8 ps |
+| Insertion at every output-port register | report at SS and FF | `cell_code` 401.2 to 425.1 ps (SS), 220.8 to 241.1 ps (FF) | 401.2 to 428.8 ps, 220.8 to 243.6 ps |
+| Clock-pin slew | at most 60 ps | sign-off at TT: top 23.3 ps; flat: 54.2 ps at SS, 36.6 ps at FF (tile registers) | the same |
+| Signal slew at SS, top (sign-off) | at most 320 ps | passes; scan enable tree passes `make eco-scan-enable` | passes |
+| Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | 15 |
+| Throughput | 8 samples per cycle | 8 | 8 |
+| Cells, top | sign-off bound 12,500 synthesized cells | 8,413 synthesized (patched RTL); placed without fill 13,961 | 8,442; 13,800 |
+| ECO: cells moved, added, removed, resized | moved 0; added at most 187 (the logic difference) | 0; 161; 0; 0 | |
+| ECO: nets rerouted | at most 380 (the patch's nets and what the router must move) | 361 of 17,236 | |
+| ECO: pins, outline, placement, clock tree of 1.1 kept | sign-off `frozen` | 0 changes (13 new clock sinks excepted) | |
+| Die area | top at most 59,500 um2 | 59,460.3 um2 (130.464 x 455.760 um) | the same |
+| Outlines and every pin's position, layer and order | as in 1.0 | identical (`make eco-pin-check`) | identical |
+| Routing layers | top M7, power M8 and M9 | M2 to M7; sign-off's `drc` passes | the same |
+| SLVT share | at most 25% | 0% (0 of 129,913 cells without fill) | 0% |
+| Static IR drop | top 2.0% | 1.03% VDD, 1.15% VSS | 1.03%, 1.15% |
+| Scan shift, every chain | every flop on one chain | 9 chains, 18,114 flops (chain 4: 2,268, chain 6: 2,256) | 18,101 flops |
+| Four-state simulation | no control output unknown after reset | pass on the patched RTL | pass |
+| Mutants, top bench | 85% of all, 70% in control | 26 of 30, 18 of 20 (patched bench and RTL) | 27 of 30, 18 of 20 |
+| Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 476 lines, 97.7% of 172 branches | 100% of 470, 97.6% of 168 |
 
 ## Closed and open
 
 Closed:
 
+- 1.2 in the development build (runs/018): the DWA bypass specified (`doc/spec.rst`,
+  `doc/interface.rst`), reviewed (rows ECO-1 to ECO-10 of `doc/design_review.rst`),
+  patched (`eco/`: RTL, model and bench, the bench written from the specification), and
+  built on the final 1.1 top by `flow/eco/` with no 1.1 cell moved; `tieke_dcg_eco1`
+  passes sign-off, with its bench meeting the coverage and mutant bars on the patched RTL
+  and `equiv` proving the ECO netlist against the patched RTL's synthesis; every own
+  check passes on the ECO layout (`make eco-checks`, with `make eco-base-check`, whose
+  selftest fails on an altered and on a missing file)
 - specification (`doc/spec.rst`, with the clock tree's structure and budget and the top
   grid), ports and registers (`doc/interface.rst`), integration notes
   (`doc/integration.rst`, with the changes at the boundary since 1.0) and the review table
@@ -129,11 +161,29 @@ Closed:
 
 Open:
 
-- Nothing is open against the specification's limits: `signoff/pending` is empty.
+- Release 1.2: `make signoff` from a clean checkout and `signoff run --release` at the
+  tile, the top and `tieke_dcg_eco1` have not been run. Until then 1.2 is signed off in
+  the development build only.
+- Nothing else is open against the specification's limits: `signoff/pending` is empty.
   Dynamic drop, and test patterns with their fault coverage, are not made.
 
 Known weaknesses:
 
+- The block holds no spare cells, so any later fix needs new cells in the base layers,
+  as the 1.2 ECO did.
+- The ECO cost 6.6 ps of setup at SS: the worst path (`u_csr_regs.table_addr[8]` to
+  `u_table_engine.fetched_word[0]`) went from +18.2 to +2.2 ps, though none of its nets
+  was routed again, and we take the cause to be coupling from rerouted wires beside it.
+  The margin left is 2.2 ps in sign-off and in flat timing.
+- The scratch router keeps corner spacing and end-of-line rules only between the nets it
+  routes, not against the held wiring, so the ECO's route runs the router's checker over
+  the whole die after each session and routes the nets it names again (three sessions
+  in runs/018). No repair step follows the splice: a hold or setup miss stops the ECO.
+- The interface now states three limits of the 1.1 register port that the 1.2 review
+  found (ECO-4, ECO-6, ECO-7): a request near the end of core reset may be performed,
+  `csr_req` must be low during `rst_csr_n`, and the first access after `rst_csr_n` needs
+  `clk_csr` no faster than 300 ps. The RTL is as in 1.1, and the bench does not reach
+  these cases.
 - 1.1's clock lands earlier than 1.0's (`cell_code` registers 36.4 ps at SS, 45.8 ps at FF
   on average), and the Liberty boundary timing moved with it. The port budgets are held,
   but an SoC balanced or timed on 1.0's figures must take 1.1's (`doc/integration.rst`).
@@ -142,8 +192,9 @@ Known weaknesses:
   (41.2 ps in the tile); flat timing judges it at SS and FF.
 - The tile's flops are RVT in 1.1, a threshold swap made for dynamic power, which costs
   33 ps of the tile's setup slack at SS (runs/012).
-- The ECO stage routes the whole die again (about 25 minutes a round), because the router
-  reworks every net over the old wires when asked to route only the changed ones. In
+- The 1.1 flow's own ECO stage routes the whole die again (about 25 minutes a round),
+  because the router reworks every net over the old wires when asked to route only the
+  changed ones. In
   runs/013 and the release run the first round's reroute sped up three unpadded SRAM
   write-data paths by 17 ps, so a second round with a 16 ps hold margin and a second
   reroute follow; that round adds 480 hold pads, mostly on scan paths.
@@ -180,7 +231,10 @@ The project needs the `signoff` command, OpenROAD-flow-scripts with its ASAP7 pl
 | `make tile-ci` | tile synthesis through placement, with the flow and floorplan checks |
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-views` | one tile stage from its saved database |
 | `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the same for the top; `top-eco` repairs the routed top, in a second round (`top-eco-again`) where the first leaves a hold miss |
-| `make signoff` | both levels from synthesis to GDS, their views, both sign-off runs and the project's own checks (1 h 53 min for 1.1 in runs/014, 3 h 14 min for 1.0 in runs/010) |
+| `make signoff` | both levels from synthesis to GDS, their views, both sign-off runs and the project's own checks, then the 1.2 ECO, its views, its sign-off and its own checks (1 h 53 min for 1.1 alone in runs/014) |
+| `make eco-sources`, `eco-synth`, `eco-diff`, `eco-patch`, `eco-route`, `eco-timing`, `eco-final`, `eco-views` | the 1.2 ECO stages on the final 1.1 top (`flow/eco/README.md`) |
+| `make eco-checks`, `eco-base-check`, `eco-image` | the own checks on the ECO layout, the 1.1 base against the release's digests, the picture with the ECO cells marked |
+| `signoff run signoff/tieke_dcg_eco1.toml` | the ECO level's full sign-off |
 | `make views` | GDS, LEF, Liberty at SS, TT (tile) and FF, netlist, SPEF and the SDC of each mode of both levels in `build/views/` |
 | `make flat-timing`, `port-insertion`, `port-summary`, `slvt-share` | flat timing of both levels at SS and FF in both modes, the output-port register report and its summary by lane, the SLVT count |
 | `make top-scan-enable` | the scan enable tree timed as a signal in shift on the routed top |
