@@ -496,6 +496,10 @@ at FF (1.1: 401.2 to 428.8 and 220.8 to 243.6), from ``make eco-port-insertion``
 Open items
 ----------
 
+Release 1.2 is signed off in the development build only (runs/018): ``make signoff`` from
+a clean checkout and the release bars at the three levels are still to come, and the
+1.2 figures above may move with them.
+
 ``signoff/pending`` is empty. ``make signoff`` from a clean checkout of a9ff2b9 gave
 SIGNOFF PASS at both levels with every own check passing, and ``signoff run --release``
 passed at both levels (runs/014), as it did for 1.0 at 1c96e4d (runs/010). Dynamic drop

@@ -533,3 +533,8 @@ The RTL under ``rtl/`` is frozen as of commit c656373, its last change. The firs
 pass through both levels (clock trees, routing, GDS and sign-off) called for no RTL
 change: every miss it found lies in the flow or the constraints. A later change to the
 RTL needs a reason from a report, a review or a failing test, written in its commit.
+
+Release 1.2 leaves ``rtl/`` as it is and changes the RTL only through the patch
+``eco/01_rtl_dwa_bypass.patch``, which ``make eco-sources`` applies to a copy. The model
+and the top testbench change in the same way (``eco/02_*`` and ``eco/03_*``). The patched
+RTL is what the ECO level ``tieke_dcg_eco1`` is signed off against.
