@@ -40,13 +40,13 @@ Timing at the ports
 Budgets count from the mean clock arrival at the registers, because the interpolator
 and the DAC array balance to our insertion delay.
 
-================================  ===========  ===============================
-Ports                             Clock        Budget
-================================  ===========  ===============================
-``iq_i``, ``iq_q``                ``clk_core``  input delay 400 ps
-``cell_code``                     ``clk_core``  output delay 311 ps
-``csr_*`` inputs and outputs      ``clk_csr``   2.0 ns each way
-================================  ===========  ===============================
+================================  =============  ===============================
+Ports                             Clock          Budget
+================================  =============  ===============================
+``iq_i``, ``iq_q``                ``clk_core``    input delay 400 ps
+``cell_code``                     ``clk_core``    output delay 311 ps
+``csr_*`` inputs and outputs      ``clk_csr``     2.0 ns each way
+================================  =============  ===============================
 
 Samples are taken on every rising edge of ``clk_core``. There is no valid strobe, so a
 sample is captured in every cycle and 8 samples per cycle go in and 8 codes per cycle
@@ -121,21 +121,21 @@ Refused accesses
 A refused access completes with ``csr_error`` high and ``csr_rdata`` 0, and has no
 effect on any register or table.
 
-=====================================================  =========================================
-Access                                                 Outcome
-=====================================================  =========================================
-Any address from 0x9 to 0xF                            refused
-Write to ``STATUS``, ``TABLE_RDATA_LO``,               refused
+=======================================================  =========================================
+Access                                                   Outcome
+=======================================================  =========================================
+Any address from 0x9 to 0xF                              refused
+Write to ``STATUS``, ``TABLE_RDATA_LO``,                 refused
 ``TABLE_RDATA_HI`` or ``INFO``
-Read of ``TABLE_WRITE``                                refused
-Write to ``TABLE_WRITE`` or read of ``TABLE_RDATA_LO``  refused, and the table is not touched
+Read of ``TABLE_WRITE``                                  refused
+Write to ``TABLE_WRITE`` or read of ``TABLE_RDATA_LO``    refused, and the table is not touched
 while ``STATUS.MUTED`` is 0
-Any access while the core domain is in reset           refused
-Access outstanding when the core domain enters reset   ends once with ``csr_error``, and a
-                                                       later completion is ignored; after a
-                                                       table write the addressed word is
-                                                       undefined in every copy
-=====================================================  =========================================
+Any access while the core domain is in reset             refused
+Access outstanding when the core domain enters reset     ends once with ``csr_error``, and a
+                                                         later completion is ignored; after a
+                                                         table write the addressed word is
+                                                         undefined in every copy
+=======================================================  =========================================
 
 Staging registers, ``TABLE_ADDR`` and ``CTRL`` can be written at any time outside core
 reset.

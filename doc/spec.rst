@@ -14,18 +14,18 @@ The ports and registers, with every access outcome, are in ``interface.rst``.
 Levels, clocks and modes
 ------------------------
 
-=========================  ===========================================================
-Item                       Value
-=========================  ===========================================================
-Top level                  ``tieke_dcg``
-Hardened tile              ``dcg_tile``, 8 instances ``u_tile_0`` to ``u_tile_7``
-Core clock                 ``clk_core``, 888.8 ps (1.125 GHz) in ``func``
-Register-port clock        ``clk_csr``, 4.0 ns, asynchronous to ``clk_core``
-Modes                      ``func``, and ``shift`` with both clocks at 10 ns
-Resets                     ``rst_core_n``, ``rst_csr_n``, asynchronous, low-active
-Setup and hold uncertainty 27 ps and 8 ps, both modes, both levels
-Corners                    setup at SS (0.63 V, 100 C), hold at SS and FF
-=========================  ===========================================================
+===========================  ===========================================================
+Item                         Value
+===========================  ===========================================================
+Top level                    ``tieke_dcg``
+Hardened tile                ``dcg_tile``, 8 instances ``u_tile_0`` to ``u_tile_7``
+Core clock                   ``clk_core``, 888.8 ps (1.125 GHz) in ``func``
+Register-port clock          ``clk_csr``, 4.0 ns, asynchronous to ``clk_core``
+Modes                        ``func``, and ``shift`` with both clocks at 10 ns
+Resets                       ``rst_core_n``, ``rst_csr_n``, asynchronous, low-active
+Setup and hold uncertainty   27 ps and 8 ps, both modes, both levels
+Corners                      setup at SS (0.63 V, 100 C), hold at SS and FF
+===========================  ===========================================================
 
 Every register is a scan flip-flop without asynchronous reset, since ASAP7 has no
 scan flip-flop with one. Each reset input therefore passes through a reset
@@ -84,23 +84,23 @@ Q < 0 lies on vector 12 and so in sector 11.
 
 Examples that verification must reproduce:
 
-===============  ======
-(I, Q)           Sector
-===============  ======
-(1000, 0)        0
-(0, 0)           0
-(1000, 1000)     1
-(0, 1000)        3
-(-1000, 1000)    5
-(-1000, 0)       7
-(-32768, 13573)  6
-(-32768, -13573) 8
-(0, -1000)       11
-(1000, -1000)    13
-(32767, -1)      15
-(-32768, -32768) 9
-(13573, -32768)  12
-===============  ======
+=================  ======
+(I, Q)             Sector
+=================  ======
+(1000, 0)          0
+(0, 0)             0
+(1000, 1000)       1
+(0, 1000)          3
+(-1000, 1000)      5
+(-1000, 0)         7
+(-32768, 13573)    6
+(-32768, -13573)   8
+(0, -1000)         11
+(1000, -1000)      13
+(32767, -1)        15
+(-32768, -32768)   9
+(13573, -32768)    12
+=================  ======
 
 Bin
 ~~~
@@ -345,17 +345,17 @@ again.
 
 Minimum lengths, with both clocks running:
 
-=============  ======================  ===============================================
-Reset          Minimum asserted time   Reason
-=============  ======================  ===============================================
-``rst_core_n`` 8 ``clk_core`` cycles   two-stage synchronizer, the distribution
-                                       register to the tiles and one cycle of reset
-                                       at every register, with margin
-``rst_csr_n``  6 ``clk_csr`` cycles    two-stage synchronizer in ``clk_csr`` and one
-                                       in ``clk_core``, so both halves of the bridge
-                                       are in reset together for at least one
-                                       ``clk_csr`` cycle
-=============  ======================  ===============================================
+===============  ======================  ===============================================
+Reset            Minimum asserted time   Reason
+===============  ======================  ===============================================
+``rst_core_n``   8 ``clk_core`` cycles   two-stage synchronizer, the distribution
+                                         register to the tiles and one cycle of reset
+                                         at every register, with margin
+``rst_csr_n``    6 ``clk_csr`` cycles    two-stage synchronizer in ``clk_csr`` and one
+                                         in ``clk_core``, so both halves of the bridge
+                                         are in reset together for at least one
+                                         ``clk_csr`` cycle
+===============  ======================  ===============================================
 
 A reset released after its minimum length leaves every register of its domain in its
 reset value, from any start state. The first register access may start in the first

@@ -41,16 +41,16 @@ Splice route
 of the new cells' pins or obstructions and were routed again with them. Three scratch
 sessions, with the held wiring as ``COREWIRE`` special wiring:
 
-=======  ===========  ==============================================  ==================
-Session  Nets routed  Result                                          Released next
-=======  ===========  ==============================================  ==================
-1        351          the router left 1 violation against held wiring  ``_00466_``
-2        352          clean; the DRC check finds 22 violations that    11 held nets
+=======  ===========  ================================================  ==================
+Session  Nets routed  Result                                            Released next
+=======  ===========  ================================================  ==================
+1        351          the router left 1 violation against held wiring    ``_00466_``
+2        352          clean; the DRC check finds 22 violations that      11 held nets
                       the 1.1 top does not have (9 corner spacing,
                       9 end-of-line keep-out, 3 end-of-line spacing,
                       1 metal spacing)
-3        363          clean, and 0 new violations                      none
-=======  ===========  ==============================================  ==================
+3        363          clean, and 0 new violations                        none
+=======  ===========  ================================================  ==================
 
 The global route of session 3 had no overflow (0.17% of the resources used, 4,039 um of
 wire). Each session took about five minutes on eight threads, and the DRC check one.
