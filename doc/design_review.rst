@@ -368,8 +368,7 @@ and the change (ECO-4 on).
      - Specification and interface corrected: a request within about two ``clk_core``
        cycles of the end of core reset may be performed or refused, and later ones are
        performed. The RTL is as in 1.1.
-     - reviewer's simulation (a sweep in 150 ps steps); the bench's reset runs check
-       refusal inside the reset only
+     - reviewer's simulation (a sweep in 150 ps steps)
    * - ECO-5
      - The interface said a ``CTRL`` write ends with ``csr_error`` during core reset only if
        the core half saw it in reset. A write taken one cycle before the reset also ends
