@@ -268,3 +268,13 @@ the classes that stock blocks also show.
      - 0
      - 1,755.3 of cells
      - 018_eco.rst
+   * - 1.2 ECO rebuilt from a clean clone of 286e1d2 on the 1.1 release build (netlist, DEF and views equal to 018's)
+     - ECO
+     - GDS, SIGNOFF PASS (record compared), every own check passes
+     - +2.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,755.3 of cells
+     - 019_eco_rebuild.rst
