@@ -66,8 +66,9 @@ The ECO level `tieke_dcg_eco1` is built on the final 1.1 top by the targets in
     signoff run signoff/tieke_dcg_eco1.toml --out build/signoff/tieke_dcg_eco1
     make eco-checks
 
-`eco-route` routes on eight threads (`ECO_THREADS`). Each scratch session takes about six
-minutes, and a route that releases held nets needs three or four sessions. `make signoff`
+`eco-route` routes on eight threads (`ECO_THREADS`), since the router's result depends on
+the count. Each scratch session takes about five minutes and the DRC check after it one;
+runs/018 needed three sessions, and the whole ECO build takes about 21 minutes (runs/019). `make signoff`
 runs the ECO beside the top's sign-off and the 1.1 checks, then the ECO level's sign-off
 and its own checks.
 

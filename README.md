@@ -128,7 +128,9 @@ Closed:
   passes sign-off, with its bench meeting the coverage and mutant bars on the patched RTL
   and `equiv` proving the ECO netlist against the patched RTL's synthesis; every own
   check passes on the ECO layout (`make eco-checks`, with `make eco-base-check`, whose
-  selftest fails on an altered and on a missing file)
+  selftest fails on an altered and on a missing file); a clean clone rebuilt the ECO on
+  the 1.1 release build in 21 minutes with the same netlist, DEF and views and passed
+  sign-off with the record compared (runs/019)
 - specification (`doc/spec.rst`, with the clock tree's structure and budget and the top
   grid), ports and registers (`doc/interface.rst`), integration notes
   (`doc/integration.rst`, with the changes at the boundary since 1.0) and the review table
