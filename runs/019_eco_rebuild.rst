@@ -32,3 +32,11 @@ runs/018 and passed the ``record`` check against them::
 check passes in the development checkout.) Every own check passed on the clean build: the 1.1 base, four-state simulation, the
 chain trace, the scan enable tree, flat timing, the port-register report, the SLVT share,
 the scan shift simulation, the pin check and the view comparison.
+
+``signoff run signoff/tieke_dcg_eco1.toml --release`` on the same clean build then passed
+the release bars at the ECO level (mutants 26 of 30 and 18 of 20, record 20 of 20)::
+
+    SIGNOFF PASS tieke_dcg_eco1: 30 passed; not applicable: lock, antenna, rebuilt, faults
+
+This is not Release 1.2: the tile and the 1.1 top came from the 1.1 release build, not
+from ``make signoff`` on this commit, and their release bars were not run again.
