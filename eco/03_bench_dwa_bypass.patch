@@ -60,7 +60,7 @@
      for (int lane = 0; lane < LANES; lane++) begin
        code = lane_code(results[lane], starts_a[lane], starts_b[lane]);
        if (cell_code[272 * lane +: 272] !== code) begin
-@@ -349,9 +355,9 @@
+@@ -349,15 +355,19 @@
    task automatic report_mismatch(input int group_edge, input int lane, input logic [271:0] expected_code);
      logic [271:0] seen;
      seen = cell_code[272 * lane +: 272];
@@ -72,7 +72,17 @@
      $display("  expected a: cells %032h lsb %02h phase %0d  b: cells %032h lsb %02h phase %0d",
               expected_code[126:0], expected_code[131:127], expected_code[135:132],
               expected_code[262:136], expected_code[267:263], expected_code[271:268]);
-@@ -379,26 +385,32 @@
+     $display("  seen     a: cells %032h lsb %02h phase %0d  b: cells %032h lsb %02h phase %0d",
+              seen[126:0], seen[131:127], seen[135:132], seen[262:136], seen[267:263], seen[271:268]);
+     $display("  running pointers a %0d b %0d", rp_a, rp_b);
++    if (change_head < changes.size() && group_edge > changes[change_head].req_edge) begin
++      $display("  CTRL change to mute %0d DWA_OFF %0d pending, the expected code is for the new setting",
++               changes[change_head].target_mute, changes[change_head].target_dwa_off);
++    end
+   endtask
+ 
+   // OUTPUT CHECK
+@@ -379,26 +389,32 @@
          rp_a = 0;
          rp_b = 0;
          model_muted = 1'b1;
@@ -110,7 +120,7 @@
        end
  
        if (!matched) begin
-@@ -530,12 +542,16 @@
+@@ -530,12 +546,16 @@
  
    task automatic write_register(input logic [3:0] address, input logic [31:0] data);
      access_t result;
@@ -128,7 +138,7 @@
        ADDR_TABLE_ADDR: mirror_table_addr = {21'b0, data[10:0]};
        ADDR_WDATA_LO: mirror_lo = data;
        ADDR_WDATA_HI: mirror_hi = data;
-@@ -568,8 +584,12 @@
+@@ -568,8 +588,12 @@
      end
    endtask
  
@@ -142,7 +152,7 @@
      expect_register(ADDR_TABLE_ADDR, mirror_table_addr);
      expect_register(ADDR_WDATA_LO, mirror_lo);
      expect_register(ADDR_WDATA_HI, mirror_hi);
-@@ -579,7 +599,7 @@
+@@ -579,7 +603,7 @@
    task automatic read_info();
      logic [31:0] info;
      read_register(ADDR_INFO, info);
@@ -151,7 +161,7 @@
        fail($sformatf("INFO reads 0x%08h", info));
      end
      coef_width = int'(info[4:0]);
-@@ -636,60 +656,89 @@
+@@ -636,60 +660,89 @@
      bin_mask = bin_mask | bin_set;
    endtask
  
@@ -263,7 +273,7 @@
    endtask
  
    // STATUS.MUTED rises 15 edges after the first forced sample. A read that saw 1 must
-@@ -706,14 +755,16 @@
+@@ -706,14 +759,16 @@
      end
    endtask
  
@@ -283,7 +293,7 @@
      repeat (first_delay) @(negedge clk_core);
      reads = 0;
      do begin
-@@ -731,6 +782,10 @@
+@@ -731,6 +786,10 @@
      end while (result.rdata[0] !== 1'b1);
    endtask
  
@@ -294,7 +304,7 @@
    task automatic unmute();
      set_mute(1'b0);
      expect_register(ADDR_STATUS, 32'h0);
-@@ -743,6 +798,7 @@
+@@ -743,6 +802,7 @@
      reset_edge = core_edge + 1;
      reset_applied = 1'b0;
      mirror_mute = 1'b1;
@@ -302,7 +312,7 @@
      mirror_table_addr = '0;
      mirror_lo = '0;
      mirror_hi = '0;
-@@ -753,6 +809,10 @@
+@@ -753,6 +813,10 @@
  
    task automatic csr_reset(input int cycles);
      @(negedge clk_csr);
@@ -313,7 +323,7 @@
      #0.5;
      rst_csr_n = 1'b0;
      csr_req = 1'b0;
-@@ -932,7 +992,11 @@
+@@ -932,7 +996,11 @@
      end
      unmute();
      sweep_step = 0;
@@ -326,7 +336,7 @@
    endtask
  
    task automatic run_table();
-@@ -975,33 +1039,123 @@
+@@ -975,33 +1043,124 @@
      expect_register(ADDR_TABLE_ADDR, 32'h0000_07FF);
      write_register(ADDR_WDATA_LO, 32'hA5C3_0FF0);
      write_register(ADDR_WDATA_HI, 32'h5A3C_F00F);
@@ -382,6 +392,7 @@
        repeat (random_range(5, 40)) @(negedge clk_core);
 -      set_mute(1'b1);
 +      set_ctrl(1'b1, off_while_muted[round]);
++      expect_register(ADDR_CTRL, ctrl_value());
        expect_register(ADDR_STATUS, 32'h1);
        if (round == 2) begin
          table_write(8'h35, nominal_table[8'h35] ^ 64'h0000_0010_0000_0020);
@@ -456,7 +467,7 @@
    // A faster register clock reaches the flush window, which lasts 16 core cycles and
    // is shorter than two accesses at 4 ns.
    task automatic run_flush();
-@@ -1026,19 +1180,19 @@
+@@ -1026,19 +1185,19 @@
          write_register(ADDR_WDATA_LO, staged[31:0]);
          write_register(ADDR_WDATA_HI, staged[63:32]);
        end
@@ -482,7 +493,7 @@
          continue;
        end
  
-@@ -1052,7 +1206,7 @@
+@@ -1052,7 +1211,7 @@
          csr_access(1'b0, ADDR_STATUS, '0, result);
          observed.push_back(result);
        end
@@ -491,7 +502,7 @@
        foreach (observed[entry]) begin
          if (commit && entry == 0) begin
            if (!ambiguous) begin
-@@ -1079,6 +1233,16 @@
+@@ -1079,6 +1238,16 @@
        read_register(ADDR_INFO, data);
        unmute();
      end
@@ -508,7 +519,27 @@
      stream(STREAM_RANDOM, 100);
    endtask
  
-@@ -1168,10 +1332,33 @@
+@@ -1114,8 +1283,8 @@
+     expect_register(ADDR_STATUS, 32'h0);
+     stream(STREAM_RANDOM, 50);
+ 
+-    // muted, the table is unchanged
+-    mute_and_wait(0);
++    // muted, the table and DWA_OFF are unchanged
++    flush_and_wait(1'b1, 0);
+     check_unknown_addresses();
+     expect_register(ADDR_STATUS, 32'h1);
+     check_registers();
+@@ -1123,6 +1292,8 @@
+       check_word(copy, target);
+     end
+     check_word(6, 8'h0b);
++    write_register(ADDR_CTRL, 32'h1);
++    expect_register(ADDR_CTRL, 32'h1);
+     unmute();
+     stream(STREAM_RANDOM, 60);
+   endtask
+@@ -1168,10 +1339,33 @@
      end
    endtask
  
@@ -542,7 +573,7 @@
  
      // long reset in mid-traffic, accesses refused inside it
      fork
-@@ -1180,7 +1367,7 @@
+@@ -1180,7 +1374,7 @@
          repeat (4) @(negedge clk_core);
          csr_access(1'b0, ADDR_CTRL, '0, result);
          if (!result.error) fail("read during core reset was not refused");
@@ -551,7 +582,7 @@
          if (!result.error) fail("write during core reset was not refused");
          csr_access(1'b1, ADDR_TABLE_ADDR, 32'h55, result);
          if (!result.error) fail("write during core reset was not refused");
-@@ -1201,6 +1388,9 @@
+@@ -1201,6 +1395,9 @@
      for (int offset = 0; offset < 30; offset += 2) begin
        core_reset_during_access(1'b0, offset, 8'(16 * (offset % 16) + 9));
      end
@@ -561,7 +592,7 @@
      unmute();
      stream(STREAM_RANDOM, 100);
    endtask
-@@ -1230,7 +1420,7 @@
+@@ -1230,7 +1427,7 @@
          0: csr_access(1'b1, ADDR_WDATA_LO, data, result);
          1: csr_access(1'b1, ADDR_TABLE_ADDR, data, result);
          2: csr_access(1'b1, ADDR_TABLE_WRITE, '0, result);
@@ -570,7 +601,7 @@
        endcase
        begin
          wait (csr_req === 1'b1);
-@@ -1261,20 +1451,77 @@
+@@ -1261,20 +1458,77 @@
            check_word(copy, address);
          end
        end
@@ -651,13 +682,15 @@
      check_registers();
      stream(STREAM_RANDOM, 40);
  
-@@ -1282,9 +1529,12 @@
+@@ -1282,16 +1536,23 @@
      for (int offset = 0; offset < 12; offset++) begin
        csr_reset_during_access(offset % 2, offset);
      end
 +    for (int offset = -1; offset < 12; offset += 2) begin
 +      csr_reset_during_ctrl(offset);
 +    end
++    stream(STREAM_RANDOM, 20);
++    set_ctrl(1'b0, 1'b0);
  
      // the same while muted, with table writes
 -    mute_and_wait(0);
@@ -665,7 +698,18 @@
      for (int offset = 0; offset < 12; offset++) begin
        csr_reset_during_access(offset % 4, offset);
        csr_reset_during_access(2, offset);
-@@ -1299,11 +1549,12 @@
+     end
+     check_registers();
+-    unmute();
+-    stream(STREAM_RANDOM, 100);
++    set_ctrl(1'b0, 1'b1);
++    stream(STREAM_RANDOM, 60);
++    set_ctrl(1'b0, 1'b0);
++    stream(STREAM_RANDOM, 60);
+   endtask
+ 
+   // random traffic and register accesses build up state before each minimum reset
+@@ -1299,11 +1560,12 @@
      logic [31:0] data;
      stream_mode = STREAM_RANDOM;
      for (int index = 0; index < accesses; index++) begin
@@ -679,7 +723,7 @@
          default: check_registers();
        endcase
      end
-@@ -1314,6 +1565,7 @@
+@@ -1314,6 +1576,7 @@
      busy_phase(6);
  
      // core reset alone
@@ -687,26 +731,26 @@
      repeat (random_below(9)) @(negedge clk_core);
      core_reset(8);
      first_access_after_core_reset();
-@@ -1321,14 +1573,23 @@
+@@ -1321,14 +1584,23 @@
      unmute();
      busy_phase(6);
  
 -    // register-port reset alone
 +    // register-port reset alone, live and muted
 +    set_ctrl(1'b0, 1'b1);
-+    repeat (random_below(5)) @(negedge clk_core);
-+    csr_reset(6);
-+    expect_register(ADDR_CTRL, 32'h2);
-+    check_registers();
-+    busy_phase(4);
-+    flush_and_wait(1'b1, 0);
      repeat (random_below(5)) @(negedge clk_core);
      csr_reset(6);
 -    expect_register(ADDR_CTRL, 32'h0);
-+    expect_register(ADDR_CTRL, 32'h3);
++    expect_register(ADDR_CTRL, 32'h2);
      check_registers();
-+    unmute();
      busy_phase(4);
++    flush_and_wait(1'b1, 0);
++    repeat (random_below(5)) @(negedge clk_core);
++    csr_reset(6);
++    expect_register(ADDR_CTRL, 32'h3);
++    check_registers();
++    unmute();
++    busy_phase(4);
  
      // both together
 +    set_ctrl(1'b0, 1'b1);
