@@ -408,7 +408,8 @@ and the change (ECO-4 on).
        ``DWA_OFF``.
      - low
      - Interface row corrected.
-     - bench ``mute`` (``CTRL`` read back after the writes of each flush round)
+     - bench ``refusals`` (a write of 0x1 while ``CTRL`` is 0x3 and muted, read back as
+       0x1)
    * - ECO-10
      - The specification left out where the flag sits in the pipeline table, when
        ``cell_code`` shows the new setting relative to ``csr_ack``, and that the ``INFO``

@@ -136,3 +136,9 @@ Not done
   miss, and a repair would need new buffers routed by another splice.
 - The release run of 1.2 (``make signoff`` from a clean checkout, then the release bars)
   has not been made.
+
+The bench patch was revised after this run (fb557a3: a write of 0x1 while muted, more
+bypass toggles in traffic, the register-port reset with ``CTRL`` at 0x3). A full sign-off
+of the same layout with the revised bench passed as well (31 checks, with the lock and
+the record compared; mutants 26 of 30 and 18 of 20; coverage 100% of 476 lines and 97.7%
+of 172 branches).
