@@ -141,4 +141,6 @@ The bench patch was revised after this run (fb557a3: a write of 0x1 while muted,
 bypass toggles in traffic, the register-port reset with ``CTRL`` at 0x3). A full sign-off
 of the same layout with the revised bench passed as well (31 checks, with the lock and
 the record compared; mutants 26 of 30 and 18 of 20; coverage 100% of 476 lines and 97.7%
-of 172 branches).
+of 172 branches). Its twelve runs took 5.3 s together,
+wall time, when the sign-off's own commands were run again one after the other (``mute``
+checks 10,799 groups in 0.22 s); the limit is 40 s.
