@@ -359,6 +359,9 @@ Hand-off views
 ``make views`` writes the views of both levels to ``build/views/``. The block's own views
 are in ``build/views/tieke_dcg/``, taken from the final database of the top (runs/014,
 a9ff2b9; the Liberty views of the release build equal those of runs/013 byte for byte).
+The views of 1.2 come from the ECO database: ``make eco-views`` writes the same files,
+made the same way, to ``build/eco/views/tieke_dcg/`` (runs/018; the clean rebuild of
+runs/019 gave the same Liberty views byte for byte). The tile's views are 1.1's.
 
 ==============  =======================  ======================================================
 View            File                     Made from
