@@ -183,9 +183,8 @@ Known weaknesses:
   in runs/018). No repair step follows the splice: a hold or setup miss stops the ECO.
 - At the ECO level the bench catches 26 of the 30 mutants drawn over all modules, exactly
   the bar. None of the 50 drawn mutants lies in the 1.2 logic; the six survivors are 1.1
-  logic of the kinds listed below. Draws at --seed 1 and 2 pass too, and their one
-  mutant in the new logic (a bypass flag register inverted) is caught. A model that
-  freezes rp during the bypass (review finding ECO-3) fails six of the bench's runs.
+  logic of the kinds listed below. Draws at --seed 1 and 2 pass too (28 and 27 of 30,
+  16 and 18 of 20).
 - The interface now states three limits of the 1.1 register port that the 1.2 review
   found (ECO-4, ECO-6, ECO-7): a request near the end of core reset may be performed,
   `csr_req` must be low during `rst_csr_n`, and the first access after `rst_csr_n` needs
