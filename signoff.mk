@@ -36,7 +36,7 @@ signoff-run: signoff-run-tile signoff-run-top
 
 # The ECO starts only on a 1.1 top equal to the release's.
 signoff-eco-build:
-	$(MAKE) --no-print-directory -j1 eco-base-check eco-synth eco-diff eco-patch eco-route eco-timing eco-final eco-views eco-image
+	$(MAKE) --no-print-directory -j1 eco-base-check eco-synth eco-diff eco-patch eco-route eco-repair eco-timing eco-final eco-views eco-image
 
 signoff-run-eco:
 	mkdir -p $(SIGNOFF_OUT)

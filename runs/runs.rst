@@ -278,3 +278,13 @@ the classes that stock blocks also show.
      - 0
      - 1,755.3 of cells
      - 019_eco_rebuild.rst
+   * - ECO repair stage (threshold swaps) on the 1.2 routed database at 0 ps margins, and three trials with raised margins
+     - ECO
+     - repair only; at 0 ps no swap and the database copied unchanged
+     - +2.2 (+15.2 in the 15 ps trial)
+     - 0
+     - +10.8
+     - 
+     - 
+     - 
+     - 020_eco_repair.rst

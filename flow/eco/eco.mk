@@ -122,10 +122,35 @@ eco-route:
 		rm -f $(ECO_OUT)/eco_2_routed.odb; \
 	done; exit 1
 
+# REPAIR
+# Setup and hold misses of the spliced database are mended by same-footprint threshold
+# swaps, which move no cell and no wire. A database with no miss is copied unchanged.
+# ECO_REPAIR_SETUP_MARGIN and ECO_REPAIR_HOLD_MARGIN (ps) raise the slack that counts as
+# met; ECO_REPAIR_IN and ECO_REPAIR_OUT let a trial write elsewhere.
+ECO_REPAIR_IN ?= $(ECO_OUT)/eco_2_routed.odb
+ECO_REPAIR_OUT ?= $(ECO_OUT)/eco_3_repaired.odb
+ECO_REPAIR_LOG ?= eco_3_repair
+ECO_REPAIR_SETUP_MARGIN ?= 0
+ECO_REPAIR_HOLD_MARGIN ?= 0
+
+.PHONY: eco-repair
+
+eco-repair:
+	test -s $(ECO_REPAIR_IN)
+	rm -f $(ECO_REPAIR_OUT) $(basename $(ECO_REPAIR_OUT)).swaps.txt
+	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/repair.tcl RUN_LOG_NAME_STEM=$(ECO_REPAIR_LOG) \
+		ECO_REPAIR_IN=$(ECO_REPAIR_IN) ECO_REPAIR_OUT=$(ECO_REPAIR_OUT) \
+		ECO_REPAIR_SPEF=$(basename $(ECO_REPAIR_OUT)).spef ECO_REPAIR_SWAPS=$(basename $(ECO_REPAIR_OUT)).swaps.txt \
+		ECO_REPAIR_SETUP_MARGIN=$(ECO_REPAIR_SETUP_MARGIN) ECO_REPAIR_HOLD_MARGIN=$(ECO_REPAIR_HOLD_MARGIN)
+	grep "^eco repair" $(ECO_LOGS)/$(ECO_REPAIR_LOG).log
+	grep -q "^eco repair: pass" $(ECO_LOGS)/$(ECO_REPAIR_LOG).log
+	test -s $(ECO_REPAIR_OUT)
+
 # TIMING
-# ECO_STAGE names the database read: eco_2_routed in build/eco/results, or 1.1 for the
-# final 1.1 top, whose paths the record compares with the ECO's.
-ECO_STAGE ?= eco_2_routed
+# ECO_STAGE names the database read: eco_3_repaired (or eco_2_routed) in
+# build/eco/results, or 1.1 for the final 1.1 top, whose paths the record compares with
+# the ECO's.
+ECO_STAGE ?= eco_3_repaired
 ECO_TIMING_SOURCE = $(if $(filter 1.1,$(ECO_STAGE)),$(TOP_RESULTS)/6_final.odb,$(ECO_OUT)/$(ECO_STAGE).odb)
 
 .PHONY: eco-timing
@@ -141,7 +166,7 @@ eco-timing:
 # FINISH
 # The repaired database takes the place of the routed top in the ECO's own flow folder,
 # and the top's finishing steps add the fill, extract, and write the netlist, DEF and GDS.
-ECO_FINAL_SOURCE ?= $(ECO_OUT)/eco_2_routed.odb
+ECO_FINAL_SOURCE ?= $(ECO_OUT)/eco_3_repaired.odb
 
 .PHONY: eco-final
 

@@ -73,10 +73,10 @@ report_checks -path_delay min -corner fast -through $new_pins -group_path_count 
 report_check_types -max_slew -max_capacitance -violators
 
 # GATE
-# The finishing stage runs only on a database that meets setup and hold here. No repair
-# step follows the splice route, so a miss stops the flow.
+# The finishing stage runs only on a database that meets setup and hold here, after the
+# repair stage's threshold swaps (repair.tcl).
 if {$die_setup < 0 || $die_hold < 0} {
-  puts "eco timing: FAIL, the spliced database misses setup or hold"
+  puts "eco timing: FAIL, the database misses setup or hold"
   exit 1
 }
 puts "eco timing: pass"

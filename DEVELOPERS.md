@@ -62,7 +62,7 @@ repairs it once more with a 16 ps hold margin (log `5_2_eco_2.log`).
 The ECO level `tieke_dcg_eco1` is built on the final 1.1 top by the targets in
 `flow/eco/eco.mk` (see `flow/eco/README.md`). From a build with both 1.1 levels:
 
-    make eco-base-check eco-synth eco-diff eco-patch eco-route eco-timing eco-final eco-views
+    make eco-base-check eco-synth eco-diff eco-patch eco-route eco-repair eco-timing eco-final eco-views
     signoff run signoff/tieke_dcg_eco1.toml --out build/signoff/tieke_dcg_eco1
     make eco-checks
 

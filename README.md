@@ -180,7 +180,9 @@ Known weaknesses:
 - The scratch router keeps corner spacing and end-of-line rules only between the nets it
   routes, not against the held wiring, so the ECO's route runs the router's checker over
   the whole die after each session and routes the nets it names again (three sessions
-  in runs/018). No repair step follows the splice: a hold or setup miss stops the ECO.
+  in runs/018). The repair stage after the splice has only same-footprint threshold
+  swaps: a hold miss on a path with no LVT cell needs a new buffer and another splice
+  session, which the script does not make, so such a miss stops the ECO (runs/020).
 - At the ECO level the bench catches 26 of the 30 mutants drawn over all modules, exactly
   the bar. None of the 50 drawn mutants lies in the 1.2 logic; the six survivors are 1.1
   logic of the kinds listed below. Draws at --seed 1 and 2 pass too (28 and 27 of 30,
@@ -238,7 +240,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts with its ASAP7 pl
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-views` | one tile stage from its saved database |
 | `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the same for the top; `top-eco` repairs the routed top, in a second round (`top-eco-again`) where the first leaves a hold miss |
 | `make signoff` | both levels from synthesis to GDS, their views, both sign-off runs and the project's own checks, then the 1.2 ECO, its views, its sign-off and its own checks (1 h 53 min for 1.1 alone in runs/014) |
-| `make eco-sources`, `eco-synth`, `eco-diff`, `eco-patch`, `eco-route`, `eco-timing`, `eco-final`, `eco-views` | the 1.2 ECO stages on the final 1.1 top (`flow/eco/README.md`) |
+| `make eco-sources`, `eco-synth`, `eco-diff`, `eco-patch`, `eco-route`, `eco-repair`, `eco-timing`, `eco-final`, `eco-views` | the 1.2 ECO stages on the final 1.1 top (`flow/eco/README.md`) |
 | `make eco-checks`, `eco-base-check`, `eco-image` | the own checks on the ECO layout, the 1.1 base against the release's digests, the picture with the ECO cells marked |
 | `signoff run signoff/tieke_dcg_eco1.toml` | the ECO level's full sign-off |
 | `make views` | GDS, LEF, Liberty at SS, TT (tile) and FF, netlist, SPEF and the SDC of each mode of both levels in `build/views/` |

@@ -16,7 +16,8 @@ on the final 1.1 database. The tile is untouched. Its make rules are in `eco.mk`
 | `eco-diff` | the logic difference of the two RTL elaborations, and registers added or removed | `diff/difference.txt` |
 | `eco-patch` | gates and registers of the difference on the final 1.1 top, placed in free sites with every 1.1 cell locked, new registers stitched into their neighbours' chain | `results/eco_1_patched.odb` |
 | `eco-route` | the changed nets routed in a scratch session with every other net held as special wiring, spliced into the patched database, and checked | `results/eco_2_routed.odb` |
-| `eco-timing` | setup at SS and hold at FF on extracted parasitics; stops the flow on a miss | log `timing_eco_2_routed.log` |
+| `eco-repair` | setup and hold misses mended by same-footprint threshold swaps (RVT to LVT for setup, LVT to RVT for hold); with no miss, the routed database copied unchanged; stops the flow on a miss that swaps leave | `results/eco_3_repaired.odb` |
+| `eco-timing` | setup at SS and hold at FF on extracted parasitics; stops the flow on a miss | log `timing_eco_3_repaired.log` |
 | `eco-final` | fill, extraction, netlist, DEF and GDS by the top's finishing steps | `flow/results/asap7/tieke_dcg/base/6_final.*` |
 | `eco-views` | hand-off views: GDS, LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode | `views/tieke_dcg/` |
 | `eco-checks` | the project's own checks on the ECO layout | `build/signoff/eco_checks.txt` |
@@ -68,3 +69,21 @@ the nets that it routes. Three steps make up for that:
   names a held net releases that net, and a new session starts.
 
 The list of routed nets is `results/routed_nets.txt`.
+
+## Repair
+
+`repair.tcl` reads the spliced database on parasitics extracted from it, with the flow
+SDC. For each endpoint that misses setup at SS (scan enable at 0), it swaps the RVT cells
+on the worst path to their LVT twins; for each that misses hold at FF, the LVT cells to
+their RVT twins. The twins have the same outline and pins, so no cell moves and no wire
+changes. A swap that takes the other check through that cell below its margin is undone.
+Flops, clock gates, the clock tree and the macros are never swapped. The swaps are listed
+in `results/eco_3_repaired.swaps.txt`.
+
+With no miss the stage copies the routed database byte for byte, so the finishing steps
+read the spliced database itself; this is the case in 1.2. A hold miss on a path with no
+LVT cell (a flop's output straight into the next scan input, or a path of RVT hold
+buffers) is beyond it: that needs a new buffer and another splice session, which the
+script does not make, so the flow stops. `ECO_REPAIR_SETUP_MARGIN` and
+`ECO_REPAIR_HOLD_MARGIN` (ps) raise the slack that counts as met, and `ECO_REPAIR_OUT`
+writes a trial elsewhere; the trials on the 1.2 database are in runs/020.
