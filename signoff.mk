@@ -1,11 +1,13 @@
 # FULL SIGN-OFF
 # make signoff rebuilds both levels from synthesis to GDS, writes the views, runs the
 # signoff command at each level and then the project's own checks. The tile's sign-off
-# runs beside the top's build, and the top's sign-off beside the own checks and the 1.2
-# ECO on the finished top, since none of them reads what another writes; each flow keeps
-# its pinned thread count, so the layout is the same as in a serial run. The ECO level's
-# sign-off and its own checks come last. Every step runs even after a failure, and the
-# exit status gives the verdict of all of them.
+# runs beside the top's build, and the top's sign-off beside the own checks, since
+# neither reads what the other writes; each flow keeps its pinned thread count, so the
+# layout is the same as in a serial run. The 1.2 ECO on the finished top then runs on its
+# own: its whole-die DRC check takes about 21 GB, and beside the top's sign-off and
+# checks it was killed for want of memory (runs/021). The ECO level's sign-off and its
+# own checks come last. Every step runs even after a failure, and the exit status gives
+# the verdict of all of them.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := fourstate tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share scan-shift-tile scan-shift-top
 
@@ -17,7 +19,8 @@ signoff:
 	$(MAKE) --no-print-directory signoff-tile-build
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-top-build signoff-run-tile || status=1; \
-	$(MAKE) --no-print-directory -k -j3 signoff-run-top signoff-checks signoff-eco-build || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-run-top signoff-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco-build || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-run-eco signoff-eco-checks || status=1; \
 	exit $$status
 

@@ -32,13 +32,19 @@ A release run starts from a clean clone with `build/` linked to an empty cache f
     make signoff
 
 `make signoff` builds the tile, then builds the top while the tile's sign-off runs, then
-runs the top's sign-off beside the project's own checks. It took 3 h 14 min on
-15 cores for 1.0 (runs/010) and 1 h 53 min for 1.1 (runs/014). The verdicts are in `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`
-and `build/signoff/checks.txt`. The release bars are then run at both levels, each with
-its own output folder:
+runs the top's sign-off beside the project's own checks, then the 1.2 ECO on the final
+top on its own (its whole-die DRC check takes about 21 GB), and last the ECO level's
+sign-off beside its own checks. It took 3 h 14 min on
+15 cores for 1.0 (runs/010), 1 h 53 min for 1.1 (runs/014) and RELEASE12_TIME for 1.2
+(runs/021). The verdicts are in `build/signoff/dcg_tile.log`,
+`build/signoff/tieke_dcg.log`, `build/signoff/tieke_dcg_eco1.log`,
+`build/signoff/checks.txt` and `build/signoff/eco_checks.txt`. The release bars are then
+run at the three levels, each with its own output folder, from a checkout of the same
+commit inside the project's folder (the lock check compares it with the project's lock):
 
     signoff run signoff/dcg_tile.toml --release --out build/release/dcg_tile
     signoff run signoff/tieke_dcg.toml --release --out build/release/tieke_dcg
+    signoff run signoff/tieke_dcg_eco1.toml --release --out build/release/tieke_dcg_eco1
 
 Give every `signoff run --only` its own `--out` too, since a run empties its folder.
 
@@ -68,9 +74,9 @@ The ECO level `tieke_dcg_eco1` is built on the final 1.1 top by the targets in
 
 `eco-route` routes on eight threads (`ECO_THREADS`), since the router's result depends on
 the count. Each scratch session takes about five minutes and the DRC check after it one;
-runs/018 needed three sessions, and the whole ECO build takes about 21 minutes (runs/019). `make signoff`
-runs the ECO beside the top's sign-off and the 1.1 checks, then the ECO level's sign-off
-and its own checks.
+runs/018 needed three sessions, and the whole ECO build takes about 21 minutes (runs/019).
+`make signoff` runs the ECO on its own after the top's sign-off and the 1.1 checks, then
+the ECO level's sign-off and its own checks.
 
 The RTL, model and bench of 1.2 exist only as the patches in `eco/`. To change them, edit
 a copy under `build/eco/src` and write the patch again with `diff -ruN` against a fresh
