@@ -288,3 +288,13 @@ the classes that stock blocks also show.
      - 
      - 
      - 020_eco_repair.rst
+   * - Release 1.2: make signoff of 1762c2e from a clean checkout (ECO killed for want of memory), then the ECO part of ddafd1d on that build, and the release bars at the three levels
+     - tile, top, ECO
+     - GDS, SIGNOFF PASS and release bars passing at the three levels; one-piece make signoff of ddafd1d open
+     - +2.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,755.3 of cells
+     - 021_release.rst

@@ -12,16 +12,21 @@ port on its own 250 MHz clock.
 
 ![Top of 1.2 with the ECO cells in red (runs/018)](runs/018_eco_top.png)
 
-**Release 1.2 is in preparation.** It adds a DWA bypass (`CTRL.DWA_OFF`), so that the SoC
-can measure the DAC cells' static mismatch, and the register map's revision
-(`INFO.REVISION` = 1). It is made as an ECO on the routed 1.1 top: the 1.1 RTL, SDCs,
-bench and flow are unchanged, the RTL, model and bench changes are the patches in `eco/`,
-and `flow/eco/` builds the change gate by gate on the final 1.1 database without moving
-a 1.1 cell. The ECO level `tieke_dcg_eco1` passes sign-off in the development build
-(runs/018), and every check of the project's own passes on its layout. Not done yet:
-`make signoff` of 1.2 from a clean checkout and `signoff run --release` at the three
-levels. Figures of 1.2 below come from runs/018 (development build) unless another run
-is named.
+**Release 1.2 is commit ddafd1d, and its release run is not complete.** It adds a DWA
+bypass (`CTRL.DWA_OFF`), so that the SoC can measure the DAC cells' static mismatch, and
+the register map's revision (`INFO.REVISION` = 1). It is made as an ECO on the routed 1.1
+top: the 1.1 RTL, SDCs, bench and flow are unchanged, the RTL, model and bench changes
+are the patches in `eco/`, and `flow/eco/` builds the change gate by gate on the final
+1.1 database without moving a 1.1 cell. `make signoff` from a clean checkout of 1762c2e,
+with an empty build folder (runs/021), rebuilt the tile and the 1.1 top byte for byte
+and signed both off, but the kernel killed the ECO's first DRC check for want of memory,
+since it ran beside the top's sign-off and checks. ddafd1d runs the ECO on its own after
+them. Its ECO part then ran on that build: the 1.2 layout equals the development build's
+(runs/018), `tieke_dcg_eco1` passed sign-off (31 checks), and every check of the
+project's own passed on the ECO layout. `signoff run --release` passed at the tile, the
+top and `tieke_dcg_eco1` on that build, with `signoff/pending` empty. Open: `make
+signoff` of ddafd1d in one piece from a clean checkout. Figures of 1.2 below come from
+runs/021 and equal those of runs/018.
 
 **Release 1.1 is commit a9ff2b9.** `make signoff` from a clean checkout of that commit,
 with an empty build folder and the committed settings (runs/014_release.rst, 1 h 53 min),
@@ -82,11 +87,12 @@ a clean `make signoff` of it rebuilt 1.0's layout byte for byte and passed every
 
 ## Targets and measured figures
 
-The 1.2 column is the ECO level `tieke_dcg_eco1` in the development build of runs/018;
-the tile is 1.1's and its rows repeat 1.1's figures. The 1.1 column is the release run
+The 1.2 column is the ECO level `tieke_dcg_eco1` in the release build of runs/021,
+whose figures equal those of the development build (runs/018); the tile is 1.1's and its
+rows repeat 1.1's figures. The 1.1 column is the release run
 of a9ff2b9 (runs/014).
 
-| Target | Limit | 1.2 (runs/018) | 1.1 (a9ff2b9) |
+| Target | Limit | 1.2 (ddafd1d, runs/021) | 1.1 (a9ff2b9) |
 | --- | --- | --- | --- |
 | Power, tile, own workload | at most 12.0 mW | 11.835 mW (tile unchanged) | 11.835 mW |
 | Power, whole block, streaming window | at most 132.3 mW | 131.05 mW | 130.98 mW |
@@ -121,6 +127,11 @@ of a9ff2b9 (runs/014).
 
 Closed:
 
+- 1.2 in the release build of runs/021: the 1.1 levels rebuilt by `make signoff` from a
+  clean checkout with the final netlists and DEFs of the 1.1 release, SIGNOFF PASS at the
+  tile, the top and `tieke_dcg_eco1` with every own check passing, the ECO's netlist,
+  DEF and views equal to the development build's, and `signoff run --release` passing at
+  the three levels
 - 1.2 in the development build (runs/018): the DWA bypass specified (`doc/spec.rst`,
   `doc/interface.rst`), reviewed (rows ECO-1 to ECO-10 of `doc/design_review.rst`),
   patched (`eco/`: RTL, model and bench, the bench written from the specification), and
@@ -163,14 +174,19 @@ Closed:
 
 Open:
 
-- Release 1.2: `make signoff` from a clean checkout and `signoff run --release` at the
-  tile, the top and `tieke_dcg_eco1` have not been run. Until then 1.2 is signed off in
-  the development build only.
+- Release 1.2: `make signoff` of ddafd1d in one piece from a clean checkout has not been
+  run. In runs/021 the 1.1 levels came from `make signoff` of 1762c2e, whose ECO step was
+  killed for want of memory, and the ECO from the ECO part of ddafd1d on the same build;
+  the two commits differ only in the order of `make signoff`'s steps and in
+  `DEVELOPERS.md`. The run should take about 3 h on 15 cores (not measured).
 - Nothing else is open against the specification's limits: `signoff/pending` is empty.
   Dynamic drop, and test patterns with their fault coverage, are not made.
 
 Known weaknesses:
 
+- The ECO's whole-die DRC check takes about 21.5 GB. Beside the top's sign-off and checks
+  it was killed for want of memory (runs/021), so `make signoff` now runs the ECO on its
+  own, which makes the run about 23 minutes longer.
 - The block holds no spare cells, so any later fix needs new cells in the base layers,
   as the 1.2 ECO did.
 - The ECO cost 6.6 ps of setup at SS: the worst path (`u_csr_regs.table_addr[8]` to
