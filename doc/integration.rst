@@ -22,11 +22,10 @@ Release 1.2
 Release 1.2 adds the DWA bypass (``CTRL.DWA_OFF``) and the register map's revision
 (``INFO.REVISION``), made as an ECO on the routed 1.1 top (``interface.rst`` and
 ``spec.rst``, "DWA bypass"). No 1.1 cell moved, and the outline, pins, pin order, tiles,
-SRAMs and port budgets are those of 1.1. Release 1.2 is commit ddafd1d. The ECO's
-figures below come from the release build of runs/021, signed off as ``tieke_dcg_eco1``
-and passing the release bars, and equal those of the development build (runs/018). One
-step of the release is open: ``make signoff`` of ddafd1d in one piece from a clean
-checkout (see "Open items").
+SRAMs and port budgets are those of 1.1. Release 1.2 is commit cba48e1. The ECO's
+figures below come from the release build of runs/022 (``make signoff`` in one piece from
+a clean checkout), signed off as ``tieke_dcg_eco1`` and passing the release bars, and
+equal those of the development build (runs/018) and of runs/021.
 
 The register map changes in two fields. Software tells the maps apart by
 ``INFO.REVISION``:
@@ -500,12 +499,11 @@ at FF (1.1: 401.2 to 428.8 and 220.8 to 243.6), from ``make eco-port-insertion``
 Open items
 ----------
 
-Release 1.2 (ddafd1d) passed sign-off and the release bars at the tile, the top and
-``tieke_dcg_eco1`` in the build of runs/021, whose 1.1 levels came from ``make signoff``
-of 1762c2e from a clean checkout and whose ECO came from the ECO part of ddafd1d on that
-build (the ECO step of 1762c2e was killed for want of memory). ``make signoff`` of
-ddafd1d in one piece from a clean checkout has not been run. The ECO's whole-die DRC check
-takes about 21.5 GB, so a build machine needs that much free beside the flow.
+Release 1.2 (cba48e1): ``make signoff`` from a clean checkout with an empty build folder
+gave SIGNOFF PASS at the tile, the top and ``tieke_dcg_eco1`` with every own check
+passing, and ``signoff run --release`` passed at the three levels (runs/022). The ECO's
+whole-die DRC check takes about 21.5 GB, and the machine's used memory peaked at 25.5 GB
+in that run, so a build machine needs about 26 GB.
 
 ``signoff/pending`` is empty. ``make signoff`` from a clean checkout of a9ff2b9 gave
 SIGNOFF PASS at both levels with every own check passing, and ``signoff run --release``

@@ -298,3 +298,13 @@ the classes that stock blocks also show.
      - 0
      - 1,755.3 of cells
      - 021_release.rst
+   * - Release 1.2: make signoff of cba48e1 in one piece from a clean checkout (exit 0, 2 h 55 min), then the release bars at the three levels
+     - tile, top, ECO
+     - GDS, SIGNOFF PASS at the three levels with every own check passing, release bars passing
+     - +2.2
+     - 0
+     - +10.8
+     - 0
+     - 0
+     - 1,755.3 of cells
+     - 022_release.rst

@@ -35,10 +35,11 @@ A release run starts from a clean clone with `build/` linked to an empty cache f
 runs the top's sign-off beside the project's own checks, then the 1.2 ECO on the final
 top on its own (its whole-die DRC check takes about 21.5 GB), and last the ECO level's
 sign-off beside its own checks. It took 3 h 14 min on
-15 cores for 1.0 (runs/010) and 1 h 53 min for 1.1 (runs/014). For 1.2 the parts took
-2 h 23 min up to the end of the top's sign-off and checks, 23 min for the ECO alone and 13 min for
-the ECO level's sign-off and checks (runs/021, not yet in one run), and a build machine
-needs about 22 GB free for the ECO's DRC check. The verdicts are in `build/signoff/dcg_tile.log`,
+15 cores for 1.0 (runs/010), 1 h 53 min for 1.1 (runs/014) and 2 h 55 min for 1.2
+(runs/022: 2 h 14 min up to the end of the top's sign-off and checks, 25 min for the ECO
+alone and 16 min for the ECO level's sign-off beside its checks), and a build machine
+needs about 26 GB of memory (the machine's used memory peaked at 22.4 GB during the
+ECO build and at 25.5 GB during the ECO level's sign-off beside its checks). The verdicts are in `build/signoff/dcg_tile.log`,
 `build/signoff/tieke_dcg.log`, `build/signoff/tieke_dcg_eco1.log`,
 `build/signoff/checks.txt` and `build/signoff/eco_checks.txt`. The release bars are then
 run at the three levels, each with its own output folder, from a checkout of the same

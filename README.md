@@ -12,21 +12,20 @@ port on its own 250 MHz clock.
 
 ![Top of 1.2 with the ECO cells in red (runs/018)](runs/018_eco_top.png)
 
-**Release 1.2 is commit ddafd1d, and its release run is not complete.** It adds a DWA
-bypass (`CTRL.DWA_OFF`), so that the SoC can measure the DAC cells' static mismatch, and
-the register map's revision (`INFO.REVISION` = 1). It is made as an ECO on the routed 1.1
-top: the 1.1 RTL, SDCs, bench and flow are unchanged, the RTL, model and bench changes
-are the patches in `eco/`, and `flow/eco/` builds the change gate by gate on the final
-1.1 database without moving a 1.1 cell. `make signoff` from a clean checkout of 1762c2e,
-with an empty build folder (runs/021), rebuilt the tile and the 1.1 top byte for byte
-and signed both off, but the kernel killed the ECO's first DRC check for want of memory,
-since it ran beside the top's sign-off and checks. ddafd1d runs the ECO on its own after
-them. Its ECO part then ran on that build: the 1.2 layout equals the development build's
-(runs/018), `tieke_dcg_eco1` passed sign-off (31 checks), and every check of the
-project's own passed on the ECO layout. `signoff run --release` passed at the tile, the
-top and `tieke_dcg_eco1` on that build, with `signoff/pending` empty. Open: `make
-signoff` of ddafd1d in one piece from a clean checkout. Figures of 1.2 below come from
-runs/021 and equal those of runs/018.
+**Release 1.2 is commit cba48e1.** It adds a DWA bypass (`CTRL.DWA_OFF`), so that the SoC
+can measure the DAC cells' static mismatch, and the register map's revision
+(`INFO.REVISION` = 1). It is made as an ECO on the routed 1.1 top: the 1.1 RTL, SDCs,
+bench and flow are unchanged, the RTL, model and bench changes are the patches in
+`eco/`, and `flow/eco/` builds the change gate by gate on the final 1.1 database without
+moving a 1.1 cell. `make signoff` from a clean checkout of cba48e1, with an empty build
+folder and the committed settings (runs/022_release.rst, 2 h 55 min, exit status 0),
+rebuilt the tile and the 1.1 top byte for byte, signed both off, made the ECO with the
+netlist, DEF and views of the development build (runs/018), signed off
+`tieke_dcg_eco1`, and every check of the project's own passed on the 1.1 and 1.2 layouts.
+`signoff run --release` then passed at the tile, the top and `tieke_dcg_eco1` on that
+build, with `signoff/pending` empty. Figures of 1.2 below come from runs/022 and equal
+those of runs/018 and runs/021. The commit after cba48e1 adds only that run's record and
+these documents, so a checkout of either builds the same 1.2.
 
 **Release 1.1 is commit a9ff2b9.** `make signoff` from a clean checkout of that commit,
 with an empty build folder and the committed settings (runs/014_release.rst, 1 h 53 min),
@@ -87,12 +86,12 @@ a clean `make signoff` of it rebuilt 1.0's layout byte for byte and passed every
 
 ## Targets and measured figures
 
-The 1.2 column is the ECO level `tieke_dcg_eco1` in the release build of runs/021,
-whose figures equal those of the development build (runs/018); the tile is 1.1's and its
-rows repeat 1.1's figures. The 1.1 column is the release run
-of a9ff2b9 (runs/014).
+The 1.2 column is the ECO level `tieke_dcg_eco1` in the release build of runs/022, whose
+figures equal those of the development build (runs/018) and of runs/021; the tile is
+1.1's and its rows repeat 1.1's figures. The 1.1 column is the release run of a9ff2b9
+(runs/014).
 
-| Target | Limit | 1.2 (ddafd1d, runs/021) | 1.1 (a9ff2b9) |
+| Target | Limit | 1.2 (cba48e1, runs/022) | 1.1 (a9ff2b9) |
 | --- | --- | --- | --- |
 | Power, tile, own workload | at most 12.0 mW | 11.835 mW (tile unchanged) | 11.835 mW |
 | Power, whole block, streaming window | at most 132.3 mW | 131.05 mW | 130.98 mW |
@@ -127,11 +126,14 @@ of a9ff2b9 (runs/014).
 
 Closed:
 
-- 1.2 in the release build of runs/021: the 1.1 levels rebuilt by `make signoff` from a
-  clean checkout with the final netlists and DEFs of the 1.1 release, SIGNOFF PASS at the
-  tile, the top and `tieke_dcg_eco1` with every own check passing, the ECO's netlist,
-  DEF and views equal to the development build's, and `signoff run --release` passing at
-  the three levels
+- Release 1.2 (runs/022): `make signoff` in one piece from a clean checkout of cba48e1
+  with an empty build folder, exit status 0 in 2 h 55 min: the 1.1 levels rebuilt with
+  the final netlists and DEFs of the 1.1 release, SIGNOFF PASS at the tile, the top and
+  `tieke_dcg_eco1`, all nine own checks of 1.1 and all ten ECO checks passing, the ECO's
+  netlist, DEF and views equal to the development build's; then `signoff run --release`
+  passing at the three levels on that build
+- 1.2 in the build of runs/021, from two commits (the 1.1 levels from `make signoff` of
+  1762c2e, the ECO from the ECO part of ddafd1d): the same results
 - 1.2 in the development build (runs/018): the DWA bypass specified (`doc/spec.rst`,
   `doc/interface.rst`), reviewed (rows ECO-1 to ECO-10 of `doc/design_review.rst`),
   patched (`eco/`: RTL, model and bench, the bench written from the specification), and
@@ -174,19 +176,15 @@ Closed:
 
 Open:
 
-- Release 1.2: `make signoff` of ddafd1d in one piece from a clean checkout has not been
-  run. In runs/021 the 1.1 levels came from `make signoff` of 1762c2e, whose ECO step was
-  killed for want of memory, and the ECO from the ECO part of ddafd1d on the same build;
-  the two commits differ only in the order of `make signoff`'s steps and in
-  `DEVELOPERS.md`. The run should take about 3 h on 15 cores (not measured).
-- Nothing else is open against the specification's limits: `signoff/pending` is empty.
+- Nothing is open against the specification's limits: `signoff/pending` is empty.
   Dynamic drop, and test patterns with their fault coverage, are not made.
 
 Known weaknesses:
 
 - The ECO's whole-die DRC check takes about 21.5 GB. Beside the top's sign-off and checks
   it was killed for want of memory (runs/021), so `make signoff` now runs the ECO on its
-  own, which makes the run about 23 minutes longer.
+  own (25 minutes in runs/022); the machine's used memory then peaked at 22.4 GB, and at
+  25.5 GB during the ECO level's sign-off beside its checks.
 - The block holds no spare cells, so any later fix needs new cells in the base layers,
   as the 1.2 ECO did.
 - The ECO cost 6.6 ps of setup at SS: the worst path (`u_csr_regs.table_addr[8]` to
@@ -255,7 +253,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts with its ASAP7 pl
 | `make tile-ci` | tile synthesis through placement, with the flow and floorplan checks |
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-views` | one tile stage from its saved database |
 | `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the same for the top; `top-eco` repairs the routed top, in a second round (`top-eco-again`) where the first leaves a hold miss |
-| `make signoff` | both levels from synthesis to GDS, their views, both sign-off runs and the project's own checks, then the 1.2 ECO, its views, its sign-off and its own checks (1 h 53 min for 1.1 alone in runs/014) |
+| `make signoff` | both levels from synthesis to GDS, their views, both sign-off runs and the project's own checks, then the 1.2 ECO, its views, its sign-off and its own checks (2 h 55 min on 15 cores in runs/022) |
 | `make eco-sources`, `eco-synth`, `eco-diff`, `eco-patch`, `eco-route`, `eco-repair`, `eco-timing`, `eco-final`, `eco-views` | the 1.2 ECO stages on the final 1.1 top (`flow/eco/README.md`) |
 | `make eco-checks`, `eco-base-check`, `eco-image` | the own checks on the ECO layout, the 1.1 base against the release's digests, the picture with the ECO cells marked |
 | `signoff run signoff/tieke_dcg_eco1.toml` | the ECO level's full sign-off |
