@@ -17,9 +17,11 @@ module dcg_csr_regs
 
   // mute control
   input  logic                        mute,
+  input  logic                        dwa_off,
   input  logic                        muted,
   output logic                        ctrl_write,
   output logic                        ctrl_mute,
+  output logic                        ctrl_dwa_off,
 
   // table engine
   output logic [10:0]                 table_addr,
@@ -40,7 +42,8 @@ module dcg_csr_regs
   localparam logic [3:0] ADDR_TABLE_RDATA_HI = 4'h7;
   localparam logic [3:0] ADDR_INFO = 4'h8;
 
-  localparam logic [31:0] INFO_VALUE = {16'hDC60, 8'(LATENCY), 3'b000, 5'(COEF_WIDTH)};
+  localparam logic [2:0] REVISION = 3'd1;
+  localparam logic [31:0] INFO_VALUE = {16'hDC60, 8'(LATENCY), REVISION, 5'(COEF_WIDTH)};
 
   logic        allowed;
   logic        table_access;
@@ -63,7 +66,7 @@ module dcg_csr_regs
     case (access_addr)
       ADDR_CTRL: begin
         allowed = 1'b1;
-        read_value = {31'b0, mute};
+        read_value = {30'b0, dwa_off, mute};
       end
       ADDR_STATUS: begin
         allowed = !access_write;
@@ -105,6 +108,7 @@ module dcg_csr_regs
 
   assign ctrl_write = access & access_write & allowed & (access_addr == ADDR_CTRL);
   assign ctrl_mute = access_wdata[0];
+  assign ctrl_dwa_off = access_wdata[1];
   assign table_start = access & table_access;
   assign table_start_write = access_write;
 

@@ -8,6 +8,7 @@ module dcg_dwa_slot
   input  logic                                count_enable,    // edge 10
   input  logic                                prefix_enable,   // edge 11
   input  logic                                pointer_enable,  // edge 12
+  input  logic                                bypass,          // DWA_OFF of the group at edge 11
   input  logic [LANES-1:0][COUNT_WIDTH-1:0]   lane_count,
   output logic [LANES-1:0][COUNT_WIDTH-1:0]   lane_start
 );
@@ -137,14 +138,16 @@ module dcg_dwa_slot
   end
 
   // EDGE 12, POINTER LOOP
+  // A bypassed group loads zero start pointers but still advances the running pointer,
+  // so rotation resumes from where it would have been.
   always_ff @(posedge pointer_clk) begin
     if (!reset_n) begin
       lane_start <= '0;
       running_pointer <= '0;
     end else begin
-      lane_start[0] <= running_pointer;
+      lane_start[0] <= bypass ? '0 : running_pointer;
       for (int lane = 1; lane < LANES; lane++) begin
-        lane_start[lane] <= add_mod127(running_pointer, prefix_held[lane-1]);
+        lane_start[lane] <= bypass ? '0 : add_mod127(running_pointer, prefix_held[lane-1]);
       end
       running_pointer <= add_mod127(running_pointer, prefix_held[LANES-1]);
     end

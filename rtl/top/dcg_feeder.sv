@@ -1,4 +1,4 @@
-// Port registers of one lane, with the zero forcing of a mute.
+// Port registers of one lane, with the zero forcing of a mute and the sample's DWA_OFF.
 module dcg_feeder
   import dcg_pkg::*;
 (
@@ -7,12 +7,14 @@ module dcg_feeder
   input  logic                    scan_enable,
   input  logic                    mute,
   input  logic                    muted,
+  input  logic                    dwa_off,
   input  logic [SAMPLE_WIDTH-1:0] port_i,
   input  logic [SAMPLE_WIDTH-1:0] port_q,
   output logic [SAMPLE_WIDTH-1:0] sample_i,
   output logic [SAMPLE_WIDTH-1:0] sample_q,
   output logic                    sample_live,
-  output logic                    sample_run
+  output logic                    sample_run,
+  output logic                    sample_dwa_off
 );
 
   logic arriving_run;
@@ -35,11 +37,13 @@ module dcg_feeder
       sample_q <= '0;
       sample_live <= 1'b0;
       sample_run <= 1'b0;
+      sample_dwa_off <= 1'b0;
     end else begin
       sample_i <= mute ? '0 : port_i;
       sample_q <= mute ? '0 : port_q;
       sample_live <= !mute;
       sample_run <= arriving_run;
+      sample_dwa_off <= dwa_off;
     end
   end
 

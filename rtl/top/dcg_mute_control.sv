@@ -1,11 +1,13 @@
-// CTRL.MUTE and the flush counter behind STATUS.MUTED.
+// CTRL.MUTE, CTRL.DWA_OFF and the flush counter behind STATUS.MUTED.
 module dcg_mute_control (
   input  logic clk_core,
   input  logic reset_n,
   input  logic scan_enable,
   input  logic write_strobe,   // accepted write to CTRL
   input  logic write_mute,
+  input  logic write_dwa_off,
   output logic mute,
+  output logic dwa_off,
   output logic muted
 );
 
@@ -31,11 +33,13 @@ module dcg_mute_control (
   always_ff @(posedge gated_clk) begin
     if (!reset_n) begin
       mute <= 1'b1;
+      dwa_off <= 1'b0;
       muted <= 1'b1;
       flush_count <= '0;
     end else begin
       if (write_strobe) begin
         mute <= write_mute;
+        dwa_off <= write_dwa_off;
       end
 
       if (write_strobe && !write_mute) begin

@@ -42,6 +42,9 @@ module tieke_dcg
   logic [LANES-1:0][SAMPLE_WIDTH-1:0]     lane_q;
   logic [LANES-1:0]                       lane_live;
   logic [LANES-1:0]                       lane_run;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [LANES-1:0]                       lane_dwa_off;   // only lane 3 is used
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [LANES-1:0][TABLE_ADDR_WIDTH-1:0] lane_table_addr;
   logic [LANES-1:0]                       lane_table_read;
   logic [LANES-1:0][TABLE_WORD_WIDTH-1:0] lane_coef;
@@ -53,9 +56,11 @@ module tieke_dcg
 
   // CONTROL
   logic mute;
+  logic dwa_off;
   logic muted;
   logic ctrl_write;
   logic ctrl_mute;
+  logic ctrl_dwa_off;
 
   // TABLE ACCESS
   logic [10:0]                            table_addr;
@@ -122,7 +127,9 @@ module tieke_dcg
     .scan_enable  (scan_enable),
     .write_strobe (ctrl_write),
     .write_mute   (ctrl_mute),
+    .write_dwa_off (ctrl_dwa_off),
     .mute         (mute),
+    .dwa_off      (dwa_off),
     .muted        (muted)
   );
 
@@ -133,12 +140,14 @@ module tieke_dcg
     .scan_enable (scan_enable),
     .mute        (mute),
     .muted       (muted),
+    .dwa_off     (dwa_off),
     .port_i      (iq_i[0*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .port_q      (iq_q[0*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .sample_i    (lane_i[0]),
     .sample_q    (lane_q[0]),
     .sample_live (lane_live[0]),
-    .sample_run  (lane_run[0])
+    .sample_run  (lane_run[0]),
+    .sample_dwa_off (lane_dwa_off[0])
   );
 
   dcg_feeder u_feeder_1 (
@@ -147,12 +156,14 @@ module tieke_dcg
     .scan_enable (scan_enable),
     .mute        (mute),
     .muted       (muted),
+    .dwa_off     (dwa_off),
     .port_i      (iq_i[1*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .port_q      (iq_q[1*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .sample_i    (lane_i[1]),
     .sample_q    (lane_q[1]),
     .sample_live (lane_live[1]),
-    .sample_run  (lane_run[1])
+    .sample_run  (lane_run[1]),
+    .sample_dwa_off (lane_dwa_off[1])
   );
 
   dcg_feeder u_feeder_2 (
@@ -161,12 +172,14 @@ module tieke_dcg
     .scan_enable (scan_enable),
     .mute        (mute),
     .muted       (muted),
+    .dwa_off     (dwa_off),
     .port_i      (iq_i[2*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .port_q      (iq_q[2*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .sample_i    (lane_i[2]),
     .sample_q    (lane_q[2]),
     .sample_live (lane_live[2]),
-    .sample_run  (lane_run[2])
+    .sample_run  (lane_run[2]),
+    .sample_dwa_off (lane_dwa_off[2])
   );
 
   dcg_feeder u_feeder_3 (
@@ -175,12 +188,14 @@ module tieke_dcg
     .scan_enable (scan_enable),
     .mute        (mute),
     .muted       (muted),
+    .dwa_off     (dwa_off),
     .port_i      (iq_i[3*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .port_q      (iq_q[3*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .sample_i    (lane_i[3]),
     .sample_q    (lane_q[3]),
     .sample_live (lane_live[3]),
-    .sample_run  (lane_run[3])
+    .sample_run  (lane_run[3]),
+    .sample_dwa_off (lane_dwa_off[3])
   );
 
   dcg_feeder u_feeder_4 (
@@ -189,12 +204,14 @@ module tieke_dcg
     .scan_enable (scan_enable),
     .mute        (mute),
     .muted       (muted),
+    .dwa_off     (dwa_off),
     .port_i      (iq_i[4*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .port_q      (iq_q[4*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .sample_i    (lane_i[4]),
     .sample_q    (lane_q[4]),
     .sample_live (lane_live[4]),
-    .sample_run  (lane_run[4])
+    .sample_run  (lane_run[4]),
+    .sample_dwa_off (lane_dwa_off[4])
   );
 
   dcg_feeder u_feeder_5 (
@@ -203,12 +220,14 @@ module tieke_dcg
     .scan_enable (scan_enable),
     .mute        (mute),
     .muted       (muted),
+    .dwa_off     (dwa_off),
     .port_i      (iq_i[5*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .port_q      (iq_q[5*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .sample_i    (lane_i[5]),
     .sample_q    (lane_q[5]),
     .sample_live (lane_live[5]),
-    .sample_run  (lane_run[5])
+    .sample_run  (lane_run[5]),
+    .sample_dwa_off (lane_dwa_off[5])
   );
 
   dcg_feeder u_feeder_6 (
@@ -217,12 +236,14 @@ module tieke_dcg
     .scan_enable (scan_enable),
     .mute        (mute),
     .muted       (muted),
+    .dwa_off     (dwa_off),
     .port_i      (iq_i[6*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .port_q      (iq_q[6*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .sample_i    (lane_i[6]),
     .sample_q    (lane_q[6]),
     .sample_live (lane_live[6]),
-    .sample_run  (lane_run[6])
+    .sample_run  (lane_run[6]),
+    .sample_dwa_off (lane_dwa_off[6])
   );
 
   dcg_feeder u_feeder_7 (
@@ -231,12 +252,14 @@ module tieke_dcg
     .scan_enable (scan_enable),
     .mute        (mute),
     .muted       (muted),
+    .dwa_off     (dwa_off),
     .port_i      (iq_i[7*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .port_q      (iq_q[7*SAMPLE_WIDTH +: SAMPLE_WIDTH]),
     .sample_i    (lane_i[7]),
     .sample_q    (lane_q[7]),
     .sample_live (lane_live[7]),
-    .sample_run  (lane_run[7])
+    .sample_run  (lane_run[7]),
+    .sample_dwa_off (lane_dwa_off[7])
   );
 
   // TABLES
@@ -526,13 +549,14 @@ module tieke_dcg
   assign scan_out[8] = 1'b0;
 
   // DWA POINTERS
-  // Every feeder holds the same run flag. Lane 3 is taken because its feeder is
-  // the nearest to the pointer logic at mid height.
+  // Every feeder holds the same run and DWA_OFF flags. Lane 3 is taken because its
+  // feeder is the nearest to the pointer logic at mid height.
   dcg_dwa u_dwa (
     .clk_core    (clk_core),
     .reset_n     (core_reset_n),
     .scan_enable (scan_enable),
     .feeder_run  (lane_run[3]),
+    .feeder_dwa_off (lane_dwa_off[3]),
     .count_a     (lane_count_a),
     .count_b     (lane_count_b),
     .start_a     (lane_start_a),
@@ -568,9 +592,11 @@ module tieke_dcg
     .response_error    (response_error),
     .response_rdata    (response_rdata),
     .mute              (mute),
+    .dwa_off           (dwa_off),
     .muted             (muted),
     .ctrl_write        (ctrl_write),
     .ctrl_mute         (ctrl_mute),
+    .ctrl_dwa_off      (ctrl_dwa_off),
     .table_addr        (table_addr),
     .staged_word       (staged_word),
     .table_start       (table_start),
