@@ -32,7 +32,7 @@ def main():
         for source in sources:
             if source.startswith("net:") and source[4:] not in routed:
                 held.add(source[4:])
-    print(f"splice drc: {len(new)} violations not in the 1.1 top, {len(held)} held nets named by them")
+    print(f"splice drc: {len(new)} violations not in the base, {len(held)} held nets named by them")
     if not new:
         print("splice drc: pass")
         return

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
-# Routes the changed nets of the patched top in a scratch session and splices their wires
-# into the patched database. Run by openroad -python.
+# Routes the changed nets of a patched top in a scratch session and splices their wires
+# into the patched database, which keeps every other wire of the base. Run by
+# openroad -python; the settings come from the environment (see main).
 import os
 import sys
 
@@ -45,7 +46,7 @@ def transformed(inst, box):
 
 
 # Held nets whose metal lies within MARGIN of a new cell's pins or obstructions on a
-# routing or cut layer. The new cells stand where the 1.1 router saw free sites, and
+# routing or cut layer. The new cells stand where the base's router saw free sites, and
 # the router of the scratch session cannot move held wiring, so these nets are released.
 MARGIN = 50
 
@@ -154,7 +155,7 @@ def main():
     # Every other net becomes a special net, its wires special wiring, so that the router
     # treats them as fixed metal and routes only the changed nets. The shapes are of type
     # COREWIRE, since the router extends the ends of untyped special wires by half their
-    # width, and the corners that it then checks are not those of the 1.1 wires.
+    # width, and the corners that it then checks are not those of the base's wires.
     held = 0
     shapes = 0
     for net in block.getNets():
@@ -234,7 +235,7 @@ def main():
         out.write("\n".join(routed) + "\n")
 
     # SPLICE
-    # The patched database keeps every 1.1 wire. The changed nets get the scratch wires,
+    # The patched database keeps every wire of the base. The changed nets get the scratch wires,
     # copied shape for shape, and the copy is compared with its source.
     patched_db = odb.dbDatabase.create()
     odb.read_db(patched_db, args.patched_db)
