@@ -14,7 +14,7 @@ TILE_LOGS := $(FLOW_BUILD)/logs/asap7/dcg_tile/base
 TILE_REPORTS := $(FLOW_BUILD)/reports/asap7/dcg_tile/base
 
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile-final tile-views
-.PHONY: tile-report tile-final-report tile-check tile-ci hold-classes
+.PHONY: tile-report tile-final-report tile-check tile-ci tile-spare-image hold-classes
 
 # TILE STAGES
 tile-synth:
@@ -111,6 +111,16 @@ tile-check:
 
 tile-ci: tile-synth tile-floorplan tile-place tile-check
 
+# The tile with its spare islands outlined; SPARE_IMAGE_DB picks the stage.
+SPARE_IMAGE_DB ?= $(TILE_RESULTS)/6_final.odb
+
+tile-spare-image:
+	mkdir -p $(FLOW_BUILD)/dcg_tile
+	$(TILE_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/spare_image.tcl RUN_LOG_NAME_STEM=spare_image \
+		IMAGE_DB=$(SPARE_IMAGE_DB) IMAGE_CSV=$(FLOW_BUILD)/dcg_tile/spare_cells.csv
+	IMAGE_CSV=$(FLOW_BUILD)/dcg_tile/spare_cells.csv IMAGE_PNG=$(FLOW_BUILD)/dcg_tile/spares.png \
+		IMAGE_WIDTH=1600 IMAGE_HEIGHT=860 python3 $(CURDIR)/flow/common/placement_image.py
+
 # HOLD BUFFERS BY PATH
 # Each level's hold buffers on its final database, counted by the kinds of pin that
 # launch and capture the paths that they pad.
@@ -131,3 +141,4 @@ include scripts/power.mk
 include scripts/pins.mk
 include scripts/activity.mk
 include scripts/views.mk
+include scripts/spares.mk

@@ -1,27 +1,28 @@
 # FULL SIGN-OFF
 # make signoff rebuilds both levels from synthesis to GDS, writes the views, runs the
 # signoff command at each level and then the project's own checks. The tile's sign-off
-# runs beside the top's build, and the top's sign-off beside the own checks, since
-# neither reads what the other writes; each flow keeps its pinned thread count, so the
-# layout is the same as in a serial run. The 1.2 ECO on the finished top then runs on its
-# own: its whole-die DRC check takes about 21 GB, and beside the top's sign-off and
-# checks it was killed for want of memory (runs/021). The ECO level's sign-off and its
-# own checks come last. Every step runs even after a failure, and the exit status gives
-# the verdict of all of them.
+# runs beside the top's build, and the top's sign-off beside the own checks that do not
+# read it; each flow keeps its pinned thread count, so the layout is the same as in a
+# serial run. The power breakdown and the spare report read sign-off's instance power,
+# so they come last. Every step runs even after a failure, and the exit status gives the
+# verdict of all of them.
+# The boundary timing is compared with Release 1.2's views, which its release commit
+# rebuilds (DEVELOPERS.md); RELEASE_1_2_VIEWS names their folder.
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := fourstate tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share scan-shift-tile scan-shift-top
+OWN_CHECKS := fourstate tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share \
+	scan-shift-tile scan-shift-top pin-check view-compare-1.2
+LATE_CHECKS := spare-report power-breakdown
+RELEASE_1_2_VIEWS ?=
 
 .PHONY: signoff signoff-build signoff-tile-build signoff-top-build signoff-run signoff-run-tile signoff-run-top
-.PHONY: signoff-eco-build signoff-run-eco signoff-eco-checks
-.PHONY: signoff-checks views tile-view-files top-view-files top-final-check fourstate
+.PHONY: signoff-checks signoff-late-checks views tile-view-files top-view-files top-final-check fourstate view-compare-1.2
 
 signoff:
 	$(MAKE) --no-print-directory signoff-tile-build
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-top-build signoff-run-tile || status=1; \
 	$(MAKE) --no-print-directory -k -j2 signoff-run-top signoff-checks || status=1; \
-	$(MAKE) --no-print-directory signoff-eco-build || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-run-eco signoff-eco-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-late-checks || status=1; \
 	exit $$status
 
 signoff-build: signoff-tile-build
@@ -36,17 +37,6 @@ signoff-top-build:
 	$(MAKE) --no-print-directory -j1 views
 
 signoff-run: signoff-run-tile signoff-run-top
-
-# The ECO starts only on a 1.1 top equal to the release's.
-signoff-eco-build:
-	$(MAKE) --no-print-directory -j1 eco-base-check eco-synth eco-diff eco-patch eco-route eco-repair eco-timing eco-final eco-views eco-image
-
-signoff-run-eco:
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/tieke_dcg_eco1.toml --out $(SIGNOFF_OUT)/tieke_dcg_eco1 > $(SIGNOFF_OUT)/tieke_dcg_eco1.log 2>&1; \
-	status=$$?; tail -3 $(SIGNOFF_OUT)/tieke_dcg_eco1.log; exit $$status
-
-signoff-eco-checks: eco-checks
 
 signoff-run-tile:
 	mkdir -p $(SIGNOFF_OUT)
@@ -69,6 +59,20 @@ signoff-checks:
 		fi; \
 	done | tee $(SIGNOFF_OUT)/checks.txt; \
 	! grep -q FAIL $(SIGNOFF_OUT)/checks.txt
+
+signoff-late-checks:
+	mkdir -p $(SIGNOFF_OUT)
+	for check in $(LATE_CHECKS); do \
+		if $(MAKE) --no-print-directory -j1 $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+			echo "$$check: pass"; \
+		else \
+			echo "$$check: FAIL (see $(SIGNOFF_OUT)/$$check.log)"; \
+		fi; \
+	done | tee $(SIGNOFF_OUT)/late_checks.txt; \
+	! grep -q FAIL $(SIGNOFF_OUT)/late_checks.txt
+
+view-compare-1.2:
+	$(MAKE) --no-print-directory view-compare OLD_VIEWS=$(RELEASE_1_2_VIEWS) OLD_LABEL=1.2 NEW_LABEL=1.3
 
 fourstate:
 	bash scripts/fourstate.sh build/fourstate

@@ -6,7 +6,8 @@ import klayout.lay as lay
 
 PALETTE = [0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6,
            0xbfef45, 0xfabed4, 0x469990, 0xdcbeff, 0x9a6324, 0x800000, 0xaaffc3]
-FIXED = {"logic": 0xb0b0b0, "taps": 0x606060, "clock_gates": 0xffe119, "pins": 0xffffff}
+FIXED = {"logic": 0xb0b0b0, "taps": 0x606060, "clock_gates": 0xffe119, "pins": 0xffffff,
+         "macros": 0x4363d8, "registers": 0x3cb44b, "spares": 0xff2020, "spare_islands": 0xff2020}
 
 layout = db.Layout()
 layout.dbu = 0.001
@@ -52,10 +53,13 @@ for group, layer in layers.items():
         color = next(spare, 0xffffff)
     props.fill_color = color
     props.frame_color = color
-    props.dither_pattern = 1 if group == "die" else 0
+    props.dither_pattern = 1 if group in ("die", "spare_islands") else 0
+    if group == "spare_islands":
+        props.width = 3
     view.insert_layer(view.end_layers(), props)
     print(f"{group}: #{color:06x}")
 
 view.max_hier()
 view.zoom_fit()
-view.save_image(os.environ["IMAGE_PNG"], 1800, 950)
+view.save_image(os.environ["IMAGE_PNG"], int(os.environ.get("IMAGE_WIDTH", 1800)),
+                int(os.environ.get("IMAGE_HEIGHT", 950)))

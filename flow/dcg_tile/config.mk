@@ -1,6 +1,6 @@
 export PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export FLOW_COMMON = $(PROJECT_ROOT)/flow/common
-TILE_FLOW = $(PROJECT_ROOT)/flow/dcg_tile
+export TILE_FLOW = $(PROJECT_ROOT)/flow/dcg_tile
 
 export DESIGN_NAME = dcg_tile
 export DESIGN_NICKNAME = dcg_tile
@@ -44,7 +44,7 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_TCL = $(TILE_FLOW)/post_global_place.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
+export POST_DETAIL_PLACE_TCL = $(TILE_FLOW)/post_detail_place.tcl
 
 # CLOCK TREE
 # Leaves of up to 30 registers within 40 um on BUFx6f, and no dummy loads. With BUFx12f,

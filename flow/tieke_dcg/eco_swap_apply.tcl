@@ -20,6 +20,10 @@ set source [open $::env(ECO_SWAPS)]
 foreach line [split [read $source] \n] {
   if {$line eq ""} continue
   lassign $line name old_master new_master
+  if {[string match spare_* $name]} {
+    puts "eco swap: spare $name left as $old_master"
+    continue
+  }
   set inst [$block findInst $name]
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne $old_master} { error "eco swap: $name is not a $old_master" }
   set before [wire_sizes $inst]

@@ -1,3 +1,6 @@
+source $::env(FLOW_COMMON)/spares.tcl
+spare_fix
+
 # ELECTRICAL REPAIR
 # scan_mode is under case analysis in every mode, so buffer_ports and repair_design pass
 # it by, and one inverter drives all eight SRAM enables across the die (1.2 ns of slew).

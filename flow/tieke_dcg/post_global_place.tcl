@@ -61,6 +61,10 @@ proc order_by_group {flops band_um decreasing} {
   return [lmap item $keyed {lindex $item 0}]
 }
 
+# SPARE CELLS
+# Made before the chains are stitched, so the spare flops join the chains of their neighbours.
+source $::env(TOP_FLOW)/spares.tcl
+
 # REGISTERS BY DOMAIN
 set block [ord::get_db_block]
 set core_flops {}

@@ -13,7 +13,7 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-eco-again top-eco-swap top-final
-.PHONY: top-report top-image top-check top-final-report top-scan-enable top-grid-study
+.PHONY: top-report top-image top-spare-image top-check top-final-report top-scan-enable top-grid-study
 
 # TILE VIEWS
 # The newest database of the tile flow is abstracted, one corner a session.
@@ -124,6 +124,16 @@ top-image:
 		IMAGE_DB=$(TOP_RESULTS)/3_place.odb IMAGE_CSV=$(TOP_REPORT_DIR)/placed_cells.csv
 	IMAGE_CSV=$(TOP_REPORT_DIR)/placed_cells.csv IMAGE_PNG=$(TOP_REPORT_DIR)/placed.png \
 		python3 $(CURDIR)/flow/common/placement_image.py
+
+# The top with its spare islands outlined; TOP_SPARE_IMAGE_DB picks the stage.
+TOP_SPARE_IMAGE_DB ?= $(TOP_RESULTS)/6_final.odb
+
+top-spare-image:
+	mkdir -p $(TOP_REPORT_DIR)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/spare_image.tcl RUN_LOG_NAME_STEM=spare_image \
+		IMAGE_DB=$(TOP_SPARE_IMAGE_DB) IMAGE_CSV=$(TOP_REPORT_DIR)/spare_cells.csv
+	IMAGE_CSV=$(TOP_REPORT_DIR)/spare_cells.csv IMAGE_PNG=$(TOP_REPORT_DIR)/spares.png \
+		IMAGE_WIDTH=500 IMAGE_HEIGHT=1600 python3 $(CURDIR)/flow/common/placement_image.py
 
 top-check:
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/check_chains.tcl RUN_LOG_NAME_STEM=check_chains \
