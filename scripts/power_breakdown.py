@@ -45,6 +45,7 @@ SCAN_ENABLE = re.compile(r"^scan_enable_(band|leaf)_buffer_")
 REPAIR = re.compile(r"^(wire|max_length|max_cap|load_slew|fanout|buffer|rebuffer|split|gain|place|repeater)\d+$")
 CLONE = re.compile(r"^clone\d+$")
 TIE = re.compile(r"^TIE(HI|LO)")
+SPARE = re.compile(r"^spare_")
 # Names the tree builder and the project's tree steps give
 CLOCK_NAME = re.compile(r"^(clkbuf_|clkload\d|clknet_|delaybuf_|clock_top_buffer$|clock_spine|clock_leaf_buffer_|balance_clock_buffer_)")
 
@@ -694,6 +695,8 @@ class Level:
             return "physical"
         if kind == "macro":
             return "tile" if master == TILE_MASTER else "sram"
+        if SPARE.match(name):
+            return "spare"
         if name in self.clock.gates or kind == "gate":
             return "gate"
         if name in self.clock.buffers:
@@ -734,6 +737,7 @@ class Level:
 # UNITS
 # Each rule: (register unit, name pattern, unit of the logic that feeds the register).
 TILE_UNITS = [
+    ("Spare cells", r"spare_", None),
     ("Sector decision", r"u_address\.(product_(sum|carry)_[iq]\[|quadrant\[|on_axis\$|table_address\[[4-7]\])", None),
     ("Table address", r"u_address\.(magnitude_[iq]\[|table_address\[[0-3]\])", None),
     ("Multipliers and rounding", r"u_sum_[ab]\.", None),
@@ -752,6 +756,7 @@ TILE_UNITS = [
 TILE_PORT_UNITS = [(r"rst_core_n$", "Reset distribution"), (r"scan_enable$", "Scan enable"), (r"scan_in\[", "Scan chains")]
 
 TOP_UNITS = [
+    ("Spare cells", r"spare_", None),
     ("Input feeders", r"u_feeder_\d+\.", None),
     ("DWA pointer logic", r"u_dwa\.", None),
     ("Table engine", r"u_table_engine\.", None),
@@ -968,10 +973,12 @@ def macro_section(level):
 
 def tile_sections(level):
     classes = {"Clock tree": set(), "Clock gates": set(), "Flops": set(), "Hold buffers": set(),
-               "Repair buffers": set(), "Port buffers": set(), "Other logic": set(), "Taps and fill": set()}
+               "Repair buffers": set(), "Port buffers": set(), "Other logic": set(), "Spare cells": set(),
+               "Taps and fill": set()}
     label = {"clock": "Clock tree", "balance": "Clock tree", "gate": "Clock gates", "flop": "Flops",
              "hold": "Hold buffers", "eco_hold": "Hold buffers", "repair": "Repair buffers", "port": "Port buffers",
-             "scan_enable": "Repair buffers", "logic": "Other logic", "physical": "Taps and fill"}
+             "scan_enable": "Repair buffers", "logic": "Other logic", "spare": "Spare cells",
+             "physical": "Taps and fill"}
     cone_names = []
     for name in level.mw:
         kind = level.flow_class(name)
@@ -985,6 +992,7 @@ def tile_sections(level):
     units = dict(members)
     units["Clock tree"] = classes["Clock tree"]
     units["Clock gates"] = classes["Clock gates"]
+    units["Spare cells"] = classes["Spare cells"]
     units["Taps and fill"] = classes["Taps and fill"]
     level.check_total(units, "units")
     scan_ports = sum(1 for name in classes["Port buffers"] if name.startswith("scan_out"))
@@ -1032,7 +1040,7 @@ def top_sections(level, pre_eco):
     labels = {"tile": "Tiles", "sram": "SRAMs", "clock": "Clock tree buffers",
               "balance": "Clock balance delay buffers", "gate": "Clock gates", "hold": "Hold buffers after the tree",
               "eco_hold": "Hold buffers of the ECO", "repair": "Repair buffers", "port": "Port buffers",
-              "scan_enable": "Scan enable tree", "physical": "Taps and fill"}
+              "scan_enable": "Scan enable tree", "spare": "Spare cells", "physical": "Taps and fill"}
     groups = defaultdict(set)
     scan_enable = level.scan_enable_tree()
     named_scan_enable = 0
