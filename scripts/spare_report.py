@@ -357,7 +357,9 @@ class Level:
             self.checks.fail("flop SE not on scan_enable", f"{name}/SE is on {source_text(se) if se else 'no pin'}")
         chained = si is not None and si["net"] is not None and (
             (si["source"]["kind"] == "port" and si["source"]["port"].startswith("scan_in"))
-            or (si["source"]["kind"] == "inst" and si["source"]["pin"] == "QN" and self.is_scan_flop(si["source"]["inst"])))
+            or (si["source"]["kind"] == "inst" and si["source"]["pin"] == "QN" and self.is_scan_flop(si["source"]["inst"]))
+            or (si["source"]["kind"] == "inst" and si["source"]["master"] == "dcg_tile"
+                and si["source"]["pin"].startswith("scan_out")))
         if not chained:
             self.checks.fail("flop SI not on the scan chain", f"{name}/SI is on {source_text(si) if si else 'no pin'}")
         loads = qn["resolved_loads"] if qn else []
