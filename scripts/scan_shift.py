@@ -109,11 +109,28 @@ def kit_models(out_dir):
     return files
 
 
-def project_models():
+def project_models(out_dir=None):
     models = sorted((ROOT / "tb/models").glob("*.sv"))
     if not models:
         raise ScanFail("missing tb/models")
+    if out_dir is not None:
+        models.append(spare_gate_model(out_dir))
     return models
+
+
+# The spare islands' clock gate is the one-times LVT cell, which the project's gate model
+# serves under its own name.
+def spare_gate_model(out_dir):
+    source = ROOT / "tb/models/ICGx2_ASAP7_75t_R.sv"
+    if not source.is_file():
+        raise ScanFail(f"missing {source}")
+    text, count = re.subn(r"\bmodule\s+ICGx2_ASAP7_75t_R\b", "module ICGx1_ASAP7_75t_L", source.read_text())
+    if count != 1:
+        raise ScanFail(f"no clock gate module in {source}")
+    model = out_dir / "kit" / "ICGx1_ASAP7_75t_L.sv"
+    model.parent.mkdir(parents=True, exist_ok=True)
+    model.write_text(text)
+    return model
 
 
 # SIMULATION
@@ -157,7 +174,7 @@ def simulate(level, netlists, out_dir, timeout, seed):
     max_length = 2 * math.ceil(registers / chains) + 256
 
     testbench = ROOT / "tb/scan_shift_tb.sv"
-    sources = [testbench] + project_models() + kit_models(out_dir) + list(netlists)
+    sources = [testbench] + project_models(out_dir) + kit_models(out_dir) + list(netlists)
     vvp = out_dir / "scan_shift.vvp"
     if vvp.exists():
         vvp.unlink()
