@@ -142,3 +142,4 @@ include scripts/pins.mk
 include scripts/activity.mk
 include scripts/views.mk
 include scripts/spares.mk
+include scripts/fourstate_netlist.mk

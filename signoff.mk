@@ -9,7 +9,7 @@
 # The boundary timing is compared with Release 1.2's views, which its release commit
 # rebuilds (DEVELOPERS.md); RELEASE_1_2_VIEWS names their folder.
 SIGNOFF_OUT := build/signoff
-OWN_CHECKS := fourstate tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share \
+OWN_CHECKS := fourstate fourstate-netlist tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share \
 	scan-shift-tile scan-shift-top pin-check view-compare-1.2
 LATE_CHECKS := spare-report power-breakdown
 RELEASE_1_2_VIEWS ?=
