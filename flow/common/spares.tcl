@@ -269,7 +269,7 @@ proc spare_place_island {seed_x seed_y height_um area_bins kept blocked_name rad
 proc spare_island {name x y pairs} {
   set block [ord::get_db_block]
   set db [ord::get_db]
-  set scan_net [[$block findBTerm scan_enable] getNet]
+  set scan_net [spare_scan_enable_net]
   set cells {}
 
   # Ties
@@ -353,6 +353,20 @@ proc spare_island {name x y pairs} {
     set row_x [expr {$row_x + $width}]
   }
   return $cells
+}
+
+# The scan enable net behind the port buffer, so the port keeps its buffer as its only
+# load (the top's scan enable tree is rebuilt from that buffer before the clock tree).
+proc spare_scan_enable_net {} {
+  set net [[[ord::get_db_block] findBTerm scan_enable] getNet]
+  set loads {}
+  foreach term [$net getITerms] {
+    if {[$term isInputSignal]} { lappend loads $term }
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    return [[[[lindex $loads 0] getInst] findITerm Y] getNet]
+  }
+  return $net
 }
 
 proc spare_signal_terms {inst direction} {
