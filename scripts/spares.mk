@@ -31,7 +31,7 @@ define spare_level
 		$(call spare_power_option,$(3)) --out $(SPARE_OUT)/$(1).rst
 endef
 
-.PHONY: spare-report spare-report-tile spare-report-top spare-report-selftest
+.PHONY: spare-report spare-report-tile spare-report-top spare-report-selftest spare-chains
 
 # Both levels are reported even where the first fails.
 spare-report:
@@ -97,3 +97,9 @@ spare-report-selftest:
 	@grep -qF '$(spare_reason_signal)' $(SPARE_SELFTEST)/signal.log || { echo "signal: not failed for the input"; exit 1; }
 	@grep -qF '$(spare_reason_island)' $(SPARE_SELFTEST)/island.log || { echo "island: not failed for the island"; exit 1; }
 	@echo "spare-report-selftest: the good copy passed and all $(words $(SPARE_SELFTEST_CASES)) broken copies failed for their reasons"
+
+# Chain and position of every spare flop, for the integration notes
+spare-chains:
+	mkdir -p $(SPARE_OUT)
+	CHAIN_DB=$(SPARE_TILE_DB) CHAIN_CSV=$(SPARE_OUT)/dcg_tile_chains.csv $(SPARE_OPENROAD) $(CURDIR)/flow/common/spare_chains.tcl
+	CHAIN_DB=$(SPARE_TOP_DB) CHAIN_CSV=$(SPARE_OUT)/tieke_dcg_chains.csv $(SPARE_OPENROAD) $(CURDIR)/flow/common/spare_chains.tcl

@@ -29,34 +29,38 @@ A release run starts from a clean clone with `build/` linked to an empty cache f
 
     git clone <repository> tieke-dcg && cd tieke-dcg
     mkdir -p /var/cache/tieke-release && ln -sfn /var/cache/tieke-release build
-    make signoff
+    make signoff RELEASE_1_2_VIEWS=<Release 1.2 build>/eco/views
 
 `make signoff` builds the tile, then builds the top while the tile's sign-off runs, then
-runs the top's sign-off beside the project's own checks, then the 1.2 ECO on the final
-top on its own (its whole-die DRC check takes about 21.5 GB), and last the ECO level's
-sign-off beside its own checks. It took 3 h 14 min on
-15 cores for 1.0 (runs/010), 1 h 53 min for 1.1 (runs/014) and 2 h 55 min for 1.2
-(runs/022: 2 h 14 min up to the end of the top's sign-off and checks, 25 min for the ECO
-alone and 16 min for the ECO level's sign-off beside its checks), and a build machine
-needs about 26 GB of memory (the machine's used memory peaked at 22.4 GB during the
-ECO build and at 25.5 GB during the ECO level's sign-off beside its checks). The verdicts are in `build/signoff/dcg_tile.log`,
-`build/signoff/tieke_dcg.log`, `build/signoff/tieke_dcg_eco1.log`,
-`build/signoff/checks.txt` and `build/signoff/eco_checks.txt`. The release bars are then
-run at the three levels, each with its own output folder, from a checkout of the same
-commit inside the project's folder (the lock check compares it with the project's lock):
+runs the top's sign-off beside the project's own checks, and last the spare report and
+the power breakdown, which read sign-off's instance power. `RELEASE_1_2_VIEWS` names the
+hand-off views of Release 1.2 (the folder that holds `tieke_dcg/tieke_dcg_ss.lib`), which
+`make view-compare-1.2` compares with the new ones; without it that check fails. A
+`make signoff` of the 1.2 release commit cba48e1 writes them to `build/eco/views`.
+
+`make signoff` took 3 h 14 min on 15 cores for 1.0 (runs/010), 1 h 53 min for 1.1
+(runs/014) and 2 h 55 min for 1.2 (runs/022, with the ECO level). A build machine needs
+about 16 GB of memory for 1.3; 1.2's ECO level needed about 26 GB. The verdicts are in
+`build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`, `build/signoff/checks.txt`
+and `build/signoff/late_checks.txt`. The release bars are then run at both levels, each
+with its own output folder, from a checkout of the same commit inside the project's
+folder (the lock check compares it with the project's lock):
 
     signoff run signoff/dcg_tile.toml --release --out build/release/dcg_tile
     signoff run signoff/tieke_dcg.toml --release --out build/release/tieke_dcg
-    signoff run signoff/tieke_dcg_eco1.toml --release --out build/release/tieke_dcg_eco1
 
 Give every `signoff run --only` its own `--out` too, since a run empties its folder.
 
-After a release, `make pin-check` and `make view-compare OLD_VIEWS=<earlier release's
-build>/views` compare the new layout's pins and Liberty boundary timing with the earlier
-release's; the latter's output goes into the release's run record and the integration
-notes.
 A release run compares its figures with `runs/signoff.csv` and refuses `--record`, so
 rows are recorded by a plain `signoff run --record` of their own.
+
+## Earlier releases
+
+Each release rebuilds from its own commit with `make signoff` in a clean checkout:
+1.2 is cba48e1 (the 1.1 levels, then the ECO level `tieke_dcg_eco1` on the 1.1 top),
+1.1 is a9ff2b9 and 1.0 is 1c96e4d. The lock of today does not hold 1.2's ECO limits or
+1.0's SRAM power, so their `lock` (and for 1.0 `record`) checks fail against it; nothing
+else changes (runs/011, runs/022).
 
 ## ECO stage
 
@@ -66,21 +70,15 @@ Each round ends with threshold swaps in place (`top-eco-swap`). Where the first 
 reroute leaves a hold miss, `top-eco-again` keeps its result as `5_2_route_eco1.odb` and
 repairs it once more with a 16 ps hold margin (log `5_2_eco_2.log`).
 
-## Release 1.2 ECO
+## Spare cells
 
-The ECO level `tieke_dcg_eco1` is built on the final 1.1 top by the targets in
-`flow/eco/eco.mk` (see `flow/eco/README.md`). From a build with both 1.1 levels:
+The spare islands are made by `flow/dcg_tile/spares.tcl` and `flow/tieke_dcg/spares.tcl`
+in the global placement hook, with the procedures of `flow/common/spares.tcl` and the mix
+of `flow/common/spare_mix.csv`. Every spare's name starts with `spare_`. A flow step that
+swaps or removes cells by its own script must skip those names. `make spare-report`
+checks the islands on both final databases, and `make tile-spare-image` and
+`make top-spare-image` draw them.
 
-    make eco-base-check eco-synth eco-diff eco-patch eco-route eco-repair eco-timing eco-final eco-views
-    signoff run signoff/tieke_dcg_eco1.toml --out build/signoff/tieke_dcg_eco1
-    make eco-checks
-
-`eco-route` routes on eight threads (`ECO_THREADS`), since the router's result depends on
-the count. Each scratch session takes about five minutes and the DRC check after it one;
-runs/018 needed three sessions, and the whole ECO build takes about 21 minutes (runs/019).
-`make signoff` runs the ECO on its own after the top's sign-off and the 1.1 checks, then
-the ECO level's sign-off and its own checks.
-
-The RTL, model and bench of 1.2 exist only as the patches in `eco/`. To change them, edit
-a copy under `build/eco/src` and write the patch again with `diff -ruN` against a fresh
-`make eco-sources`, paths as `a/...` and `b/...`.
+A metal-only change on the 1.3 base uses the tools in `flow/eco/` (`flow/eco/README.md`):
+the change is made in a copy of the final top database, and `make eco-route` routes the
+changed nets with every other net held and `make eco-timing` times the result.
