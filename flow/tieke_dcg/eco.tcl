@@ -7,8 +7,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_INPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set eco_hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 8}]
-set eco_setup_margin_ps 4
+# The base aims at 10 ps of setup and hold in sign-off and in flat timing. Flat timing
+# counts the I/Q input budgets from the mean arrival over the tiles' registers too, and
+# read their hold 3.4 ps below this stage's figure on the 1.1 and 1.2 tops (the worst
+# flat hold paths), so hold is repaired to 16 ps. The worst setup path of 1.2
+# (u_csr_regs.table_addr to u_table_engine.fetched_word, +8.8 ps in 1.1) is repaired to 14 ps.
+set eco_hold_margin_ps [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 16}]
+set eco_setup_margin_ps 14
 
 proc extract_corners {spef} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)

@@ -81,11 +81,11 @@ top-eco:
 
 # Routing the whole die again moves hold on the long SRAM input nets by up to 17 ps (runs/013).
 # Where the first round leaves a hold miss, a second round repairs its routed result with a
-# 16 ps margin.
+# 22 ps margin.
 top-eco-again:
 	if grep -q "^eco: after, .* hold at FF -" $(TOP_LOGS)/5_2_eco.log; then \
 		mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb && \
-		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_2 ECO_HOLD_MARGIN=16 \
+		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_2 ECO_HOLD_MARGIN=22 \
 			ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco1.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb && \
 		test -f $(TOP_RESULTS)/5_2_route.odb && \
 		$(MAKE) --no-print-directory top-eco-swap; \
