@@ -311,8 +311,8 @@ Release 1.2 review
 
 The DWA bypass of Release 1.2 is made as an ECO on the routed 1.1 top, so its plan was
 read against the 1.1 block (specification, interface and top RTL) for faults between the
-parts before the RTL patch was written (ECO-1 to ECO-3). The patch in ``eco/`` was then
-read by a reviewer who wrote none of it and had only the specification, the interface
+parts before the RTL patch was written (ECO-1 to ECO-3). The patch (in ``rtl/`` since 1.3)
+was then read by a reviewer who wrote none of it and had only the specification, the interface
 and the change (ECO-4 on).
 
 .. list-table::
@@ -418,3 +418,81 @@ and the change (ECO-4 on).
      - Pipeline table, the bypass section (all groups after 15 cycles from ``csr_ack`` carry
        the new setting) and the register map completed.
      - documents
+
+Release 1.3 review
+------------------
+
+Release 1.3 lays both levels out again with spare-cell islands and carries the 1.2
+function in ``rtl/``. The spare plan was read against the requirements, the 1.1 and 1.2
+block (specification, flow hooks, ECO scripts and run records) and the sign-off tool's
+notes on ECOs, for faults between the parts, before the flow was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SP-1
+     - The plan kept the 1.2 repair stage, which only swaps RVT and LVT twins. A swap
+       changes the implant layers, so a metal-only change cannot make it. In 1.2 the
+       rerouted wires cost an untouched path 6.6 ps by coupling and only swaps won it
+       back, and a flop-to-scan-input hold miss cannot be swapped at all.
+     - high
+     - The swap repair leaves with the ECO level. A metal-only change repairs by wiring
+       spare buffers and hold delay cells into a path through the splice route, so every
+       island holds two delay cells. The base aims for 10 ps of setup and hold slack at
+       the top and in flat timing, and a base below that is listed as a weakness.
+     - ``make spare-report`` (delay cells per island); the 1.3 run record's slack
+       against the 10 ps aim
+   * - SP-2
+     - With the spare gate's enable tied low the gate is closed during reset, against the
+       block's rule that every gate is open during its domain's reset. A spare flop used
+       as a "request seen low" flag keeps its old 1 through ``rst_csr_n``, and it is X in
+       four-state simulation.
+     - high
+     - Each spare flop's D is the AND of its domain's synchronized reset and a tied-low
+       input, and the gate's enable is the domain's in-reset signal, so spares load 0 in
+       reset and stop after it.
+     - ``make fourstate-netlist`` (the final netlists with every spare watched: QN held
+       at 1 and no gated clock edge after reset); ``make spare-report`` (reset gate
+       inputs and gate enables by source and polarity)
+   * - SP-3
+     - The distance rule ignored the clock domain. A core-half flop of the bridge at
+       about (5, 452) um is 45 um from the nearest ``clk_core`` island and passes only
+       through the ``clk_csr`` island beside it.
+     - medium
+     - The rule is per domain, and the register port island holds a ``clk_csr`` pair and
+       a ``clk_core`` pair.
+     - ``make spare-report`` (largest register-to-island distance per domain, at both
+       levels); the placement step stops on a register farther than 30 um
+   * - SP-4
+     - The tile's pre-CTS step swaps every ``SDFHx*_ASAP7_75t_L`` to RVT, so spare flops
+       made after global placement would become RVT. A dont_touch spare flop or clock
+       gate stops the tree builder (ODB-0370), and the top's balance step puts buffers
+       ahead of every clock gate's clock pin.
+     - medium
+     - One list (the ``spare_`` name) that the flow's threshold swaps skip. Logic gates,
+       reset gates and ties are dont_touch, so no repair changes them. Flops and clock
+       gates are left free for the tree builder and hold repair, and their masters are
+       checked. ``global_connect`` passes by dont_touch cells, so the spares get their
+       supplies before dont_touch is set (found at the first placement).
+     - ``make spare-report`` on both routed databases (master, position, connections)
+       and its selftest
+   * - SP-5
+     - 1.3 resynthesizes the top and lays out both levels again, so no 1.2 figure
+       carries over, and the margins were small (top setup +2.2 ps, tile power 165 uW
+       under 12.0 mW, tile clock-pin slew 54.2 ps against 60 ps at SS). Islands among
+       the table engine's registers would sit on the worst top path, and spare gates
+       away from register clusters would stretch leaves near the slew limit.
+     - medium
+     - 1.3 is a new closure with every limit measured again. Islands keep off the cells
+       of the 50 worst paths at placement and, at the top, of the paths from
+       ``u_csr_regs.table_addr`` to ``u_table_engine.fetched_word`` (64 endpoints, four
+       paths each). Each spare gate sits in its island at a register cluster of its
+       domain.
+     - the 1.3 release run's figures for every held limit, and the flat clock-pin slew
+       at SS and FF

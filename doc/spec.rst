@@ -229,8 +229,9 @@ setting.
 
 Release 1.0 and 1.1 have no bypass: ``CTRL`` bit 1 reads 0 and ignores writes, and
 ``INFO.REVISION`` reads 0. Release 1.2 was made as an ECO on the routed top of 1.1 (the
-tile is unchanged), so the bypass flags and the force gates lie beside the 1.1 logic
-that they join.
+tile is unchanged). From Release 1.3 the bypass is part of ``rtl/`` and is synthesized and
+laid out with the rest of the top, and ``INFO.REVISION`` still reads 1, since the register
+map is the same as in 1.2.
 
 Pipeline and latency
 --------------------
@@ -517,6 +518,108 @@ tile's own sign-off run, and fails if that load is missing.
 
 Signal routing stops at M6 in the tile and at M7 at the top.
 
+Spare cells
+-----------
+
+Every hardened level carries islands of spare cells, so that a later fix can be made in
+the metal layers alone. An island holds the cells that a late change usually needs: a
+gate on a control path, a register with reset and a hold-or-load input, a drive buffer
+and hold delay. The mix follows the 1.2 change, which needed 13 scan flops, 112 AND2
+gates, NOR2, AND3 and AND4 gates, AND-OR gates, inverters and buffers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 8 44
+
+   * - Kind
+     - Cell
+     - Count
+     - Use
+   * - register pair
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a register of the domain, on the scan chain of its neighbours
+   * - reset gate
+     - ``AND2x2_ASAP7_75t_L``
+     - 2
+     - one on each spare register's D, its second input tied low
+   * - clock gate
+     - ``ICGx1_ASAP7_75t_L``
+     - 1
+     - clocks the pair; open during reset, closed after it
+   * - logic
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2`` (2 each), ``OAI21x1``, ``AO22x1``, ``XOR2x1``
+     - 9
+     - inputs on a tie cell, outputs open
+   * - inverter, buffer
+     - ``INVx2`` (2), ``BUFx4f``
+     - 3
+     - inversion and drive, inputs tied low
+   * - hold delay
+     - ``HB2xp67``, ``HB4xp67``
+     - 2
+     - hold repair by metal (the kit's delay cells give 13 to 35 ps at FF)
+   * - ties
+     - ``TIEHIx1``, ``TIELOx1``
+     - 2
+     - constants for the island's inputs and for a change
+
+An island is 21 cells and 2.6 um2 of cells. All are LVT, since a metal-only change cannot
+swap a threshold later. The clock gate is the one-times cell because it drives only the
+pair, which keeps the load on its leaf of the tree small. The NAND2 and free AND2 inputs
+are tied high and all other inputs low.
+
+The spare registers reset like every other register, so a change that uses one needs no
+new reset logic. Each D is the AND of the domain's synchronized reset (low-active) and a
+tied-low input, and the clock gate's enable is the domain's in-reset signal (the
+synchronizer's inverted output). The gate is therefore open during reset, as every gate
+of the block is, and the pair loads 0. After reset the gate is closed, so the pair holds
+0 and draws no clock power in functional mode. In scan mode the gate passes the clock
+through its test enable ``scan_enable`` and the pair shifts on the chain of its
+neighbours, so every flop of the block is on a chain. A change that uses a spare register
+connects the free input of its reset gate, takes its QN, and ORs its load condition into
+the clock gate's enable.
+
+Islands are placed by query from the registers that they serve, so that every
+standard-cell register of a level lies within 30 um (Manhattan, centre to the island's
+centre) of an island with a register pair of its own clock domain.
+
+- Tile: a grid of 3 by 2 islands over the 85.8 x 42.7 um core. Each starts at the
+  centroid of the registers in its sixth of the core, so the farthest register is about
+  25 um from an island.
+- Top: two islands for each lane in the west strip, one at the pointer logic's
+  mid-height, and one at the register port with a ``clk_csr`` pair and a ``clk_core``
+  pair (18 islands, 383 cells). The register port island starts among the ``clk_csr``
+  half of the bridge and its reset synchronizers. Its ``clk_core`` pair takes the
+  bridge's reset (``rst_csr_n`` synchronized into ``clk_core``), as the core half of the
+  bridge does, because the next planned fix lies there. Each lane band splits its
+  registers into two clusters, started from the feeder and table registers of the lane
+  and from the rest (DWA slot and pointer registers), by a few rounds of nearest-centroid
+  assignment.
+
+From its start an island moves to the emptiest clear spot within a few microns. It keeps
+3 um from the core edges, where the pins are, 1 um from the cells of the 50 worst setup
+paths at placement (at the top also from the cells of the paths from
+``u_csr_regs.table_addr`` to ``u_table_engine.fetched_word``, 64 endpoints with four paths each), 2.5 um from the tile's output registers, 1.5 um from the
+macros, and clear of the islands already placed. The spare clock gate is part of the
+island, which lies at a register cluster of its domain, so it joins a nearby leaf of the
+tree.
+
+Spares are made after global placement, before the scan chains are stitched, and are
+fixed after legalization. Every spare is named ``spare_<island>_<kind>_<index>``, or
+``spare_<island>_<domain>_<kind>_<index>`` for the register pair, and that name is the one
+list that the flow's own threshold swaps skip (the tile's swap of its flops to RVT before
+the tree, the top's swap after the ECO stage). The logic gates, reset gates and ties are
+dont_touch, so no repair resizes, buffers or removes them. The registers and clock gates
+are left free, because the tree builder must connect their clock pins and hold repair may
+pad their scan inputs. No step of the flow changes their master, and the spare report
+checks that on the routed database.
+
+Release 1.3 is the first release with spares. A later change can use them by rewiring
+in the metal layers, repairing timing by wiring spare buffers and delay cells into a path
+with the splice route (``flow/eco/``). It cannot swap a threshold, and it cannot serve a
+change that needs more cells near one place than an island holds.
+
 Threshold voltage
 -----------------
 
@@ -534,7 +637,7 @@ pass through both levels (clock trees, routing, GDS and sign-off) called for no 
 change: every miss it found lies in the flow or the constraints. A later change to the
 RTL needs a reason from a report, a review or a failing test, written in its commit.
 
-Release 1.2 leaves ``rtl/`` as it is and changes the RTL only through the patch
-``eco/01_rtl_dwa_bypass.patch``, which ``make eco-sources`` applies to a copy. The model
-and the top testbench change in the same way (``eco/02_*`` and ``eco/03_*``). The patched
-RTL is what the ECO level ``tieke_dcg_eco1`` is signed off against.
+Release 1.2 changed the RTL only through a patch that was applied to a copy, and its
+ECO level was signed off against the patched RTL. Release 1.3 puts the 1.2 function into
+``rtl/``, ``model/`` and the top testbench exactly as patched, and nothing else changes in
+them. The constraints are those of 1.1.

@@ -308,3 +308,13 @@ the classes that stock blocks also show.
      - 0
      - 1,755.3 of cells
      - 022_release.rst
+   * - 1.3 tile with six spare islands (second layout, spares' scan enable behind the port buffer)
+     - tile
+     - GDS, SIGNOFF PASS (28 checks), spare report and scan shift passing
+     - +70.0
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 2,081.3 of cells
+     - 023_tile_spares.rst

@@ -68,7 +68,7 @@ else changes (runs/011, runs/022).
 one in its place. `make top-route` removes both, so a new route starts the ECO afresh.
 Each round ends with threshold swaps in place (`top-eco-swap`). Where the first round's
 reroute leaves a hold miss, `top-eco-again` keeps its result as `5_2_route_eco1.odb` and
-repairs it once more with a 16 ps hold margin (log `5_2_eco_2.log`).
+repairs it once more with a 22 ps hold margin (log `5_2_eco_2.log`). The first round repairs hold to 16 ps and setup to 14 ps, for the base's aim of 10 ps in flat timing.
 
 ## Spare cells
 
