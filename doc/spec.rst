@@ -599,9 +599,11 @@ centre) of an island with a register pair of its own clock domain.
 
 From its start an island moves to the emptiest clear spot within a few microns. It keeps
 3 um from the core edges, where the pins are, 1 um from the cells of the 50 worst setup
-paths at placement (at the top also from the cells of the paths from
-``u_csr_regs.table_addr`` to ``u_table_engine.fetched_word``, 64 endpoints with four paths each), 2.5 um from the tile's output registers, 1.5 um from the
-macros, and clear of the islands already placed. The spare clock gate is part of the
+paths at placement, 2.5 um from the tile's output registers, 1.5 um from the macros, and
+clear of the islands already placed. At the top it also keeps 1 um from the cells of the
+paths from ``u_csr_regs.table_addr`` to ``u_table_engine.fetched_word`` (64 endpoints, four
+paths each) and stays in the west strip, since the channels between the tiles are kept
+for routing. The spare clock gate is part of the
 island, which lies at a register cluster of its domain, so it joins a nearby leaf of the
 tree.
 

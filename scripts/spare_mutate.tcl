@@ -1,15 +1,5 @@
 # SPARE SELFTEST MUTATIONS
-# A copy of a database with one spare rule broken, for make spare-report-selftest:
-#   SPARE_DB=<in.odb> SPARE_MUTATED=<out.odb> MUTATION=<case> [MUTATION_ISLAND=<island>] \
-#     openroad -no_init -no_splash -exit spare_mutate.tcl
-# Cases:
-#   none     the copy as read, the control
-#   master   the island's first spare NAND2 takes another NAND2 drive
-#   loaded   the output of the island's first spare NOR2 drives the input of a new buffer
-#   signal   input A of the island's first spare AND2 leaves its tie for an ordinary net
-#   island   every cell of the island is destroyed
-# The island is MUTATION_ISLAND, or else the island of the first spare by name. A case
-# that finds nothing to change is an error, so that it cannot pass unmutated.
+# A case that finds nothing to change is an error, so that it cannot pass unmutated.
 
 read_db $::env(SPARE_DB)
 set block [ord::get_db_block]

@@ -1,15 +1,4 @@
 #!/usr/bin/env python3
-"""Spare-cell islands of one level, judged from a dump of its database.
-
-The facts come from flow/common/spare_dump.tcl (JSON Lines). The mix of every island is
-flow/common/spare_mix.csv, the islands and their reset sources are the level's
-spare_islands.csv, and the spares' power is sign-off's power/instances.tsv.
-
-Each broken rule prints a line that starts with "spare report: FAIL"; the run then exits
-with 1. A run where every rule holds ends with "spare report: pass". A missing or unreadable
-input stops the run at once, with status 2 and a FAIL line, and leaves no report behind.
-"""
-
 import argparse
 import csv
 import json

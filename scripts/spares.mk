@@ -1,8 +1,5 @@
 # SPARE REPORT
-# Spare-cell islands of both levels on their final databases, against the mix, the level's
-# islands and sign-off's per-instance power: flow/common/spare_dump.tcl writes the facts,
-# scripts/spare_report.py judges them. Each level may be run on its own, with its database
-# and power table overridden, or SPARE_NO_POWER=1 to leave power out:
+# Either level alone, with its database and power table overridden, or without power:
 #   make spare-report-tile SPARE_TILE_DB=build/flow/results/asap7/dcg_tile/base/3_place.odb SPARE_NO_POWER=1
 SPARE_OUT ?= $(CURDIR)/build/spares
 SPARE_TILE_DB ?= $(TILE_RESULTS)/6_final.odb

@@ -1,19 +1,7 @@
 # SPARE DUMP
-# Facts about the spare cells of one database for scripts/spare_report.py, which holds the
-# judgement. Run as
-#   SPARE_DB=<db.odb> SPARE_DUMP=<out.jsonl> openroad -no_init -no_splash -exit spare_dump.tcl
-# The output is JSON Lines, one record a line:
-#   header    the database, the block and the walking rules
-#   spare     every instance named spare_*: master, placement status (odb's names, where
-#             DEF's FIXED is FIRM) and whether odb counts it fixed, dont_touch, box and
-#             centre in um, and every signal pin with its net; an input's source is found by
-#             walking back through buffers and inverters to the first other driver or a port,
-#             an output's loads by walking forward through buffers and inverters
-#   register  every standard-cell register that is not a spare, with centre and clock port
-#   cells     count and area of the standard cells, fill, decap and tap cells left out
-#   end       the record counts, so that a cut file is told from a whole one
-# A walk passes a cell whose master matches SPARE_BUFFER_RE (buffers, inverters, hold and
-# clock buffers; an inverter counts one inversion) and no spare; spares are always ends.
+# One JSON record a line: a header, every spare, every other register, the cell totals,
+# and an end record with the counts, so that a cut file is told from a whole one. The
+# database calls DEF's FIXED status FIRM.
 
 set db_path $::env(SPARE_DB)
 set out_path $::env(SPARE_DUMP)
