@@ -69,6 +69,15 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
 set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
+# A hold cell put in front of a far scan input can drive the long wire itself: in runs/024
+# hold6609 drove 370 ps of slew into u_dwa.u_slot_a.lane_start[55]/SI against 320 ps. The
+# nets are repaired once more after hold, and hold again after that.
+unset_case_analysis [get_ports scan_mode]
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+set_case_analysis 0 [get_ports scan_mode]
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $eco_hold_margin_ps -setup_margin $eco_setup_margin_ps -verbose
+set_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 set_case_analysis 0 [get_ports scan_enable]
 repair_timing -setup -setup_margin $eco_setup_margin_ps -skip_last_gasp -verbose
 unset_case_analysis [get_ports scan_enable]

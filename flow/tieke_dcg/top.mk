@@ -79,11 +79,14 @@ top-eco:
 	$(MAKE) --no-print-directory top-eco-swap
 	$(MAKE) --no-print-directory top-eco-again
 
-# Routing the whole die again moves hold on the long SRAM input nets by up to 17 ps (runs/013).
-# Where the first round leaves a hold miss, a second round repairs its routed result with a
-# 22 ps margin.
+# Routing the whole die again moves hold on the long SRAM input nets by up to 17 ps (runs/013),
+# and on scan inputs by 14 ps (runs/024). Where the first round leaves hold under the base's
+# aim of 10 ps, a second round repairs its routed result with a 22 ps margin.
+ECO_HOLD_AIM_PS := 10
+
 top-eco-again:
-	if grep -q "^eco: after, .* hold at FF -" $(TOP_LOGS)/5_2_eco.log; then \
+	if awk '/^eco: after,/ { for (i = 1; i < NF; i++) if ($$i == "FF") hold = $$(i + 1) } \
+		END { exit !(hold != "" && hold + 0 < $(ECO_HOLD_AIM_PS)) }' $(TOP_LOGS)/5_2_eco.log; then \
 		mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_eco1.odb && \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_2 ECO_HOLD_MARGIN=22 \
 			ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco1.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb && \
