@@ -270,3 +270,32 @@ dict for {point entry} $points {
     [llength [lindex $entry 1]] $first $last]
 }
 puts "balance: $added buffers added, $advanced pins moved up a level"
+
+# EMPTY BUFFERS
+# A pin moved up a level leaves its old buffer without load where it was the only one
+# (three in runs/024, among them a leaf buffer of the spine). Such a buffer toggles for
+# nothing and its net has no wire to extract, so it is removed, and so is its driver where
+# that empties it in turn.
+set removed 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set empty {}
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] > 0} continue
+    set loads 0
+    foreach term [$net getITerms] {
+      if {[$term isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} { lappend empty $inst }
+  }
+  if {![llength $empty]} break
+  foreach inst $empty {
+    set net [[$inst findITerm Y] getNet]
+    puts "balance: [$inst getName] drives nothing and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+  }
+}
+puts "balance: $removed clock buffers without load removed"
