@@ -42,7 +42,8 @@ SCAN_ENABLE = re.compile(r"^scan_enable_(band|leaf)_buffer_")
 # repair_design (wire, max_length, max_cap, load_slew, fanout), buffer_ports' spare name
 # (buffer), rebuffering and load splitting in repair_timing (rebuffer, split, gain),
 # placement buffering (place) and gate cloning (clone). Tie cells are known by their master.
-REPAIR = re.compile(r"^(wire|max_length|max_cap|load_slew|fanout|buffer|rebuffer|split|gain|place|repeater)\d+$")
+# The first load split of a session is named split alone (runs/024).
+REPAIR = re.compile(r"^(wire|max_length|max_cap|load_slew|fanout|buffer|rebuffer|split|gain|place|repeater)\d+$|^split$")
 CLONE = re.compile(r"^clone\d+$")
 TIE = re.compile(r"^TIE(HI|LO)")
 SPARE = re.compile(r"^spare_")
