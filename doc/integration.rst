@@ -8,13 +8,11 @@ on the north edge. The function is described in ``spec.rst`` and the ports and r
 in ``interface.rst``. Every figure here names its run record in ``runs/`` and the commit
 of the layout it was measured on. Where a figure does not exist yet, we say so.
 
-Release 1.1 is commit a9ff2b9. Both levels pass sign-off and its release bars on the layout
-that ``make signoff`` builds from a clean checkout of it (runs/014), which is the layout of
-runs/012 (tile) and runs/013 (top). Release 1.1 draws less power while streaming and keeps
-1.0's outline, pins, SRAM and tile placement, port budgets and latency. What an SoC sees
-change is the clock insertion and the boundary timing of the Liberty views, given under
-`Changes at the boundary since 1.0`_. Release 1.0 is commit 1c96e4d (runs/010, the layout
-of runs/009). Figures below are of 1.1 unless 1.0 is named.
+Release 1.3 is in preparation, and its figures below come from the development build of
+runs/023 (tile) and runs/024 (top), commit b073999. That top does not pass sign-off yet
+(see `Open items`_), so every 1.3 figure here will be measured again on the rebuilt top.
+Release 1.2 is commit cba48e1 (runs/022), 1.1 is commit a9ff2b9 (runs/014) and 1.0 is
+commit 1c96e4d (runs/010). Figures of earlier releases are named as such.
 
 Release 1.2
 -----------
@@ -38,6 +36,91 @@ Field               1.0 and 1.1                       1.2
 ==================  ================================  ===========================
 
 A 1.1 driver that writes ``CTRL`` with bit 1 clear keeps rotation on in 1.2.
+
+Release 1.3
+-----------
+
+Release 1.3 carries the 1.2 function in ``rtl/`` and lays both levels out again with
+spare-cell islands, so that the next fix can be made in the metal layers alone. Its
+function, register map (``INFO.REVISION`` still reads 1), ports, pins, outlines, macro
+placement, port budgets and latency are those of 1.2. The layouts are new, so every
+timing, insertion and power figure below is measured on them.
+
+Spare islands
+-------------
+
+Every island holds a register pair of one clock domain (two ``SDFHx1_ASAP7_75t_L``, each
+with an ``AND2x2`` reset gate on D, and one ``ICGx1_ASAP7_75t_L``), nine free logic gates
+(``NAND2x1``, ``NOR2x1``, ``AND2x2``, two each, ``OAI21x1``, ``AO22x1``, ``XOR2x1``), two
+``INVx2``, a ``BUFx4f``, two hold delay cells (``HB2xp67``, ``HB4xp67``) and a ``TIEHIx1``
+and ``TIELOx1``, all LVT (``spec.rst``, "Spare cells"). Every cell is named
+``spare_<island>_<kind>_<index>`` (``spare_<island>_<domain>_<kind>_<index>`` for the pair)
+and is fixed in place. The NAND2 and free AND2 inputs are on the island's tie-high net
+and all other free inputs on its tie-low net; outputs are open.
+
+In the tile, six islands lie on a grid of 3 by 2 (``make spare-report`` on the final
+database of runs/023; centres in um from the tile's lower left corner). The farthest of
+the 2,076 registers and clock gates is 26.5 um from an island. The spare flops' places
+count from the tile's ``scan_in`` pin, and each tile chain is 259 flops long (chain 7: 260).
+
+===========  ============  ========  ===========================
+Island       Centre        Domain    Flops 0 and 1: chain, place
+===========  ============  ========  ===========================
+westsouth    13.82, 12.02  clk_core  1: 221, 0: 174
+westnorth    15.82, 32.13  clk_core  1: 89, 1: 86
+centresouth  46.09, 13.37  clk_core  3: 194, 3: 190
+centrenorth  46.12, 31.59  clk_core  3: 50, 3: 49
+eastsouth    75.49, 11.07  clk_core  6: 195, 6: 191
+eastnorth    75.65, 32.27  clk_core  6: 68, 6: 67
+===========  ============  ========  ===========================
+
+At the top, eighteen islands lie in the west strip between the SRAMs and the tiles
+(centres in um from the die's lower left corner, from the placed database of runs/024,
+where the spares are fixed). The register port island holds a ``clk_core`` pair (reset
+by ``rst_csr_n`` synchronized into ``clk_core``, as the core half of the bridge is) and a
+``clk_csr`` pair. The farthest ``clk_core`` register is 28.6 um from a ``clk_core`` island,
+and the farthest ``clk_csr`` register 15.6 um from the port island. Places on chains 0
+to 7 count the top registers after the eight tile segments, and on chain 8 from
+``scan_in[8]``.
+
+=========  =============  =================  =====================================
+Island     Centre         Domains            Flops 0 and 1: chain, place
+=========  =============  =================  =====================================
+port       22.27, 443.34  clk_core, clk_csr  core 0: 100, 1: 100; csr 8: 82, 8: 81
+pointer    30.62, 242.87  clk_core           5: 41, 6: 41
+lane0feed  25.97, 430.92  clk_core           6: 101, 0: 90
+lane0dwa   22.87, 400.81  clk_core           5: 101, 7: 100
+lane1feed  26.38, 378.00  clk_core           1: 110, 5: 111
+lane1dwa   27.38, 348.03  clk_core           4: 110, 5: 110
+lane2feed  27.49, 315.23  clk_core           1: 53, 6: 52
+lane2dwa   27.81, 310.90  clk_core           0: 53, 5: 52
+lane3feed  23.95, 262.71  clk_core           1: 42, 3: 42
+lane3dwa   27.35, 256.09  clk_core           0: 148, 3: 148
+lane4feed  22.98, 206.82  clk_core           1: 159, 7: 158
+lane4dwa   27.81, 168.34  clk_core           6: 16, 7: 16
+lane5feed  23.03, 152.42  clk_core           7: 170, 1: 16
+lane5dwa   27.62, 120.02  clk_core           0: 171, 1: 171
+lane6feed  27.46, 98.82   clk_core           5: 6, 1: 184
+lane6dwa   24.03, 77.09   clk_core           2: 184, 5: 185
+lane7feed  26.49, 42.25   clk_core           6: 1, 7: 1
+lane7dwa   25.95, 15.12   clk_core           0: 1, 1: 1
+=========  =============  =================  =====================================
+
+A metal-only change uses the spares as follows:
+
+- Logic. Take a free gate's inputs off the tie net and its output onto the new load.
+- A register. Connect the free (tied-low) input of the flop's reset gate to the new D
+  function, so D stays the AND of it and the domain's reset, and take the flop's QN (the
+  kit's scan flops have no Q, so the stored value is inverted there). OR the register's
+  load condition into the clock gate's enable, which is the domain's in-reset signal
+  today, with a free NOR2 and inverter of the island. The flop stays on its scan chain,
+  so the chain lengths do not change.
+- Hold repair. Wire a delay cell or the buffer into the path, and route the changed nets
+  with the splice route of ``flow/eco/`` (``flow/eco/README.md``), which keeps every
+  other wire. A threshold swap changes the base layers, so it is not an option.
+
+An island serves a change that needs few cells near one place. The 112 force gates of
+the 1.2 change, spread over all start registers, would need more than the islands hold.
 
 Block at its boundary
 ---------------------
@@ -296,9 +379,28 @@ to 11 follow ``u_feeder_3.sample_run`` on chain 4, which becomes 2,268 flops lon
 no longer inverts. The other chains are as in 1.1, 18,114 flops in all, and ``make
 scan-shift-top`` passes on the ECO's final netlist.
 
+1.3 puts every spare flop on the chain of its neighbours, so the chains are new
+(runs/024, ``make scan-shift-top`` on the final netlists; the tile segments are 259 flops,
+chain 7's 260, with their spares, runs/023):
+
+=====  ========  ======  =======
+Chain  Clock     Length  Inverts
+=====  ========  ======  =======
+0      clk_core  2,270   no
+1      clk_core  2,270   no
+2      clk_core  2,270   no
+3      clk_core  2,270   no
+4      clk_core  2,270   no
+5      clk_core  2,270   no
+6      clk_core  2,269   yes
+7      clk_core  2,277   yes
+8      clk_csr   82      no
+Total            18,248
+=====  ========  ======  =======
+
 Shift timing on the flat netlists is +625.1 ps of setup at SS and +8.1 ps of hold at FF
-in 1.1 (runs/014, a9ff2b9; +624.7 and +0.5 ps in 1.0). No test patterns or fault coverage
-figures exist yet.
+in 1.1 (runs/014, a9ff2b9; +624.7 and +0.5 ps in 1.0), and +629.0 and +2.1 ps in the 1.3
+development build (runs/024). No test patterns or fault coverage figures exist yet.
 
 Power and supply
 ----------------
@@ -357,11 +459,10 @@ Hand-off views
 --------------
 
 ``make views`` writes the views of both levels to ``build/views/``. The block's own views
-are in ``build/views/tieke_dcg/``, taken from the final database of the top (runs/014,
-a9ff2b9; the Liberty views of the release build equal those of runs/013 byte for byte).
-The views of 1.2 come from the ECO database: ``make eco-views`` writes the same files,
-made the same way, to ``build/eco/views/tieke_dcg/`` (runs/018; the clean rebuild of
-runs/019 gave the same Liberty views byte for byte). The tile's views are 1.1's.
+are in ``build/views/tieke_dcg/``, taken from the final database of the top. In 1.3 both
+levels' views come from their new databases (runs/023 and runs/024 in the development
+build). The views of 1.2 came from its ECO database, and a ``make signoff`` of cba48e1
+writes them to ``build/eco/views/tieke_dcg/`` (runs/022).
 
 ==============  =======================  ======================================================
 View            File                     Made from
@@ -493,19 +594,35 @@ Hold requirement   ``iq_q``        -0.7 / +0.1 / +3.7     -0.4 / +0.0 / +2.3
 =================  ==============  =====================  =====================
 
 Insertion at the ``cell_code`` registers is 401.2 to 425.1 ps at SS and 220.8 to 241.1 ps
-at FF (1.1: 401.2 to 428.8 and 220.8 to 243.6), from ``make eco-port-insertion``
-(``build/eco/flat_timing/port_insertion.csv``).
+at FF in 1.2 (1.1: 401.2 to 428.8 and 220.8 to 243.6), from the port insertion report
+on the ECO layout (runs/022).
+
+Changes at the boundary since 1.2
+---------------------------------
+
+1.3 keeps every pin, the outline, the macro placement and the port budgets of 1.2
+(``make pin-check`` passes on runs/024). The layouts are new, so the clock arrives
+differently. On the layout of runs/024 the ``cell_code`` registers are clocked 376.7 to
+403.4 ps after the pin at SS and 211.8 to 229.8 ps at FF (1.2: 401.2 to 425.1 and 220.8 to
+241.1 ps), and ``make view-compare-1.2`` finds the Liberty ``cell_code`` clock to output
+19.4 ps earlier at SS and 10.8 ps at FF on average (``runs/024_views_ss.rst``,
+``runs/024_views_ff.rst``). That SS view's earliest clock tree path is 164.4 ps against
+330.0 ps in 1.2; we take it to come from a clock buffer of that layout that drives
+nothing, which the rebuilt top no longer has. The SoC should take its figures from the
+released 1.3 views, not from these.
 
 Open items
 ----------
 
+Release 1.3 is not released. In runs/024 the top fails sign-off's ``electrical`` check on
+one net that the ECO stage's hold repair made (370 ps of slew against 320 ps) and its
+``record``, which still holds 1.2's figures, and flat timing fails on three clock buffers
+that drive nothing. The ECO stage and the balance step are fixed, and the top is to be
+rebuilt with them. Setup (+9.4 ps) and hold (+2.1 ps) are under the base's aim of 10 ps.
+``signoff/pending`` lists the open items. Dynamic drop and test patterns with their fault
+coverage do not exist yet.
+
 Release 1.2 (cba48e1): ``make signoff`` from a clean checkout with an empty build folder
 gave SIGNOFF PASS at the tile, the top and ``tieke_dcg_eco1`` with every own check
-passing, and ``signoff run --release`` passed at the three levels (runs/022). The ECO's
-whole-die DRC check takes about 21.5 GB, and the machine's used memory peaked at 25.5 GB
-in that run, so a build machine needs about 26 GB.
-
-``signoff/pending`` is empty. ``make signoff`` from a clean checkout of a9ff2b9 gave
-SIGNOFF PASS at both levels with every own check passing, and ``signoff run --release``
-passed at both levels (runs/014), as it did for 1.0 at 1c96e4d (runs/010). Dynamic drop
-and test patterns with their fault coverage do not exist yet.
+passing, and ``signoff run --release`` passed at the three levels (runs/022). Release 1.1
+(a9ff2b9, runs/014) and 1.0 (1c96e4d, runs/010) passed the same way.

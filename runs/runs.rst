@@ -318,3 +318,13 @@ the classes that stock blocks also show.
      - 0
      - 2,081.3 of cells
      - 023_tile_spares.rst
+   * - 1.3 top with eighteen spare islands on the tile of run 023, ECO stage at 16 ps hold and 14 ps setup
+     - top
+     - GDS; SIGNOFF FAIL (electrical: one ECO hold cell's net at 370 ps of slew; record against 1.2's row); flat timing failing on three empty clock buffers; every other own check passing
+     - +9.4
+     - 0
+     - +2.1
+     - 0
+     - 0
+     - 1,801.8 of cells
+     - 024_top_spares.rst

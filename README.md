@@ -10,53 +10,65 @@ averaging. The top (`tieke_dcg`) holds the input feeders, eight copies of the ta
 in `fakeram_256x64` macros, the DWA pointer logic and a request/acknowledge register
 port on its own 250 MHz clock.
 
-![Top of 1.2 with the ECO cells in red (runs/018)](runs/018_eco_top.png)
+![Top of 1.3 with its spare islands outlined in red (runs/024)](runs/024_top_spares.png)
 
-**Release 1.2 is commit cba48e1.** It adds a DWA bypass (`CTRL.DWA_OFF`), so that the SoC
-can measure the DAC cells' static mismatch, and the register map's revision
-(`INFO.REVISION` = 1). It is made as an ECO on the routed 1.1 top: the 1.1 RTL, SDCs,
-bench and flow are unchanged, the RTL, model and bench changes are the patches in
-`eco/`, and `flow/eco/` builds the change gate by gate on the final 1.1 database without
-moving a 1.1 cell. `make signoff` from a clean checkout of cba48e1, with an empty build
-folder and the committed settings (runs/022_release.rst, 2 h 55 min, exit status 0),
-rebuilt the tile and the 1.1 top byte for byte, signed both off, made the ECO with the
-netlist, DEF and views of the development build (runs/018), signed off
-`tieke_dcg_eco1`, and every check of the project's own passed on the 1.1 and 1.2 layouts.
-`signoff run --release` then passed at the tile, the top and `tieke_dcg_eco1` on that
-build, with `signoff/pending` empty. Figures of 1.2 below come from runs/022 and equal
-those of runs/018 and runs/021. The commit after cba48e1 adds only that run's record and
-these documents, so a checkout of either builds the same 1.2.
+**Release 1.3 is in preparation.** It carries the 1.2 function in `rtl/` and lays both
+levels out again with islands of spare cells, so that the next fix can be made in the
+metal layers alone. Function, ports, pins, outlines, macro placement, port budgets and
+latency are those of 1.2. The figures of 1.3 below come from the development build of
+commit b073999 (runs/023 for the tile, runs/024 for the top).
 
-**Release 1.1 is commit a9ff2b9.** `make signoff` from a clean checkout of that commit,
-with an empty build folder and the committed settings (runs/014_release.rst, 1 h 53 min),
-gave SIGNOFF PASS at the tile (`dcg_tile`, 28 checks) and at the top (`tieke_dcg`, 30
-checks), and every check of the project's own passed. `signoff run --release` then passed
-at both levels on that build, with `signoff/pending` empty. 1.1 draws 130.98 mW while
-streaming, against 147.03 mW for 1.0 counted the same way. To rebuild 1.1, check out
-a9ff2b9 and run `make signoff`; a checkout of this commit rebuilds the same 1.1 layouts
-(held to the release's digests by `make eco-base-check`) before it makes the ECO.
+1.3 is not released yet. The tile passes sign-off. The top passes every sign-off check
+but two: one net over the slew limit after the ECO stage, and the record, which still
+holds 1.2's figures. Flat timing fails on three clock buffers that drive nothing, and
+setup (+9.4 ps) and hold (+2.1 ps) are under the base's aim of 10 ps. The fixes for the
+slew and the empty buffers are committed, the top is to be rebuilt with them and its
+record renewed, and `signoff/pending` lists each item with its figure.
 
-**Release 1.0 is commit 1c96e4d** (runs/010, the layout of runs/009). To rebuild it, check
-out 1c96e4d and run `make signoff`. Its own limits counted each SRAM twice (3 mW on top
-of the 3.0 mW that its Liberty gives), so its lock check fails against today's lock, and
-nothing else changes. Commit dbb03af holds 1.0's design and flow files with today's lock:
-a clean `make signoff` of it rebuilt 1.0's layout byte for byte and passed every check but
-`record`, whose row held 1.0's 161.6 mW (runs/011).
+**Release 1.2 is commit cba48e1.** It added the DWA bypass (`CTRL.DWA_OFF`) and the
+register map's revision (`INFO.REVISION` = 1) as an ECO on the routed 1.1 top, signed off
+as its own level `tieke_dcg_eco1` (runs/018 to runs/022). To rebuild it, check out
+cba48e1 and run `make signoff`, which builds the 1.1 levels, makes the ECO on the 1.1 top
+and signs off all three levels (2 h 55 min in runs/022). Its hand-off views are in that
+build's `build/eco/views/`.
 
-## What changes in 1.2
+**Release 1.1 is commit a9ff2b9** (runs/014, 1 h 53 min) and **Release 1.0 is commit
+1c96e4d** (runs/010, the layout of runs/009). Each rebuilds with `make signoff` from a
+clean checkout of its commit. 1.0's own limits counted each SRAM twice, so its lock check
+fails against today's lock and nothing else changes; commit dbb03af holds 1.0's design
+and flow files with today's lock (runs/011).
 
-- Function: `CTRL` bit 1 `DWA_OFF` (reset 0) starts every lane at cell 0 in both slots,
-  so each unary code is the plain thermometer code, while the running pointers advance as
+## What changes in 1.3
+
+- Spare cells. Islands of 21 cells (a register pair with reset gates and a clock gate,
+  nine logic gates, two inverters, a buffer, two hold delay cells, two ties), six in
+  the tile on a grid of 3 by 2 and eighteen at the top in the west strip, placed by
+  query from the registers that they serve (`doc/spec.rst`, "Spare cells"). Every
+  register lies within 30 um of an island of its own clock domain. The spare registers
+  reset to 0 and their gates are closed after reset, so they draw no clock power.
+  `make spare-report` checks them on both routed databases, and `doc/integration.rst`
+  lists the islands and how a metal-only change uses them.
+- RTL: the 1.2 patches are part of `rtl/`, `model/` and the top testbench; the ECO level
+  and its patch scripts are retired, and the splice route and timing stages stay in
+  `flow/eco/` for the metal-only change.
+- Flow: the top's ECO stage repairs hold to 16 ps and setup to 14 ps, for the base's aim
+  of 10 ps at the top and in flat timing. The tile's flow is 1.1's apart from the spares.
+- Checks: the four-state simulation runs on the final netlists with every spare register
+  and gate watched (`make fourstate-netlist`), and `make signoff` also runs the pin
+  check, the power breakdown, the spare report and the boundary comparison with 1.2.
+- Seen by the SoC: the same pins, outline and port budgets (`make pin-check`); on the
+  layout of runs/024 the `cell_code` registers are clocked about 23 ps earlier at SS and
+  10 ps at FF than in 1.2, and the Liberty `cell_code` clock to output is 19.4 ps (SS) and
+  10.8 ps (FF) earlier on average (`runs/024_views_ss.rst`, `runs/024_views_ff.rst`).
+  These figures move with the rebuild.
+
+## What changed in 1.2
+
+- `CTRL` bit 1 `DWA_OFF` (reset 0) starts every lane at cell 0 in both slots, so each
+  unary code is the plain thermometer code, while the running pointers advance as
   before. It takes effect from the same sample group as `MUTE`. `INFO` bits 7:5 read 1.
-  Latency, throughput, ports, pins and port budgets are unchanged (`doc/interface.rst`,
-  `doc/spec.rst`, "DWA bypass").
-- Layout: 161 cells added to the 1.1 top (13 registers, 112 force gates at the start
-  registers' D pins, the flag pipeline's gates, the fan-out buffers and the `CTRL` logic),
-  none moved, removed or resized; 361 of 17,236 nets routed again, in a scratch session
-  with every other net held as fixed wiring and spliced back (`flow/eco/README.md`).
-- Seen by the SoC: `INFO.REVISION`, two scan chains longer (chain 4 by 12, chain 6 by 1,
-  which no longer inverts), and boundary timing within 6.2 ps of 1.1's
-  (`doc/integration.rst`, "Changes at the boundary since 1.1").
+- Made as an ECO on the routed 1.1 top: 161 cells added, none moved, 361 of 17,236 nets
+  routed again with every other net held as fixed wiring (runs/018).
 
 ## What changed from 1.0 to 1.1
 
@@ -86,161 +98,123 @@ a clean `make signoff` of it rebuilt 1.0's layout byte for byte and passed every
 
 ## Targets and measured figures
 
-The 1.2 column is the ECO level `tieke_dcg_eco1` in the release build of runs/022, whose
-figures equal those of the development build (runs/018) and of runs/021; the tile is
-1.1's and its rows repeat 1.1's figures. The 1.1 column is the release run of a9ff2b9
-(runs/014).
+The 1.3 column is the development build of runs/023 (tile) and runs/024 (top). The 1.2
+column is the release build of cba48e1 (runs/022); its tile is 1.1's and its top the ECO
+level `tieke_dcg_eco1`.
 
-| Target | Limit | 1.2 (cba48e1, runs/022) | 1.1 (a9ff2b9) |
+| Target | Limit | 1.3 (development build) | 1.2 (cba48e1, runs/022) |
 | --- | --- | --- | --- |
-| Power, tile, own workload | at most 12.0 mW | 11.835 mW (tile unchanged) | 11.835 mW |
-| Power, whole block, streaming window | at most 132.3 mW | 131.05 mW | 130.98 mW |
-| Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +71.3 ps (tile unchanged) | +71.3 ps |
-| Hold, tile, at FF (sign-off) | slack >= 0 | +8.9 ps (tile unchanged) | +8.9 ps |
-| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0 | +2.2 ps | +8.8 ps |
-| Hold, top, at FF (sign-off, tile views) | slack >= 0 | +10.8 ps (func and shift) | +11.5 ps (func), +14.9 ps (shift) |
-| Flat timing, both levels, setup at SS | slack >= 0 | +2.2 ps (func), +624.6 ps (shift) | +8.8 ps, +625.1 ps |
-| Flat timing, both levels, hold at FF | slack >= 0 | +7.4 ps (func and shift) | +8.1 ps |
-| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 436.9 ps at SS, 257.6 ps at FF | 440.6 ps, 259.9 ps |
-| Clock skew over every flop and SRAM (flat) | at most 100 ps | 61.4 ps at SS, 44.5 ps at FF | 65.1 ps, 46.8 ps |
-| Insertion at every output-port register | report at SS and FF | `cell_code` 401.2 to 425.1 ps (SS), 220.8 to 241.1 ps (FF) | 401.2 to 428.8 ps, 220.8 to 243.6 ps |
-| Clock-pin slew | at most 60 ps | sign-off at TT: top 23.3 ps; flat: 54.2 ps at SS, 36.6 ps at FF (tile registers) | the same |
-| Signal slew at SS, top (sign-off) | at most 320 ps | passes; scan enable tree passes `make eco-scan-enable` | passes |
+| Power, tile, own workload | at most 12.0 mW | 11.843 mW | 11.835 mW |
+| Power, whole block, streaming window | at most 132.3 mW | 131.28 mW | 131.05 mW |
+| Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +70.0 ps | +71.3 ps |
+| Hold, tile, at FF (sign-off) | slack >= 0 | +8.7 ps | +8.9 ps |
+| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0, aim +10 ps | +9.4 ps (func), +629.0 ps (shift) | +2.2 ps |
+| Hold, top, at FF (sign-off, tile views) | slack >= 0, aim +10 ps | +2.1 ps (func and shift) | +10.8 ps |
+| Flat timing, both levels, setup at SS | slack >= 0, aim +10 ps | +9.4 ps (func), +629.0 ps (shift) | +2.2 ps (func), +624.6 ps (shift) |
+| Flat timing, both levels, hold at FF | slack >= 0, aim +10 ps | +2.1 ps (func and shift); the check fails on three unannotated clock buffers | +7.4 ps (func and shift) |
+| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 429.1 ps at SS, 257.6 ps at FF | 436.9 ps at SS, 257.6 ps at FF |
+| Clock skew over every flop and SRAM (flat) | at most 100 ps | 77.9 ps at SS, 59.5 ps at FF | 61.4 ps at SS, 44.5 ps at FF |
+| Insertion at every output-port register | report at SS and FF | `cell_code` 376.7 to 403.4 ps (SS), 211.8 to 229.8 ps (FF) | `cell_code` 401.2 to 425.1 ps (SS), 220.8 to 241.1 ps (FF) |
+| Clock-pin slew | at most 60 ps | sign-off at TT: top 22.3 ps, tile 42.1 ps; flat: 54.1 ps at SS, 37.3 ps at FF | sign-off at TT: top 23.3 ps; flat: 54.2 ps at SS, 36.6 ps at FF |
 | Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | 15 |
 | Throughput | 8 samples per cycle | 8 | 8 |
-| Cells, top | sign-off bound 12,500 synthesized cells | 8,413 synthesized (patched RTL); placed without fill 13,961 | 8,442; 13,800 |
-| ECO: cells moved, added, removed, resized | moved 0; added at most 187 (the logic difference) | 0; 161; 0; 0 | |
-| ECO: nets rerouted | at most 380 (the patch's nets and what the router must move) | 361 of 17,236 | |
-| ECO: pins, outline, placement, clock tree of 1.1 kept | sign-off `frozen` | 0 changes (13 new clock sinks excepted) | |
+| Cells, top | sign-off bound 12,500 synthesized cells | 8,429 synthesized; 14,274 placed without fill | 8,413 (patched RTL); 13,961 |
+| Spare cells | every register within 30 um of an island of its domain | tile 126 cells, 26.5 um; top 383 cells, 28.6 um (`clk_core`), 15.6 um (`clk_csr`) | none |
 | Die area | top at most 59,500 um2 | 59,460.3 um2 (130.464 x 455.760 um) | the same |
-| Outlines and every pin's position, layer and order | as in 1.0 | identical (`make eco-pin-check`) | identical |
-| Routing layers | top M7, power M8 and M9 | M2 to M7; sign-off's `drc` passes | the same |
-| SLVT share | at most 25% | 0% (0 of 129,913 cells without fill) | 0% |
-| Static IR drop | top 2.0% | 1.03% VDD, 1.15% VSS | 1.03%, 1.15% |
-| Scan shift, every chain | every flop on one chain | 9 chains, 18,114 flops (chain 4: 2,268, chain 6: 2,256) | 18,101 flops |
-| Four-state simulation | no control output unknown after reset | pass on the patched RTL | pass |
-| Mutants, top bench | 85% of all, 70% in control | 26 of 30, 18 of 20 (patched bench and RTL) | 27 of 30, 18 of 20 |
-| Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 476 lines, 97.7% of 172 branches | 100% of 470, 97.6% of 168 |
+| Outlines and every pin's position, layer and order | as in 1.0 | identical (`make pin-check`) | identical |
+| Routing layers | top M7, power M8 and M9 | M2 to M7; sign-off's `drc` passes; sign-off's `electrical` fails on one net at 370 ps of slew against 320 ps | the same |
+| SLVT share | at most 25% | 0% (0 of 131,226 cells without fill) | 0% |
+| Static IR drop | tile 1.0%, top 2.0% | tile 0.41%; top 1.03% VDD, 1.15% VSS | 0.41%; 1.03% VDD, 1.15% VSS |
+| Scan shift, every chain | every flop on one chain | 9 chains, 18,248 flops, spares included | 9 chains, 18,114 flops |
+| Four-state simulation | no control output unknown after reset | RTL: pass; final netlists with every spare watched: pass | pass on the patched RTL |
+| Mutants, top bench | 85% of all, 70% in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
+| Mutants, tile bench | 85% of all, 70% in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
+| Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 476 lines, 97.7% of 172 branches | 100% of 476 lines, 97.7% of 172 branches |
 
 ## Closed and open
 
 Closed:
 
-- Release 1.2 (runs/022): `make signoff` in one piece from a clean checkout of cba48e1
-  with an empty build folder, exit status 0 in 2 h 55 min: the 1.1 levels rebuilt with
-  the final netlists and DEFs of the 1.1 release, SIGNOFF PASS at the tile, the top and
-  `tieke_dcg_eco1`, all nine own checks of 1.1 and all ten ECO checks passing, the ECO's
-  netlist, DEF and views equal to the development build's; then `signoff run --release`
-  passing at the three levels on that build
-- 1.2 in the build of runs/021, from two commits (the 1.1 levels from `make signoff` of
-  1762c2e, the ECO from the ECO part of ddafd1d): the same results
-- 1.2 in the development build (runs/018): the DWA bypass specified (`doc/spec.rst`,
-  `doc/interface.rst`), reviewed (rows ECO-1 to ECO-10 of `doc/design_review.rst`),
-  patched (`eco/`: RTL, model and bench, the bench written from the specification), and
-  built on the final 1.1 top by `flow/eco/` with no 1.1 cell moved; `tieke_dcg_eco1`
-  passes sign-off, with its bench meeting the coverage and mutant bars on the patched RTL
-  and `equiv` proving the ECO netlist against the patched RTL's synthesis; every own
-  check passes on the ECO layout (`make eco-checks`, with `make eco-base-check`, whose
-  selftest fails on an altered and on a missing file); a clean clone rebuilt the ECO on
-  the 1.1 release build in 21 minutes with the same netlist, DEF and views and passed
-  sign-off with the record compared (runs/019)
-- specification (`doc/spec.rst`, with the clock tree's structure and budget and the top
-  grid), ports and registers (`doc/interface.rst`), integration notes
-  (`doc/integration.rst`, with the changes at the boundary since 1.0) and the review table
-  (`doc/design_review.rst`, with the clock tree review CT-1 to CT-11 and the clock leaf
-  review CL-1 to CL-8)
-- the whole RTL at full size, frozen; a reference model, a self-checking top-level
-  testbench (twelve runs) and a self-checking tile testbench (nine runs), each of which
-  meets the coverage and mutant bars on its own
-- Release 1.1 (runs/014): `make signoff` in one piece from a clean checkout of a9ff2b9,
-  SIGNOFF PASS at both levels with every own check passing, then `signoff run --release`
-  passing at both levels, on the layouts of runs/012 and runs/013; the block at 130.98 mW
-  and the tile at 11.835 mW, inside the 132.3 and 12.0 mW targets
-- Release 1.0 (runs/010): the same on a clean checkout of 1c96e4d, on the layout of
-  runs/009
+- 1.3 in the development build: the 1.2 function in `rtl/`, `model/` and the top bench
+  as locked; the ECO level retired; spare islands at both levels (`doc/spec.rst`, "Spare
+  cells", review rows SP-1 to SP-5 in `doc/design_review.rst`); the tile signed off with
+  its spares (runs/023) and the top laid
+  out with its spares, its own checks passing but flat timing (runs/024)
+- the spare report (`make spare-report`), whose selftest fails on a spare with a changed
+  master, a loaded output, an input on a signal net and a missing island, and runs in CI;
+  the spare flops' chain places (`make spare-chains`); the four-state simulation of the
+  final netlists with every spare register and gate watched (`make fourstate-netlist`),
+  whose selftest fails on a spare gate's enable tied high and on a spare flop with an
+  undriven D
+- Release 1.2 (runs/022), Release 1.1 (runs/014) and Release 1.0 (runs/010): `make
+  signoff` in one piece from a clean checkout of each release commit, SIGNOFF PASS at
+  every level with every own check passing, and `signoff run --release` passing
+- specification (`doc/spec.rst`), ports and registers (`doc/interface.rst`), integration
+  notes (`doc/integration.rst`, with the spare islands and how a metal-only change uses
+  them) and the review table (`doc/design_review.rst`)
+- the whole RTL at full size; a reference model, a self-checking top-level testbench
+  (twelve runs) and a self-checking tile testbench (nine runs), each of which meets the
+  coverage and mutant bars on its own
 - the project's own checks, each seen to fail on a bad input: flat timing across both
-  levels with the output-port register report and its summary by lane (`make
-  flat-timing`, `make port-insertion`, `make port-summary`, their selftests), the SLVT
-  share (`make slvt-share`), the scan enable tree timed in shift (`make
-  top-scan-enable`, failing on the layout of runs/006), the scan shift simulation (`make
-  scan-shift-tile`, `make scan-shift-top`, `make scan-shift-selftest`) and the four-state
-  simulation (`make fourstate`). All pass in the release run of 1.1.
-- for 1.1: the power breakdown by part, class, unit and clock gate (`make
-  power-breakdown`, runs/011), the register activity while streaming (`make
-  register-activity`), hold pads by path (`make hold-classes`), the pin and outline check
-  against 1.0 (`make pin-check`), the clock-pin slew at SS and FF in flat timing, and the
-  boundary timing of the Liberty views against 1.0 (`make view-compare`); each check is
-  seen to fail on a bad input in its selftest
-- each level is built at a thread count fixed in the committed files (tile 8, top 6);
-  the clean clones of both releases rebuilt the layouts of the development builds exactly
+  levels with the output-port register report, clock-pin slew at SS and FF, the SLVT
+  share, the scan enable tree, the scan shift simulation, the four-state simulations,
+  the pin check against 1.0, the power breakdown, the boundary comparison of Liberty views
+  and the spare report
+- each level is built at a thread count fixed in the committed files (tile 8, top 6)
 
 Open:
 
-- Nothing is open against the specification's limits: `signoff/pending` is empty.
-  Dynamic drop, and test patterns with their fault coverage, are not made.
+- Release 1.3: the top passes sign-off but for `electrical` (one net of the ECO stage
+  over the slew limit) and `record`, and flat timing fails on three empty clock buffers
+  (runs/024, `signoff/pending`). The ECO stage and the balance step are fixed, and the
+  top is to be rebuilt from its clock tree stage; then `make signoff` from a clean
+  checkout and the release bars at both levels.
+- The base's aim of 10 ps of setup and hold at the top and in flat timing is missed in
+  runs/024: setup +9.4 ps (DWA prefix sums), hold +2.1 ps (a scan input), both moved by
+  the ECO's reroute of the whole die. The second ECO round now runs under 10 ps of hold.
+- Dynamic drop, and test patterns with their fault coverage, are not made.
 
 Known weaknesses:
 
-- The ECO's whole-die DRC check takes about 21.5 GB. Beside the top's sign-off and checks
-  it was killed for want of memory (runs/021), so `make signoff` now runs the ECO on its
-  own (25 minutes in runs/022); the machine's used memory then peaked at 22.4 GB, and at
-  25.5 GB during the ECO level's sign-off beside its checks.
-- The block holds no spare cells, so any later fix needs new cells in the base layers,
-  as the 1.2 ECO did.
-- The ECO cost 6.6 ps of setup at SS: the worst path (`u_csr_regs.table_addr[8]` to
-  `u_table_engine.fetched_word[0]`) went from +18.2 to +2.2 ps, though none of its nets
-  was routed again, and we take the cause to be coupling from rerouted wires beside it.
-  The margin left is 2.2 ps in sign-off and in flat timing.
-- The scratch router keeps corner spacing and end-of-line rules only between the nets it
-  routes, not against the held wiring, so the ECO's route runs the router's checker over
-  the whole die after each session and routes the nets it names again (three sessions
-  in runs/018). The repair stage after the splice has only same-footprint threshold
-  swaps: a hold miss on a path with no LVT cell needs a new buffer and another splice
-  session, which the script does not make, so such a miss stops the ECO (runs/020).
-- At the ECO level the bench catches 26 of the 30 mutants drawn over all modules, exactly
-  the bar. None of the 50 drawn mutants lies in the 1.2 logic; the six survivors are 1.1
-  logic of the kinds listed below. Draws at --seed 1 and 2 pass too (28 and 27 of 30,
-  16 and 18 of 20).
-- The interface now states three limits of the 1.1 register port that the 1.2 review
-  found (ECO-4, ECO-6, ECO-7): a request near the end of core reset may be performed,
-  `csr_req` must be low during `rst_csr_n`, and the first access after `rst_csr_n` needs
-  `clk_csr` no faster than 300 ps. The RTL is as in 1.1, and the bench does not reach
-  these cases.
-- 1.1's clock lands earlier than 1.0's (`cell_code` registers 36.4 ps at SS, 45.8 ps at FF
-  on average), and the Liberty boundary timing moved with it. The port budgets are held,
-  but an SoC balanced or timed on 1.0's figures must take 1.1's (`doc/integration.rst`).
+- The spares serve small changes only. An island holds 21 cells, so a change that needs
+  more cells near one place (the 112 force gates of 1.2 would) or a threshold swap cannot
+  be made in the metal layers alone.
+- A metal-only change repairs timing by wiring spare buffers and delay cells into a path
+  with the splice route of `flow/eco/`. That wiring is not scripted yet; the splice route
+  and the timing stage are.
+- The two lane 2 islands of the top lie 4.4 um apart, since both clusters of the band
+  found their clear spots side by side. The top's farthest `clk_core` register is 28.6 um
+  from an island against the rule's 30 um.
+- The balance step gives each spare clock gate a delay of its own, as it does every gate,
+  so the spare gates sit at the tree's target arrival and a spare register can join a
+  path without a new clock skew.
+- The top's ECO stage routes the whole die again (about 25 minutes a round), because the
+  router reworks every net over the old wires. In runs/024 that reroute moved hold on a
+  scan input from above the 16 ps repair margin to +2.1 ps and setup from +12.5 to
+  -1.4 ps (swaps brought it back to +9.4 ps).
+- The interface states three limits of the register port that the 1.2 review found
+  (ECO-4, ECO-6, ECO-7): a request near the end of core reset may be performed, `csr_req`
+  must be low during `rst_csr_n`, and the first access after `rst_csr_n` needs `clk_csr`
+  no faster than 300 ps. The RTL is as in 1.2, and the bench does not reach these cases.
+  The register port island's spares are placed for the fix of ECO-6.
 - Each tile's BUFx6f leaves drive up to 30 registers, and the clock-pin slew at SS is
-  54.2 ps against the 60 ps bound (29.9 ps in 1.0). Sign-off judges it at TT only
-  (41.2 ps in the tile); flat timing judges it at SS and FF.
-- The tile's flops are RVT in 1.1, a threshold swap made for dynamic power, which costs
-  33 ps of the tile's setup slack at SS (runs/012).
-- The 1.1 flow's own ECO stage routes the whole die again (about 25 minutes a round),
-  because the router reworks every net over the old wires when asked to route only the
-  changed ones. In
-  runs/013 and the release run the first round's reroute sped up three unpadded SRAM
-  write-data paths by 17 ps, so a second round with a 16 ps hold margin and a second
-  reroute follow; that round adds 480 hold pads, mostly on scan paths.
-- The balance uses placement estimates at SS. Routed, the top's own registers spread
-  54.6 ps at SS and 37.2 ps at FF in flat timing (40.9 and 32.3 ps in 1.0).
-- The top's port buffers draw 3.33 mW, 2.65 mW of it switching the SDC's 10 fF output
+  54.1 ps against the 60 ps bound in flat timing. Sign-off judges it at TT only.
+- The tile's flops are RVT, a threshold swap made for dynamic power, which costs 33 ps
+  of the tile's setup slack at SS (runs/012). The spare flops stay LVT.
+- The balance uses placement estimates at SS.
+- The top's port buffers draw about 3.3 mW, most of it switching the SDC's 10 fF output
   loads; they were left as they are.
-- At the top three mutants survive at the default draw, and none of them can be seen
-  at the ports. Two keep a stage's run flag or clock gate open, which the top cannot
-  show because every run ends with a zero flush and non-run samples carry only zero
-  data. The third (`dcg_thermometer`, `count_low > 7` on a 4-bit value) is equivalent,
-  since the comparison depends only on bit 3.
-- The survivors at --seed 2 and 3 are of the same kinds, plus bridge enables whose
-  command values are held stable by the register-port protocol and one outcome at
-  `rst_csr_n` that the interface leaves open ("may or may not have taken effect").
-- The tile's survivors (3 of 20 control mutants in 1.1's release draw and plain run; 5
-  and 4 in 1.0's) are stage run flags and gate enables that only reload unchanged
-  values; no proof was run on them.
+- Mutants: at the top the survivors keep a stage's run flag or clock gate open, which the
+  top cannot show because every run ends with a zero flush, or are equivalent; the tile's
+  survivors are stage run flags and gate enables that only reload unchanged values. No
+  proof was run on them. The count depends on how many proofs finish in their time: the
+  tile's bench caught 15 of 20 control mutants in one run of runs/023 and 17 of 20 in
+  another, on the same RTL and bench.
 - Flat timing moves the scan enable's case analysis from the port to the registers' SE
   pins while it reads the SDC, so that the clock gates pass the clock in shift. It
-  differs from sign-off there by construction; on the 1.1 layout both pass hold at FF
-  in shift.
-- The block is about a third smaller than the 186,000-cell estimate at every
-  accepted coefficient width (runs/001_size.rst).
+  differs from sign-off there by construction.
+- The block is about a third smaller than the 186,000-cell estimate at every accepted
+  coefficient width (runs/001_size.rst).
 
 ## Use
 
@@ -253,23 +227,23 @@ The project needs the `signoff` command, OpenROAD-flow-scripts with its ASAP7 pl
 | `make tile-ci` | tile synthesis through placement, with the flow and floorplan checks |
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-views` | one tile stage from its saved database |
 | `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the same for the top; `top-eco` repairs the routed top, in a second round (`top-eco-again`) where the first leaves a hold miss |
-| `make signoff` | both levels from synthesis to GDS, their views, both sign-off runs and the project's own checks, then the 1.2 ECO, its views, its sign-off and its own checks (2 h 55 min on 15 cores in runs/022) |
-| `make eco-sources`, `eco-synth`, `eco-diff`, `eco-patch`, `eco-route`, `eco-repair`, `eco-timing`, `eco-final`, `eco-views` | the 1.2 ECO stages on the final 1.1 top (`flow/eco/README.md`) |
-| `make eco-checks`, `eco-base-check`, `eco-image` | the own checks on the ECO layout, the 1.1 base against the release's digests, the picture with the ECO cells marked |
-| `signoff run signoff/tieke_dcg_eco1.toml` | the ECO level's full sign-off |
+| `make signoff RELEASE_1_2_VIEWS=...` | both levels from synthesis to GDS, their views, both sign-off runs and the project's own checks, with the boundary compared against 1.2's views |
 | `make views` | GDS, LEF, Liberty at SS, TT (tile) and FF, netlist, SPEF and the SDC of each mode of both levels in `build/views/` |
+| `make spare-report`, `spare-report-selftest`, `spare-chains` | the spare islands on both final databases, the report's selftest, the spare flops' chain places |
+| `make tile-spare-image`, `top-spare-image` | the level with its spare islands outlined |
+| `make eco-route`, `eco-timing` | the splice route and timing of a metal-only change on the routed top (`flow/eco/README.md`) |
 | `make flat-timing`, `port-insertion`, `port-summary`, `slvt-share` | flat timing of both levels at SS and FF in both modes, the output-port register report and its summary by lane, the SLVT count |
 | `make top-scan-enable` | the scan enable tree timed as a signal in shift on the routed top |
-| `make top-grid-study` | the top grid's static drop at the tiles for M8 and M9 pitches, on the floorplan |
 | `make scan-shift-tile`, `scan-shift-top` | the scan shift simulation through every chain |
+| `make fourstate`, `fourstate-netlist` | the four-state simulation on the RTL and on the final netlists |
 | `signoff run signoff/dcg_tile.toml` | the tile's full sign-off |
 | `signoff run signoff/tieke_dcg.toml --only lock,design,bench` | the testbench under sign-off |
-| `make fourstate` | the four-state simulation |
 | `make power-breakdown` | sign-off's power of both levels by part, class or group, unit and clock gate, in `build/power/` |
 | `make register-activity` | the share of register clock edges that load unchanged data in each level's workload run |
 | `make pin-check` | outlines and every pin of both levels against the references of 1.0 in `signoff/pins` |
 | `make hold-classes` | the hold pads of both final databases, counted by the kinds of pin at their paths' ends |
 | `make view-compare OLD_VIEWS=...` | the top's Liberty views at SS and FF against an earlier release's views, by port group, in `build/view_compare/` |
+| `make top-grid-study` | the top grid's static drop at the tiles for M8 and M9 pitches, on the floorplan |
 
 Build results go to `build/`, which the repository does not hold. `DEVELOPERS.md` gives
 the build folder, the thread counts and the steps of a run from a clean checkout.
