@@ -3,6 +3,8 @@
 # and an end record with the counts, so that a cut file is told from a whole one. The
 # database calls DEF's FIXED status FIRM.
 
+source [file join [file dirname [info script]] spares.tcl]
+
 set db_path $::env(SPARE_DB)
 set out_path $::env(SPARE_DUMP)
 set buffer_re [expr {[info exists ::env(SPARE_BUFFER_RE)] ? $::env(SPARE_BUFFER_RE) : {^(BUF|INV|HB)}}]
@@ -170,26 +172,6 @@ proc net_loads {net} {
   return [list $direct $resolved]
 }
 
-# The clock port behind a register's clock pin, as spare_clock_domain in spares.tcl finds it
-proc clock_domain {inst} {
-  set term [$inst findITerm CLK]
-  if {$term eq "NULL"} { set term [$inst findITerm clk] }
-  if {$term eq "NULL"} { return "" }
-  set net [$term getNet]
-  for {set depth 0} {$depth < 24 && $net ne "NULL"} {incr depth} {
-    set bterms [$net getBTerms]
-    if {[llength $bterms]} { return [[lindex $bterms 0] getName] }
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} break
-    set gate [$driver getInst]
-    set input [$gate findITerm CLK]
-    if {$input eq "NULL"} { set input [$gate findITerm A] }
-    if {$input eq "NULL"} break
-    set net [$input getNet]
-  }
-  return ""
-}
-
 proc centre {inst} {
   set box [$inst getBBox]
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
@@ -237,7 +219,7 @@ foreach inst [$block getInsts] {
     incr spare_count
   } elseif {![$master isBlock] && [$master isSequential]} {
     puts $out [json_obj record [json_str register] name [json_str $name] master [json_str [$master getName]] \
-      domain [json_str [clock_domain $inst]] x $x y $y]
+      domain [json_str [spare_clock_domain $inst]] x $x y $y]
     incr register_count
   }
 }
