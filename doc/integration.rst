@@ -55,8 +55,8 @@ with an ``AND2x2`` reset gate on D, and one ``ICGx1_ASAP7_75t_L``), nine free lo
 ``INVx2``, a ``BUFx4f``, two hold delay cells (``HB2xp67``, ``HB4xp67``) and a ``TIEHIx1``
 and ``TIELOx1``, all LVT (``spec.rst``, "Spare cells"). Every cell is named
 ``spare_<island>_<kind>_<index>`` (``spare_<island>_<domain>_<kind>_<index>`` for the pair)
-and is fixed in place. The NAND2 and free AND2 inputs are on the island's tie-high net
-and all other free inputs on its tie-low net; outputs are open.
+and is fixed in place. The NAND2 inputs are on the island's tie-high net and all other
+free inputs on its tie-low net; outputs are open.
 
 In the tile, six islands lie on a grid of 3 by 2 (``make spare-report`` on the final
 database of runs/023; centres in um from the tile's lower left corner). The farthest of

@@ -566,8 +566,8 @@ gates, NOR2, AND3 and AND4 gates, AND-OR gates, inverters and buffers.
 
 An island is 21 cells and 2.6 um2 of cells. All are LVT, since a metal-only change cannot
 swap a threshold later. The clock gate is the one-times cell because it drives only the
-pair, which keeps the load on its leaf of the tree small. The NAND2 and free AND2 inputs
-are tied high and all other inputs low.
+pair, which keeps the load on its leaf of the tree small. The NAND2 inputs are tied high
+and all other free inputs low.
 
 The spare registers reset like every other register, so a change that uses one needs no
 new reset logic. Each D is the AND of the domain's synchronized reset (low-active) and a
