@@ -52,7 +52,10 @@ and flow files with today's lock (runs/011).
   and its patch scripts are retired, and the splice route and timing stages stay in
   `flow/eco/` for the metal-only change.
 - Flow: the top's ECO stage repairs hold to 16 ps and setup to 14 ps, for the base's aim
-  of 10 ps at the top and in flat timing. The tile's flow is 1.1's apart from the spares.
+  of 10 ps at the top and in flat timing, repairs the nets again after its hold cells,
+  and runs its second round wherever hold stays under 10 ps; the balance step removes
+  clock buffers that it leaves without load. The last three came from runs/024 and are
+  not yet in a built top. The tile's flow is 1.1's apart from the spares.
 - Checks: the four-state simulation runs on the final netlists with every spare register
   and gate watched (`make fourstate-netlist`), and `make signoff` also runs the pin
   check, the power breakdown, the spare report and the boundary comparison with 1.2.
