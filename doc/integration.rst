@@ -264,6 +264,12 @@ The early figures of every port are in the same CSV (``ss_early_ps``, ``ff_early
 Note that the input ports have no launching register inside the block, so they do not
 appear in this table.
 
+In the 1.3 development build (runs/024, not yet signed off) the insertion over every
+``clk_core`` register and SRAM is 351.2 to 429.1 ps at SS and 198.1 to 257.6 ps at FF, a
+skew of 77.9 and 59.5 ps, and the ``cell_code`` registers are clocked 376.7 to 403.4 ps
+after the pin at SS and 211.8 to 229.8 ps at FF. Its port table is
+``runs/024_port_insertion.csv``; the table above is replaced when 1.3 is released.
+
 Port budgets
 ------------
 
