@@ -166,8 +166,20 @@ the port island, and every island has its two delay cells.
 What follows
 ------------
 
-A third layout of the top, on the committed flow with both fixes (empty clock buffers
-removed, nets repaired after the ECO's hold cells, and a second ECO round whenever hold
-stays under 10 ps), was started from the clock tree stage of this placement and had not
-finished its ECO stage at the end of this session. It is not a result here.
+A third layout of the top, on the committed flow with both fixes, was started from the
+clock tree stage of this placement (build folder ``flow_top_c`` of the development
+build). Its clock tree step removed exactly the three empty buffers, its global route had
+no overflow (setup +15.1 ps and hold +12.0 ps on its estimates), and its first ECO round
+reported no slew violation after the reroute:
 
+::
+
+    eco: before, setup at SS -12.2 ps at u_table_engine.fetched_word[13]$_SDFF_PN0_/D, hold at FF -1.5 ps at u_feeder_5.sample_q[10]$_SDFF_PP0_/SI
+    eco: 457 cells added or resized
+    eco: after, setup at SS 1.4 ps at u_dwa.u_slot_b.prefix_held[38]$_SDFF_PN0_/D, hold at FF 2.7 ps at u_table_2.u_ram/addr_in[0]
+
+Hold stayed under 10 ps, so the second round started (622 cells added or resized) and
+was still routing when this session ended. That layout has no sign-off, no flat timing
+and no final figures, so it is not a result here. The ECO reroute of the whole die again
+moved setup and hold by 10 to 14 ps in both runs, so reaching the 10 ps aim through this
+stage alone is uncertain.
