@@ -180,6 +180,6 @@ reported no slew violation after the reroute:
 
 Hold stayed under 10 ps, so the second round started (622 cells added or resized) and
 was still routing when this session ended. That layout has no sign-off, no flat timing
-and no final figures, so it is not a result here. The ECO reroute of the whole die again
-moved setup and hold by 10 to 14 ps in both runs, so reaching the 10 ps aim through this
-stage alone is uncertain.
+and no final figures, so it is not a result here. Its first round ended 12.6 ps under
+its setup margin and 13.3 ps under its hold margin, as this run's did after the reroute
+of the whole die, so reaching the 10 ps aim through this stage alone is uncertain.
