@@ -77,12 +77,19 @@ top-eco:
 		ECO_INPUT=$(TOP_RESULTS)/5_2_route_pre_eco.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb
 	test -f $(TOP_RESULTS)/5_2_route.odb
 	$(MAKE) --no-print-directory top-eco-swap
+	cp $(TOP_LOGS)/5_2_eco_swap.log $(TOP_LOGS)/5_2_eco_swap_1.log
 	$(MAKE) --no-print-directory top-eco-again
 
 # Routing the whole die again moves hold on the long SRAM input nets by up to 17 ps (runs/013),
 # and on scan inputs by 14 ps (runs/024). Where the first round leaves hold under the base's
-# aim of 10 ps, a second round repairs its routed result with a 22 ps margin.
+# aim of 10 ps, a second round repairs its routed result with a 22 ps margin. The reroute
+# can also cost setup, so the second round's database is kept only if the smaller of its
+# setup and hold slacks is above the first round's; otherwise the first round's stays.
 ECO_HOLD_AIM_PS := 10
+# The smaller of setup and hold, in ps, from the last figures of a swap log (after the
+# swap, or before it where setup was met and nothing was swapped). An unread log stops make.
+ECO_ROUND_SLACK = awk '/^eco swap: (before|after), setup at SS/ { s = $$7; h = $$(NF - 3) } \
+	END { if (s == "") exit 1; print (s + 0 < h + 0 ? s + 0 : h + 0) }'
 
 top-eco-again:
 	if awk '/^eco: after,/ { for (i = 1; i < NF; i++) if ($$i == "FF") hold = $$(i + 1) } \
@@ -91,7 +98,15 @@ top-eco-again:
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_2 ECO_HOLD_MARGIN=22 \
 			ECO_INPUT=$(TOP_RESULTS)/5_2_route_eco1.odb ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb && \
 		test -f $(TOP_RESULTS)/5_2_route.odb && \
-		$(MAKE) --no-print-directory top-eco-swap; \
+		$(MAKE) --no-print-directory top-eco-swap && \
+		first=$$($(ECO_ROUND_SLACK) $(TOP_LOGS)/5_2_eco_swap_1.log) && \
+		second=$$($(ECO_ROUND_SLACK) $(TOP_LOGS)/5_2_eco_swap.log) && \
+		if awk "BEGIN { exit !($$second > $$first) }"; then \
+			echo "eco: second round kept, worst slack $$second ps against $$first ps after the first" | tee $(TOP_LOGS)/5_2_eco_choice.log; \
+		else \
+			echo "eco: first round kept, worst slack $$first ps against $$second ps after the second" | tee $(TOP_LOGS)/5_2_eco_choice.log && \
+			cp $(TOP_RESULTS)/5_2_route_eco1.odb $(TOP_RESULTS)/5_2_route.odb; \
+		fi; \
 	fi
 
 top-eco-swap:
