@@ -10,7 +10,13 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(ECO_OUTPUT)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set swap_setup_margin_ps 4
+# After each ECO round the swap runs where setup is below 0 and aims at 4 ps. Once the
+# round is chosen, a last swap runs where setup is below the base's aim of 10 ps and aims
+# at 12 ps (top.mk, top-eco-aim), since a swap moves no wire and so loses nothing to a
+# reroute.
+set swap_setup_margin_ps [expr {[info exists ::env(ECO_SWAP_MARGIN)] ? $::env(ECO_SWAP_MARGIN) : 4}]
+set swap_below_ps [expr {[info exists ::env(ECO_SWAP_BELOW)] ? $::env(ECO_SWAP_BELOW) : 0}]
+puts "eco swap: swaps where setup is below $swap_below_ps ps, to a margin of $swap_setup_margin_ps ps"
 
 # Parasitics first, so that the SDC's port budgets count from the register that sign-off takes.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -41,7 +47,7 @@ set block [ord::get_db_block]
 set swaps [open $::env(ECO_SWAPS) w]
 set setup_before [report_swap before]
 set hold_before $::swap_hold
-if {$setup_before >= 0} {
+if {$setup_before >= $swap_below_ps} {
   close $swaps
   puts "eco swap: setup met, no swap"
   exit

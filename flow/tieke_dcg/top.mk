@@ -12,7 +12,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
-.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-eco-again top-eco-swap top-final
+.PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-eco-again top-eco-swap top-eco-aim top-final
 .PHONY: top-report top-image top-spare-image top-check top-final-report top-scan-enable top-grid-study
 
 # TILE VIEWS
@@ -79,6 +79,7 @@ top-eco:
 	$(MAKE) --no-print-directory top-eco-swap
 	cp $(TOP_LOGS)/5_2_eco_swap.log $(TOP_LOGS)/5_2_eco_swap_1.log
 	$(MAKE) --no-print-directory top-eco-again
+	$(MAKE) --no-print-directory top-eco-aim
 
 # Routing the whole die again moves hold on the long SRAM input nets by up to 17 ps (runs/013),
 # and on scan inputs by 14 ps (runs/024). Where the first round leaves hold under the base's
@@ -109,13 +110,26 @@ top-eco-again:
 		fi; \
 	fi
 
+# A threshold swap in place on the routed database after each round: where setup is
+# below ECO_SWAP_BELOW_PS, to a margin of ECO_SWAP_MARGIN_PS.
+ECO_SWAP_STEM ?= 5_2_eco_swap
+ECO_SWAP_BELOW_PS ?= 0
+ECO_SWAP_MARGIN_PS ?= 4
+
 top-eco-swap:
-	rm -f $(TOP_RESULTS)/eco_swaps.txt
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco_swap.tcl RUN_LOG_NAME_STEM=5_2_eco_swap \
-		ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb ECO_SWAPS=$(TOP_RESULTS)/eco_swaps.txt
-	grep -q "^eco swap: after\|^eco swap: setup met" $(TOP_LOGS)/5_2_eco_swap.log
-	ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb ECO_SWAPS=$(TOP_RESULTS)/eco_swaps.txt \
+	rm -f $(TOP_RESULTS)/$(ECO_SWAP_STEM).txt
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/eco_swap.tcl RUN_LOG_NAME_STEM=$(ECO_SWAP_STEM) \
+		ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb ECO_SWAPS=$(TOP_RESULTS)/$(ECO_SWAP_STEM).txt \
+		ECO_SWAP_BELOW=$(ECO_SWAP_BELOW_PS) ECO_SWAP_MARGIN=$(ECO_SWAP_MARGIN_PS)
+	grep -q "^eco swap: after\|^eco swap: setup met" $(TOP_LOGS)/$(ECO_SWAP_STEM).log
+	ECO_OUTPUT=$(TOP_RESULTS)/5_2_route.odb ECO_SWAPS=$(TOP_RESULTS)/$(ECO_SWAP_STEM).txt \
 		openroad -no_init -no_splash -exit $(CURDIR)/flow/tieke_dcg/eco_swap_apply.tcl
+
+# Setup that the chosen round leaves under the base's aim of 10 ps is taken to 12 ps by
+# threshold swaps alone, which keep every wire, so nothing is lost to a reroute.
+top-eco-aim:
+	test -f $(TOP_RESULTS)/5_2_route.odb
+	$(MAKE) --no-print-directory top-eco-swap ECO_SWAP_STEM=5_2_eco_swap_aim ECO_SWAP_BELOW_PS=10 ECO_SWAP_MARGIN_PS=12
 
 top-final:
 	test -f $(TOP_RESULTS)/5_2_route.odb
