@@ -446,8 +446,13 @@ notes on ECOs, for faults between the parts, before the flow was written.
        spare buffers and hold delay cells into a path through the splice route, so every
        island holds two delay cells. The base aims for 10 ps of setup and hold slack at
        the top and in flat timing, and a base below that is listed as a weakness.
-     - ``make spare-report`` (delay cells per island); the 1.3 run record's slack
-       against the 10 ps aim
+     - ``make spare-report`` (two delay cells in each of the 6 tile and 18 top
+       islands, runs/023 and runs/025); the base's slack against the 10 ps aim in
+       runs/025: top setup +12.2 ps and hold +17.6 ps in sign-off, flat setup +12.2 ps,
+       flat hold +9.7 ps (inside the tiles, whose own sign-off reads +8.7 ps), so the
+       aim is missed for hold inside the tile and listed as a weakness. The base's own
+       closure still swaps thresholds (runs/025: 34 cells RVT to LVT); a metal-only
+       change cannot
    * - SP-2
      - With the spare gate's enable tied low the gate is closed during reset, against the
        block's rule that every gate is open during its domain's reset. A spare flop used
@@ -495,4 +500,5 @@ notes on ECOs, for faults between the parts, before the flow was written.
        paths each). Each spare gate sits in its island at a register cluster of its
        domain.
      - the 1.3 release run's figures for every held limit, and the flat clock-pin slew
-       at SS and FF
+       at SS and FF (runs/025: 54.1 and 37.3 ps against 60 ps; tile power 11.843 mW;
+       block power 131.33 mW; flat skew 91.3 ps at SS against 100 ps)

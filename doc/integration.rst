@@ -9,8 +9,8 @@ in ``interface.rst``. Every figure here names its run record in ``runs/`` and th
 of the layout it was measured on. Where a figure does not exist yet, we say so.
 
 Release 1.3 is in preparation, and its figures below come from the development build of
-runs/023 (tile) and runs/024 (top), commit b073999. That top does not pass sign-off yet
-(see `Open items`_), so every 1.3 figure here will be measured again on the rebuilt top.
+commit 449d430: runs/023 (tile) and runs/025 (top). Both levels pass every sign-off check
+but the top's record (see `Open items`_).
 Release 1.2 is commit cba48e1 (runs/022), 1.1 is commit a9ff2b9 (runs/014) and 1.0 is
 commit 1c96e4d (runs/010). Figures of earlier releases are named as such.
 
@@ -76,7 +76,7 @@ eastnorth    75.65, 32.27  clk_core  6: 68, 6: 67
 
 At the top, eighteen islands lie in the west strip between the SRAMs and the tiles
 (centres in um from the die's lower left corner, from the placed database of runs/024,
-where the spares are fixed). The register port island holds a ``clk_core`` pair (reset
+where the spares are fixed; runs/025 is routed from that placement). The register port island holds a ``clk_core`` pair (reset
 by ``rst_csr_n`` synchronized into ``clk_core``, as the core half of the bridge is) and a
 ``clk_csr`` pair. The farthest ``clk_core`` register is 28.6 um from a ``clk_core`` island,
 and the farthest ``clk_csr`` register 15.6 um from the port island. Places on chains 0
@@ -225,37 +225,38 @@ cannot restore 1.0's figures at both corners and at both kinds of register at on
 `Changes at the boundary since 1.0`_), so none was added.
 
 The table below is the output of ``scripts/port_summary.py`` on the committed table of
-run 013 (``runs/013_port_insertion.csv``), which the release run of a9ff2b9 reproduced
-byte for byte. It is replaced as a whole by the output of ``make port-summary``
-(``build/flat_timing/port_summary.rst``) once a later port-insertion run is accepted. The
-table of 1.0 is ``runs/009_port_insertion.csv``.
+run 025 (``runs/025_port_insertion.csv``, the 1.3 top). It is replaced as a whole by the
+output of ``make port-summary`` (``build/flat_timing/port_summary.rst``) once a later
+port-insertion run is accepted. The tables of 1.1 and 1.0 are
+``runs/013_port_insertion.csv`` (reproduced byte for byte by the release run of a9ff2b9)
+and ``runs/009_port_insertion.csv``.
 
 .. PORT SUMMARY BEGIN. Replace up to PORT SUMMARY END with a new port_summary.rst.
 
 .. Written by scripts/port_summary.py. Regenerate it instead of editing it.
 
 Late clock insertion at the register that launches each output port, in ps, from
-``runs/013_port_insertion.csv`` (commit ``a9ff2b9``). Lane l holds ``cell_code`` bits
+``runs/025_port_insertion.csv`` (commit ``449d430``). Lane l holds ``cell_code`` bits
 272l to 272l+271.
 
 ==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
 Group               Ports  Registers  Clock              SS min  SS max  SS mean  FF min  FF max  FF mean
 ==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
-cell_code            2176       2176  clk_core            401.2   428.8    414.0   220.8   243.6    230.7
-csr_ack                 1          1  clk_csr             116.3   116.3    116.3    63.1    63.1     63.1
-csr_error               1          1  clk_csr             125.8   125.8    125.8    68.7    68.7     68.7
-csr_rdata              32         32  clk_csr             124.0   126.6    125.5    67.7    69.4     68.6
-scan_out                9          9  clk_core, clk_csr   125.3   396.6    362.3    68.4   233.4    213.2
-scan_out, clk_core      8          8  clk_core            381.1   396.6    392.0   226.5   233.4    231.2
-scan_out, clk_csr       1          1  clk_csr             125.3   125.3    125.3    68.4    68.4     68.4
-cell_code, lane 0     272        272  clk_core            407.0   416.8    412.9   229.2   236.2    232.5
-cell_code, lane 1     272        272  clk_core            401.2   411.0    407.1   223.7   230.7    227.0
-cell_code, lane 2     272        272  clk_core            406.4   416.1    412.2   220.8   227.8    224.1
-cell_code, lane 3     272        272  clk_core            414.6   424.4    420.5   229.0   235.9    232.3
-cell_code, lane 4     272        272  clk_core            408.4   418.1    414.2   226.7   233.7    230.1
-cell_code, lane 5     272        272  clk_core            404.0   413.7    409.8   222.6   229.5    225.9
-cell_code, lane 6     272        272  clk_core            419.0   428.8    424.9   236.7   243.6    240.0
-cell_code, lane 7     272        272  clk_core            404.9   414.6    410.7   230.6   237.6    233.9
+cell_code            2176       2176  clk_core            377.1   405.3    393.9   211.9   230.9    219.2
+csr_ack                 1          1  clk_csr             116.7   116.7    116.7    63.8    63.8     63.8
+csr_error               1          1  clk_csr             124.3   124.3    124.3    68.6    68.6     68.6
+csr_rdata              32         32  clk_csr             123.9   126.4    125.2    68.2    69.7     68.9
+scan_out                9          9  clk_core, clk_csr   110.7   382.9    350.5    61.5   229.6    209.3
+scan_out, clk_core      8          8  clk_core            374.9   382.9    380.5   223.6   229.6    227.8
+scan_out, clk_csr       1          1  clk_csr             110.7   110.7    110.7    61.5    61.5     61.5
+cell_code, lane 0     272        272  clk_core            397.0   405.3    402.3   224.9   230.9    228.2
+cell_code, lane 1     272        272  clk_core            387.8   396.1    393.1   216.0   222.0    219.3
+cell_code, lane 2     272        272  clk_core            393.7   401.9    399.0   214.3   220.3    217.5
+cell_code, lane 3     272        272  clk_core            395.3   403.6    400.6   215.9   221.9    219.2
+cell_code, lane 4     272        272  clk_core            391.0   399.3    396.3   217.3   223.3    220.5
+cell_code, lane 5     272        272  clk_core            385.7   394.0    391.0   212.3   218.3    215.5
+cell_code, lane 6     272        272  clk_core            377.1   385.3    382.4   211.9   217.9    215.1
+cell_code, lane 7     272        272  clk_core            380.7   389.0    386.0   215.3   221.3    218.6
 ==================  =====  =========  =================  ======  ======  =======  ======  ======  =======
 
 .. PORT SUMMARY END
@@ -264,11 +265,10 @@ The early figures of every port are in the same CSV (``ss_early_ps``, ``ff_early
 Note that the input ports have no launching register inside the block, so they do not
 appear in this table.
 
-In the 1.3 development build (runs/024, not yet signed off) the insertion over every
-``clk_core`` register and SRAM is 351.2 to 429.1 ps at SS and 198.1 to 257.6 ps at FF, a
-skew of 77.9 and 59.5 ps, and the ``cell_code`` registers are clocked 376.7 to 403.4 ps
-after the pin at SS and 211.8 to 229.8 ps at FF. Its port table is
-``runs/024_port_insertion.csv``; the table above is replaced when 1.3 is released.
+In the 1.3 development build (runs/025) the insertion over every ``clk_core`` register
+and SRAM is 339.7 to 431.0 ps at SS and 198.3 to 243.8 ps at FF, a skew of 91.3 and
+45.5 ps. The earliest register at SS is a top register of the DWA's slot a
+(``u_dwa.u_slot_a.lane_start[33]``) and the latest a tile's spare register.
 
 Port budgets
 ------------
@@ -386,7 +386,7 @@ no longer inverts. The other chains are as in 1.1, 18,114 flops in all, and ``ma
 scan-shift-top`` passes on the ECO's final netlist.
 
 1.3 puts every spare flop on the chain of its neighbours, so the chains are new
-(runs/024, ``make scan-shift-top`` on the final netlists; the tile segments are 259 flops,
+(runs/024 and runs/025, ``make scan-shift-top`` on the final netlists; the tile segments are 259 flops,
 chain 7's 260, with their spares, runs/023):
 
 =====  ========  ======  =======
@@ -405,8 +405,9 @@ Total            18,248
 =====  ========  ======  =======
 
 Shift timing on the flat netlists is +625.1 ps of setup at SS and +8.1 ps of hold at FF
-in 1.1 (runs/014, a9ff2b9; +624.7 and +0.5 ps in 1.0), and +629.0 and +2.1 ps in the 1.3
-development build (runs/024). No test patterns or fault coverage figures exist yet.
+in 1.1 (runs/014, a9ff2b9; +624.7 and +0.5 ps in 1.0), and +617.9 and +9.7 ps in the 1.3
+development build (runs/025; the hold figure is a scan path inside each tile). No test
+patterns or fault coverage figures exist yet.
 
 Power and supply
 ----------------
@@ -466,7 +467,7 @@ Hand-off views
 
 ``make views`` writes the views of both levels to ``build/views/``. The block's own views
 are in ``build/views/tieke_dcg/``, taken from the final database of the top. In 1.3 both
-levels' views come from their new databases (runs/023 and runs/024 in the development
+levels' views come from their new databases (runs/023 and runs/025 in the development
 build). The views of 1.2 came from its ECO database, and a ``make signoff`` of cba48e1
 writes them to ``build/eco/views/tieke_dcg/`` (runs/022).
 
@@ -607,26 +608,36 @@ Changes at the boundary since 1.2
 ---------------------------------
 
 1.3 keeps every pin, the outline, the macro placement and the port budgets of 1.2
-(``make pin-check`` passes on runs/024). The layouts are new, so the clock arrives
-differently. On the layout of runs/024 the ``cell_code`` registers are clocked 376.7 to
-403.4 ps after the pin at SS and 211.8 to 229.8 ps at FF (1.2: 401.2 to 425.1 and 220.8 to
-241.1 ps), and ``make view-compare-1.2`` finds the Liberty ``cell_code`` clock to output
-19.4 ps earlier at SS and 10.8 ps at FF on average (``runs/024_views_ss.rst``,
-``runs/024_views_ff.rst``). That SS view's earliest clock tree path is 164.4 ps against
-330.0 ps in 1.2; we take it to come from a clock buffer of that layout that drives
-nothing, which the rebuilt top no longer has. The SoC should take its figures from the
-released 1.3 views, not from these.
+(``make pin-check`` passes on runs/025). The layouts are new, so the clock arrives
+differently, and the top carries more hold cells. On the layout of runs/025
+(``make view-compare-1.2``, ``runs/025_views_ss.rst`` and ``runs/025_views_ff.rst``):
+
+- The ``cell_code`` registers are clocked 377.1 to 405.3 ps after the pin at SS and
+  211.9 to 230.9 ps at FF (1.2: 401.2 to 425.1 and 220.8 to 241.1 ps). The Liberty
+  ``cell_code`` clock to output is 18.3 ps earlier at SS on average, from 52.7 ps earlier
+  to 1.0 ps later by pin; lane 6 moves most (37.4 ps earlier on average).
+- The inputs carry hold cells of the top's second ECO round. At SS the ``iq_i`` setup
+  requirement is 31.5 ps larger on average (up to 151.7 ps on one pin) and ``iq_q``'s
+  41.6 ps (up to 132.9 ps), and their hold requirements smaller by about as much; the
+  largest I/Q setup requirement is now +2.8 ps against -82.1 ps in 1.2. ``csr_req`` needs
+  306.5 ps of setup against 165.6 ps and -65.8 ps of hold against 13.6 ps, and
+  ``scan_mode`` 68.5 ps more setup. Every input meets the port budgets of the SDC, which
+  are unchanged, in sign-off and in flat timing.
+- The clock port's shortest clock tree path at SS is 301.8 ps against 330.0 ps. (runs/024
+  read 164.4 ps there, from a clock buffer that drove nothing; the rebuilt top has none.)
+
+An SoC that timed its own logic against the 1.2 views must time it again against the
+1.3 views.
 
 Open items
 ----------
 
-Release 1.3 is not released. In runs/024 the top fails sign-off's ``electrical`` check on
-one net that the ECO stage's hold repair made (370 ps of slew against 320 ps) and its
-``record``, which still holds 1.2's figures, and flat timing fails on three clock buffers
-that drive nothing. The ECO stage and the balance step are fixed, and the top is to be
-rebuilt with them. Setup (+9.4 ps) and hold (+2.1 ps) are under the base's aim of 10 ps.
-``signoff/pending`` lists the open items. Dynamic drop and test patterns with their fault
-coverage do not exist yet.
+Release 1.3 is not released. On the layout of runs/025 the top passes every sign-off
+check but its ``record``, which still holds the 1.1 top's row and is renewed from the
+release build, and every own check passes. Setup (+12.2 ps) and hold (+17.6 ps) at the top
+meet the base's aim of 10 ps; in flat timing hold is +9.7 ps on scan paths inside the
+tiles, 0.3 ps under it. ``signoff/pending`` lists the open items. Dynamic drop and test
+patterns with their fault coverage do not exist yet.
 
 Release 1.2 (cba48e1): ``make signoff`` from a clean checkout with an empty build folder
 gave SIGNOFF PASS at the tile, the top and ``tieke_dcg_eco1`` with every own check

@@ -328,3 +328,13 @@ the classes that stock blocks also show.
      - 0
      - 1,801.8 of cells
      - 024_top_spares.rst
+   * - 1.3 top rebuilt from run 024's placement on the fixed flow: second ECO round at 22 ps kept, last threshold swap to the 10 ps aim
+     - top
+     - GDS; SIGNOFF OPEN (record only, against 1.1's row); every own check passing; flat hold +9.7 ps inside the tiles
+     - +12.2
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - 1,863.2 of cells
+     - 025_top_rebuilt.rst

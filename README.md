@@ -10,20 +10,20 @@ averaging. The top (`tieke_dcg`) holds the input feeders, eight copies of the ta
 in `fakeram_256x64` macros, the DWA pointer logic and a request/acknowledge register
 port on its own 250 MHz clock.
 
-![Top of 1.3 with its spare islands outlined in red (runs/024)](runs/024_top_spares.png)
+![Top of 1.3 with its spare islands outlined in red (runs/025)](runs/025_top_spares.png)
 
 **Release 1.3 is in preparation.** It carries the 1.2 function in `rtl/` and lays both
 levels out again with islands of spare cells, so that the next fix can be made in the
 metal layers alone. Function, ports, pins, outlines, macro placement, port budgets and
 latency are those of 1.2. The figures of 1.3 below come from the development build of
-commit b073999 (runs/023 for the tile, runs/024 for the top).
+commit 449d430 (runs/023 for the tile, runs/025 for the top).
 
-1.3 is not released yet. The tile passes sign-off. The top passes every sign-off check
-but two: one net over the slew limit after the ECO stage, and the record, which still
-holds 1.2's figures. Flat timing fails on three clock buffers that drive nothing, and
-setup (+9.4 ps) and hold (+2.1 ps) are under the base's aim of 10 ps. The fixes for the
-slew and the empty buffers are committed, the top is to be rebuilt with them and its
-record renewed, and `signoff/pending` lists each item with its figure.
+1.3 is not released yet. The tile passes sign-off (SIGNOFF PASS). The top passes every
+sign-off check but the record, which holds the 1.1 top's row and is to be renewed from
+the release build (SIGNOFF OPEN, `signoff/pending`), and every own check passes. Setup
+(+12.2 ps) and hold (+17.6 ps) at the top meet the base's aim of 10 ps; flat hold is
++9.7 ps, inside the tiles. `make signoff` from a clean checkout and the release bars at
+both levels are still to run.
 
 **Release 1.2 is commit cba48e1.** It added the DWA bypass (`CTRL.DWA_OFF`) and the
 register map's revision (`INFO.REVISION` = 1) as an ECO on the routed 1.1 top, signed off
@@ -52,18 +52,23 @@ and flow files with today's lock (runs/011).
   and its patch scripts are retired, and the splice route and timing stages stay in
   `flow/eco/` for the metal-only change.
 - Flow: the top's ECO stage repairs hold to 16 ps and setup to 14 ps, for the base's aim
-  of 10 ps at the top and in flat timing, repairs the nets again after its hold cells,
-  and runs its second round wherever hold stays under 10 ps; the balance step removes
-  clock buffers that it leaves without load. The last three came from runs/024 and are
-  not yet in a built top. The tile's flow is 1.1's apart from the spares.
+  of 10 ps at the top and in flat timing, and repairs the nets again after its hold
+  cells; a second round with a 22 ps hold margin runs wherever the first leaves hold
+  under 10 ps, and is kept only if it ends better; a last threshold swap in place takes
+  setup under 10 ps to 12 ps without moving a wire (runs/025). The balance step removes
+  clock buffers that it leaves without load. The tile's flow is 1.1's apart from the
+  spares.
 - Checks: the four-state simulation runs on the final netlists with every spare register
   and gate watched (`make fourstate-netlist`), and `make signoff` also runs the pin
   check, the power breakdown, the spare report and the boundary comparison with 1.2.
-- Seen by the SoC: the same pins, outline and port budgets (`make pin-check`); on the
-  layout of runs/024 the `cell_code` registers are clocked about 23 ps earlier at SS and
-  10 ps at FF than in 1.2, and the Liberty `cell_code` clock to output is 19.4 ps (SS) and
-  10.8 ps (FF) earlier on average (`runs/024_views_ss.rst`, `runs/024_views_ff.rst`).
-  These figures move with the rebuild.
+- Seen by the SoC: the same pins, outline and port budgets (`make pin-check`). On the
+  layout of runs/025 the `cell_code` registers are clocked about 22 ps earlier at SS and
+  10 ps at FF than in 1.2, and the Liberty `cell_code` clock to output is 18.3 ps earlier
+  at SS on average. The ECO's hold cells on the inputs raise the I/Q setup requirement by
+  31.5 ps (`iq_i`) and 41.6 ps (`iq_q`) on average at SS, up to 151.7 ps on one pin, and
+  `csr_req`'s from 165.6 to 306.5 ps, with hold requirements lower by as much
+  (`runs/025_views_ss.rst`, `runs/025_views_ff.rst`); every input meets the SDC's port
+  budget in sign-off.
 
 ## What changed in 1.2
 
@@ -101,32 +106,32 @@ and flow files with today's lock (runs/011).
 
 ## Targets and measured figures
 
-The 1.3 column is the development build of runs/023 (tile) and runs/024 (top). The 1.2
-column is the release build of cba48e1 (runs/022); its tile is 1.1's and its top the ECO
-level `tieke_dcg_eco1`.
+The 1.3 column is the development build of commit 449d430: runs/023 (tile) and runs/025
+(top). The 1.2 column is the release build of cba48e1 (runs/022); its tile is 1.1's and
+its top the ECO level `tieke_dcg_eco1`.
 
 | Target | Limit | 1.3 (development build) | 1.2 (cba48e1, runs/022) |
 | --- | --- | --- | --- |
 | Power, tile, own workload | at most 12.0 mW | 11.843 mW | 11.835 mW |
-| Power, whole block, streaming window | at most 132.3 mW | 131.28 mW | 131.05 mW |
+| Power, whole block, streaming window | at most 132.3 mW | 131.33 mW | 131.05 mW |
 | Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +70.0 ps | +71.3 ps |
 | Hold, tile, at FF (sign-off) | slack >= 0 | +8.7 ps | +8.9 ps |
-| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0, aim +10 ps | +9.4 ps (func), +629.0 ps (shift) | +2.2 ps |
-| Hold, top, at FF (sign-off, tile views) | slack >= 0, aim +10 ps | +2.1 ps (func and shift) | +10.8 ps |
-| Flat timing, both levels, setup at SS | slack >= 0, aim +10 ps | +9.4 ps (func), +629.0 ps (shift) | +2.2 ps (func), +624.6 ps (shift) |
-| Flat timing, both levels, hold at FF | slack >= 0, aim +10 ps | +2.1 ps (func and shift); the check fails on three unannotated clock buffers | +7.4 ps (func and shift) |
-| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 429.1 ps at SS, 257.6 ps at FF | 436.9 ps at SS, 257.6 ps at FF |
-| Clock skew over every flop and SRAM (flat) | at most 100 ps | 77.9 ps at SS, 59.5 ps at FF | 61.4 ps at SS, 44.5 ps at FF |
-| Insertion at every output-port register | report at SS and FF | `cell_code` 376.7 to 403.4 ps (SS), 211.8 to 229.8 ps (FF) | `cell_code` 401.2 to 425.1 ps (SS), 220.8 to 241.1 ps (FF) |
-| Clock-pin slew | at most 60 ps | sign-off at TT: top 22.3 ps, tile 42.1 ps; flat: 54.1 ps at SS, 37.3 ps at FF | sign-off at TT: top 23.3 ps; flat: 54.2 ps at SS, 36.6 ps at FF |
+| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +2.2 ps |
+| Hold, top, at FF (sign-off, tile views) | slack >= 0, aim +10 ps | +17.6 ps (func and shift) | +10.8 ps |
+| Flat timing, both levels, setup at SS | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +2.2 ps (func), +624.6 ps (shift) |
+| Flat timing, both levels, hold at FF | slack >= 0, aim +10 ps | +9.7 ps (func and shift), a scan path inside each tile | +7.4 ps (func and shift) |
+| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 431.0 ps at SS, 243.8 ps at FF | 436.9 ps at SS, 257.6 ps at FF |
+| Clock skew over every flop and SRAM (flat) | at most 100 ps | 91.3 ps at SS, 45.5 ps at FF | 61.4 ps at SS, 44.5 ps at FF |
+| Insertion at every output-port register | report at SS and FF | `cell_code` 377.1 to 405.3 ps (SS), 211.9 to 230.9 ps (FF) | `cell_code` 401.2 to 425.1 ps (SS), 220.8 to 241.1 ps (FF) |
+| Clock-pin slew | at most 60 ps | sign-off at TT: top 22.0 ps, tile 42.1 ps; flat: 54.1 ps at SS, 37.3 ps at FF | sign-off at TT: top 23.3 ps; flat: 54.2 ps at SS, 36.6 ps at FF |
 | Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | 15 |
 | Throughput | 8 samples per cycle | 8 | 8 |
-| Cells, top | sign-off bound 12,500 synthesized cells | 8,429 synthesized; 14,274 placed without fill | 8,413 (patched RTL); 13,961 |
+| Cells, top | sign-off bound 12,500 synthesized cells | 8,413 synthesized; 14,879 placed without fill | 8,413 (patched RTL); 13,961 |
 | Spare cells | every register within 30 um of an island of its domain | tile 126 cells, 26.5 um; top 383 cells, 28.6 um (`clk_core`), 15.6 um (`clk_csr`) | none |
 | Die area | top at most 59,500 um2 | 59,460.3 um2 (130.464 x 455.760 um) | the same |
 | Outlines and every pin's position, layer and order | as in 1.0 | identical (`make pin-check`) | identical |
-| Routing layers | top M7, power M8 and M9 | M2 to M7; sign-off's `drc` passes; sign-off's `electrical` fails on one net at 370 ps of slew against 320 ps | the same |
-| SLVT share | at most 25% | 0% (0 of 131,226 cells without fill) | 0% |
+| Routing layers | top M7, power M8 and M9 | M2 to M7; sign-off's `drc` and `electrical` pass (worst slew 292.4 ps against 320 ps) | the same |
+| SLVT share | at most 25% | 0% (0 of 131,831 cells without fill) | 0% |
 | Static IR drop | tile 1.0%, top 2.0% | tile 0.41%; top 1.03% VDD, 1.15% VSS | 0.41%; 1.03% VDD, 1.15% VSS |
 | Scan shift, every chain | every flop on one chain | 9 chains, 18,248 flops, spares included | 9 chains, 18,114 flops |
 | Four-state simulation | no control output unknown after reset | RTL: pass; final netlists with every spare watched: pass | pass on the patched RTL |
@@ -141,8 +146,8 @@ Closed:
 - 1.3 in the development build: the 1.2 function in `rtl/`, `model/` and the top bench
   as locked; the ECO level retired; spare islands at both levels (`doc/spec.rst`, "Spare
   cells", review rows SP-1 to SP-5 in `doc/design_review.rst`); the tile signed off with
-  its spares (runs/023) and the top laid
-  out with its spares, its own checks passing but flat timing (runs/024)
+  its spares (runs/023) and the top laid out with its spares, every sign-off check but
+  the record and every own check passing (runs/025)
 - the spare report (`make spare-report`), whose selftest fails on a spare with a changed
   master, a loaded output, an input on a signal net and a missing island, and runs in CI;
   the spare flops' chain places (`make spare-chains`); the four-state simulation of the
@@ -167,14 +172,14 @@ Closed:
 
 Open:
 
-- Release 1.3: the top passes sign-off but for `electrical` (one net of the ECO stage
-  over the slew limit) and `record`, and flat timing fails on three empty clock buffers
-  (runs/024, `signoff/pending`). The ECO stage and the balance step are fixed, and the
-  top is to be rebuilt from its clock tree stage; then `make signoff` from a clean
-  checkout and the release bars at both levels.
-- The base's aim of 10 ps of setup and hold at the top and in flat timing is missed in
-  runs/024: setup +9.4 ps (DWA prefix sums), hold +2.1 ps (a scan input), both moved by
-  the ECO's reroute of the whole die. The second ECO round now runs under 10 ps of hold.
+- Release 1.3: the top's record still holds the 1.1 top's row (`signoff/pending`);
+  `make signoff` from a clean checkout, the record from that build and the release bars
+  at both levels are still to run.
+- The base's aim of 10 ps of setup and hold is met at the top (+12.2 and +17.6 ps) and
+  for setup in flat timing (+12.2 ps), and missed for hold in flat timing by 0.3 ps: the
+  worst flat hold paths (+9.7 ps) are scan shift paths between sector registers inside
+  each tile, which the tile's own sign-off reads at +8.7 ps (runs/023). Meeting it means
+  laying out the tile again with a larger hold margin, which moves every top figure.
 - Dynamic drop, and test patterns with their fault coverage, are not made.
 
 Known weaknesses:
@@ -192,9 +197,17 @@ Known weaknesses:
   so the spare gates sit at the tree's target arrival and a spare register can join a
   path without a new clock skew.
 - The top's ECO stage routes the whole die again (about 25 minutes a round), because the
-  router reworks every net over the old wires. In runs/024 that reroute moved hold on a
-  scan input from above the 16 ps repair margin to +2.1 ps and setup from +12.5 to
-  -1.4 ps (swaps brought it back to +9.4 ps).
+  router reworks every net over the old wires. Each reroute moves untouched paths by
+  more than 10 ps: in runs/024 hold on a scan input fell from above the 16 ps margin to
+  +2.1 ps, and in runs/025 the second round's reroute took setup 32 ps under its margin
+  (-18.2 ps) while hold ended at +17.6 ps. Threshold swaps in place brought setup to
+  +12.2 ps; a metal-only change on 1.3 cannot use them.
+- The second ECO round's hold cells (2,144 hold cells at the top against 1,541 in
+  runs/024) sit partly on the inputs, so the I/Q inputs' setup requirement in the
+  Liberty views is up to 151.7 ps larger than in 1.2 and `csr_req`'s 141 ps larger at SS.
+  The port budgets of the SDC still hold.
+- Flat skew at SS is 91.3 ps against the 100 ps limit (77.9 ps in runs/024): a top
+  register of the DWA slot a at 339.7 ps against a tile spare register at 431.0 ps.
 - The interface states three limits of the register port that the 1.2 review found
   (ECO-4, ECO-6, ECO-7): a request near the end of core reset may be performed, `csr_req`
   must be low during `rst_csr_n`, and the first access after `rst_csr_n` needs `clk_csr`
