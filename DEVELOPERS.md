@@ -68,9 +68,15 @@ else changes (runs/011, runs/022).
 
 `make top-eco` keeps the routed top as `5_2_route_pre_eco.odb` and writes the repaired
 one in its place. `make top-route` removes both, so a new route starts the ECO afresh.
-Each round ends with threshold swaps in place (`top-eco-swap`). Where the first round's
-reroute leaves a hold miss, `top-eco-again` keeps its result as `5_2_route_eco1.odb` and
-repairs it once more with a 22 ps hold margin (log `5_2_eco_2.log`). The first round repairs hold to 16 ps and setup to 14 ps, for the base's aim of 10 ps in flat timing.
+The first round repairs hold to 16 ps and setup to 14 ps, for the base's aim of 10 ps in
+flat timing. Each round ends with threshold swaps in place where setup is below 0, to
+4 ps (`top-eco-swap`; log `5_2_eco_swap.log`, the first round's kept as
+`5_2_eco_swap_1.log`). Where the first round leaves hold under 10 ps, `top-eco-again`
+keeps its result as `5_2_route_eco1.odb` and repairs it once more with a 22 ps hold
+margin (log `5_2_eco_2.log`); the second round's database stays only if the smaller of
+its setup and hold slacks beats the first round's (`5_2_eco_choice.log`). Last,
+`top-eco-aim` swaps thresholds in place where setup is under 10 ps, to 12 ps (log
+`5_2_eco_swap_aim.log`). Every swap keeps every wire, which `eco_swap_apply.tcl` checks.
 
 ## Spare cells
 
