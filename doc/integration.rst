@@ -8,9 +8,9 @@ on the north edge. The function is described in ``spec.rst`` and the ports and r
 in ``interface.rst``. Every figure here names its run record in ``runs/`` and the commit
 of the layout it was measured on. Where a figure does not exist yet, we say so.
 
-Release 1.3 is in preparation, and its figures below come from the development build of
-commit 449d430: runs/023 (tile) and runs/025 (top). Both levels pass every sign-off check
-but the top's record (see `Open items`_).
+Release 1.3 is commit 9107135 (runs/026), and its figures below come from the layouts of
+runs/023 (tile) and runs/025 (top), which the release build reproduced; its hand-off
+views are those of that build (``make views``).
 Release 1.2 is commit cba48e1 (runs/022), 1.1 is commit a9ff2b9 (runs/014) and 1.0 is
 commit 1c96e4d (runs/010). Figures of earlier releases are named as such.
 
@@ -632,11 +632,11 @@ An SoC that timed its own logic against the 1.2 views must time it again against
 Open items
 ----------
 
-Release 1.3 is not released. On the layout of runs/025 the top passes every sign-off
-check but its ``record``, which still holds the 1.1 top's row and is renewed from the
-release build, and every own check passes. Setup (+12.2 ps) and hold (+17.6 ps) at the top
-meet the base's aim of 10 ps; in flat timing hold is +9.7 ps on scan paths inside the
-tiles, 0.3 ps under it. ``signoff/pending`` lists the open items. Dynamic drop and test
+Release 1.3 (9107135): ``make signoff`` from a clean checkout with an empty build folder
+exited 0 with every own check passing, and ``signoff run --release`` gave SIGNOFF PASS at
+the tile and the top with ``signoff/pending`` empty (runs/026). Setup (+12.2 ps) and hold
+(+17.6 ps) at the top meet the base's aim of 10 ps; in flat timing hold is +9.7 ps on
+scan paths inside the tiles, 0.3 ps under it, which stays open. Dynamic drop and test
 patterns with their fault coverage do not exist yet.
 
 Release 1.2 (cba48e1): ``make signoff`` from a clean checkout with an empty build folder

@@ -338,3 +338,13 @@ the classes that stock blocks also show.
      - 0
      - 1,863.2 of cells
      - 025_top_rebuilt.rst
+   * - Release 1.3: make signoff of aade952 in one piece from a clean checkout (exit 0, 2 h 47 min), the top's row recorded, then the release bars at both levels
+     - tile, top
+     - GDS, SIGNOFF PASS at both levels in the release bars (tile 28, top 30 checks) with every own check passing
+     - +12.2
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - 1,863.2 of cells
+     - 026_release.rst

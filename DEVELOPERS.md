@@ -39,9 +39,10 @@ hand-off views of Release 1.2 (the folder that holds `tieke_dcg/tieke_dcg_ss.lib
 `make signoff` of the 1.2 release commit cba48e1 writes them to `build/eco/views`.
 
 `make signoff` took 3 h 14 min on 15 cores for 1.0 (runs/010), 1 h 53 min for 1.1
-(runs/014) and 2 h 55 min for 1.2 (runs/022, with the ECO level). 1.3's `make signoff`
-has not been timed or measured in one piece yet. In its development build the machine's
-used memory peaked at 37.3 GB with the top's sign-off, its own checks, a second top's ECO
+(runs/014), 2 h 55 min for 1.2 (runs/022, with the ECO level) and 2 h 47 min for 1.3
+(runs/026, with a sign-off of the development build beside it; two top ECO rounds take
+about 70 minutes of it). Memory was not sampled in 1.3's release run. In its development
+build the machine's used memory peaked at 37.3 GB with the top's sign-off, its own checks, a second top's ECO
 stage and a CI run side by side; 1.2's `make signoff` peaked at 25.5 GB. The verdicts are in
 `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`, `build/signoff/checks.txt`
 and `build/signoff/late_checks.txt`. The release bars are then run at both levels, each

@@ -12,18 +12,18 @@ port on its own 250 MHz clock.
 
 ![Top of 1.3 with its spare islands outlined in red (runs/025)](runs/025_top_spares.png)
 
-**Release 1.3 is in preparation.** It carries the 1.2 function in `rtl/` and lays both
+**Release 1.3 is commit 9107135.** It carries the 1.2 function in `rtl/` and lays both
 levels out again with islands of spare cells, so that the next fix can be made in the
 metal layers alone. Function, ports, pins, outlines, macro placement, port budgets and
-latency are those of 1.2. The figures of 1.3 below come from the development build of
-commit 449d430 (runs/023 for the tile, runs/025 for the top).
-
-1.3 is not released yet. The tile passes sign-off (SIGNOFF PASS). The top passes every
-sign-off check but the record, which holds the 1.1 top's row and is to be renewed from
-the release build (SIGNOFF OPEN, `signoff/pending`), and every own check passes. Setup
-(+12.2 ps) and hold (+17.6 ps) at the top meet the base's aim of 10 ps; flat hold is
-+9.7 ps, inside the tiles. `make signoff` from a clean checkout and the release bars at
-both levels are still to run.
+latency are those of 1.2. `make signoff` ran in one piece from a clean checkout of
+aade952, whose build files 9107135 keeps (2 h 47 min, exit 0; runs/026), and
+`signoff run --release` passed at the tile and the top on that build with `signoff/pending`
+empty: SIGNOFF PASS at both levels, every own check passing. The layouts are those of
+runs/023 (tile) and runs/025 (top), which the release build reproduced, and the figures
+below come from them. To rebuild 1.3, check out 9107135 and run `make signoff
+RELEASE_1_2_VIEWS=<1.2 build>/eco/views` (`DEVELOPERS.md`). Setup (+12.2 ps) and hold
+(+17.6 ps) at the top meet the base's aim of 10 ps; flat hold is +9.7 ps, on scan paths
+inside the tiles, 0.3 ps under it (see Open).
 
 **Release 1.2 is commit cba48e1.** It added the DWA bypass (`CTRL.DWA_OFF`) and the
 register map's revision (`INFO.REVISION` = 1) as an ECO on the routed 1.1 top, signed off
@@ -106,11 +106,11 @@ and flow files with today's lock (runs/011).
 
 ## Targets and measured figures
 
-The 1.3 column is the development build of commit 449d430: runs/023 (tile) and runs/025
-(top). The 1.2 column is the release build of cba48e1 (runs/022); its tile is 1.1's and
+The 1.3 column is the layouts of runs/023 (tile) and runs/025 (top), which the release
+build of runs/026 reproduced. The 1.2 column is the release build of cba48e1 (runs/022); its tile is 1.1's and
 its top the ECO level `tieke_dcg_eco1`.
 
-| Target | Limit | 1.3 (development build) | 1.2 (cba48e1, runs/022) |
+| Target | Limit | 1.3 (9107135, runs/025 and 026) | 1.2 (cba48e1, runs/022) |
 | --- | --- | --- | --- |
 | Power, tile, own workload | at most 12.0 mW | 11.843 mW | 11.835 mW |
 | Power, whole block, streaming window | at most 132.3 mW | 131.33 mW | 131.05 mW |
@@ -143,11 +143,11 @@ its top the ECO level `tieke_dcg_eco1`.
 
 Closed:
 
-- 1.3 in the development build: the 1.2 function in `rtl/`, `model/` and the top bench
-  as locked; the ECO level retired; spare islands at both levels (`doc/spec.rst`, "Spare
+- Release 1.3 (runs/026): `make signoff` in one piece from a clean checkout, SIGNOFF
+  PASS at both levels in the release bars with every own check passing; the 1.2 function
+  in `rtl/`, `model/` and the top bench as locked; the ECO level retired; spare islands at both levels (`doc/spec.rst`, "Spare
   cells", review rows SP-1 to SP-5 in `doc/design_review.rst`); the tile signed off with
-  its spares (runs/023) and the top laid out with its spares, every sign-off check but
-  the record and every own check passing (runs/025)
+  its spares (runs/023) and the top with its spares (runs/025)
 - the spare report (`make spare-report`), whose selftest fails on a spare with a changed
   master, a loaded output, an input on a signal net and a missing island, and runs in CI;
   the spare flops' chain places (`make spare-chains`); the four-state simulation of the
@@ -172,9 +172,6 @@ Closed:
 
 Open:
 
-- Release 1.3: the top's record still holds the 1.1 top's row (`signoff/pending`);
-  `make signoff` from a clean checkout, the record from that build and the release bars
-  at both levels are still to run.
 - The base's aim of 10 ps of setup and hold is met at the top (+12.2 and +17.6 ps) and
   for setup in flat timing (+12.2 ps), and missed for hold in flat timing by 0.3 ps: the
   worst flat hold paths (+9.7 ps) are scan shift paths between sector registers inside
