@@ -348,3 +348,13 @@ the classes that stock blocks also show.
      - 0
      - 1,863.2 of cells
      - 026_release.rst
+   * - Record: the 1.3 tile's row written by signoff run --record on the release build of run 026 (the layout of run 023); the retired ECO level's rows removed
+     - tile
+     - SIGNOFF PASS (27 checks, record not applicable while writing)
+     - +70.0
+     - 0
+     - +8.7
+     - 
+     - 
+     - 2,081.3 of cells
+     - 026_tile_record.rst

@@ -139,6 +139,12 @@ its top the ECO level `tieke_dcg_eco1`.
 | Mutants, tile bench | 85% of all, 70% in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
 | Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 476 lines, 97.7% of 172 branches | 100% of 476 lines, 97.7% of 172 branches |
 
+Sign-off's record (`runs/signoff.csv`) holds the 1.3 rows of both levels: the tile's was
+written by `signoff run --record` on the release build of runs/026, whose tile is the
+layout of runs/023 (runs/026_tile_record.rst), and the top's on the layout of runs/025.
+The rows of the retired ECO level `tieke_dcg_eco1` were removed, since the record has no
+place for a note; they stay in Release 1.2's commit cba48e1.
+
 ## Closed and open
 
 Closed:
