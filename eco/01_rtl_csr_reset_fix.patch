@@ -1,11 +1,14 @@
 diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
 --- a/rtl/top/dcg_bridge_csr.sv
 +++ b/rtl/top/dcg_bridge_csr.sv
-@@ -32,9 +32,26 @@
+@@ -32,9 +32,29 @@
  
    state_t state;
    logic   acknowledge_seen;
 -  logic   accept;
++  logic   idle;
++  logic   waiting;
++  logic   done;
 +  logic   take;
 +  logic   refuse;
    logic   finish;
@@ -29,7 +32,7 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
    logic control_clk;
    logic command_clk;
    logic answer_clk;
-@@ -46,8 +63,13 @@
+@@ -46,8 +66,13 @@
      .sync_out (acknowledge_seen)
    );
  
@@ -45,7 +48,7 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
  
    // CLOCK GATES
    dcg_clock_gate u_control_gate (
-@@ -59,7 +81,7 @@
+@@ -59,7 +84,7 @@
  
    dcg_clock_gate u_command_gate (
      .clk         (clk_csr),
@@ -54,7 +57,7 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
      .test_enable (scan_enable),
      .gated_clk   (command_clk)
    );
-@@ -71,9 +93,22 @@
+@@ -71,14 +96,25 @@
      .gated_clk   (answer_clk)
    );
  
@@ -74,25 +77,68 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
    // After reset the half waits in SETTLE until the core half is seen idle, so a
 -  // request that was pending across the reset cannot be answered twice.
 +  // request that was pending across the reset cannot be answered twice. A request
-+  // seen in IDLE with seen_low clear is acknowledged at once (refuse).
++  // seen in IDLE with seen_low clear goes to DONE at once (refuse).
    always_ff @(posedge control_clk) begin
      if (!reset_n) begin
        state <= SETTLE;
-@@ -87,9 +122,12 @@
+-      request_level <= 1'b0;
+-      csr_ack <= 1'b0;
+     end else begin
+       case (state)
+         SETTLE: begin
+@@ -87,21 +123,19 @@
            end
          end
          IDLE: begin
 -          if (csr_req) begin
+-            request_level <= 1'b1;
 +          if (csr_req && seen_low) begin
-             request_level <= 1'b1;
              state <= WAIT;
 +          end else if (csr_req) begin
-+            csr_ack <= 1'b1;
 +            state <= DONE;
            end
          end
          WAIT: begin
-@@ -124,13 +162,16 @@
+           if (acknowledge_seen) begin
+-            request_level <= 1'b0;
+-            csr_ack <= 1'b1;
+             state <= DONE;
+           end
+         end
+         DONE: begin
+           if (!csr_req && !acknowledge_seen) begin
+-            csr_ack <= 1'b0;
+             state <= IDLE;
+           end
+         end
+@@ -109,6 +143,26 @@
+     end
+   end
+ 
++  // LEVEL AND ACKNOWLEDGE
++  // The request level rises with the move to WAIT and falls once the acknowledge is
++  // seen; csr_ack rises on finish and falls in DONE. Both are written as the gates of
++  // the 1.3 layout compute them, with the refusal added, so that their next states
++  // also match that logic in state codes that never occur.
++  assign idle = (state == IDLE);
++  assign waiting = (state == WAIT);
++  assign done = (state == DONE);
++
++  always_ff @(posedge control_clk) begin
++    if (!reset_n) begin
++      request_level <= 1'b0;
++      csr_ack <= 1'b0;
++    end else begin
++      request_level <= (request_level & ((idle & !csr_req) | !acknowledge_seen))
++                     | (((idle & csr_req & seen_low) | request_level) & !waiting);
++      csr_ack <= (csr_ack | finish) & (!done | (csr_ack & (waiting | csr_req | acknowledge_seen)));
++    end
++  end
++
+   // HELD REQUEST
+   always_ff @(posedge command_clk) begin
+     if (!reset_n) begin
+@@ -124,13 +178,16 @@
  
    // ANSWER
    // The core half holds its answer while its acknowledge level is high, so the

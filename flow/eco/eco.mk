@@ -16,6 +16,10 @@ ECO_BASE_DB ?= $(ECO_DIR)/base.odb
 ECO_OUT ?= $(ECO_DIR)/results
 # The router's result depends on the thread count.
 ECO_THREADS := 8
+# The layers that the changed nets may use, and the held nets that routed wires keep a
+# track away from (a file, one net a line; empty for none)
+ECO_SIGNAL_LAYERS ?= M2-M7
+ECO_KEEP_OFF_NETS ?=
 
 ECO_LOG_DIR = $(ECO_OUT)/logs
 ECO_LEFS = $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -46,7 +50,7 @@ ECO_SPLICE = ECO_LEFS='$(ECO_LEFS)' ECO_PATCHED_DEF=$(ECO_PATCHED_DEF) \
 	ECO_NEW_CELLS=$(ECO_NEW_CELLS) ECO_ROUTE_BOX='$(ECO_DRC_BOX)' \
 	ECO_PATCHED_DB=$(ECO_PATCHED_DB) ECO_SCRATCH_DB=$(ECO_OUT)/scratch.odb \
 	ECO_ROUTED_DB=$(ECO_OUT)/routed.odb ECO_ROUTED_NETS=$(ECO_OUT)/routed_nets.txt \
-	ECO_THREADS=$(ECO_THREADS)
+	ECO_THREADS=$(ECO_THREADS) ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_KEEP_OFF_NETS=$(ECO_KEEP_OFF_NETS)
 ECO_CHECK_DRC = ECO_THREADS=$(ECO_THREADS) ECO_DRC_BOX='$(ECO_DRC_BOX)'
 ECO_DRC_COMMAND = openroad -no_init -no_splash -exit $(CURDIR)/flow/eco/splice_drc.tcl
 
@@ -87,6 +91,12 @@ eco-route:
 # a miss. With ECO_NEW_CELLS set empty, the whole die is reported with no verdict, as a
 # reference (for the base, say).
 ECO_TIMING_DB ?= $(ECO_OUT)/routed.odb
+# ECO_CRITICAL_OUT (a path stem) writes the endpoints and nets of the setup paths within
+# ECO_CRITICAL_WINDOW ps of the worst; ECO_WATCH_ENDPOINTS (such an endpoints file) times
+# them again and fails on a negative one.
+ECO_CRITICAL_OUT ?=
+ECO_CRITICAL_WINDOW ?= 20
+ECO_WATCH_ENDPOINTS ?=
 ECO_TIMING_LABEL = $(basename $(notdir $(ECO_TIMING_DB)))
 ECO_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_CONFIG) WORK_HOME=$(abspath $(ECO_OUT))/flow TILE_VIEW_DIR=$(abspath $(TOP_TILE_VIEWS)) \
@@ -100,6 +110,8 @@ eco-timing:
 	rm -f $(ECO_TIMING_LOG)
 	$(ECO_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco/timing.tcl RUN_LOG_NAME_STEM=timing_$(ECO_TIMING_LABEL) \
 		ECO_TIMING_DB=$(abspath $(ECO_TIMING_DB)) ECO_TIMING_SPEF=$(abspath $(ECO_OUT))/timing_$(ECO_TIMING_LABEL).spef \
-		ECO_TIMING_LABEL=$(ECO_TIMING_LABEL) ECO_NEW_CELLS=$(if $(ECO_NEW_CELLS),$(abspath $(ECO_NEW_CELLS)))
+		ECO_TIMING_LABEL=$(ECO_TIMING_LABEL) ECO_NEW_CELLS=$(if $(ECO_NEW_CELLS),$(abspath $(ECO_NEW_CELLS))) \
+		ECO_CRITICAL_OUT=$(ECO_CRITICAL_OUT) ECO_CRITICAL_WINDOW=$(ECO_CRITICAL_WINDOW) \
+		ECO_WATCH_ENDPOINTS=$(ECO_WATCH_ENDPOINTS)
 	grep "^eco timing" $(ECO_TIMING_LOG)
 	$(if $(ECO_NEW_CELLS),grep -q "^eco timing: pass" $(ECO_TIMING_LOG))

@@ -96,6 +96,44 @@ def nets_over_new_cells(block, tech, new_cells, skip):
     return conflicts
 
 
+# Held nets on the paths near the worst get a keep-out of one track's pitch on each side of
+# their wires, so that no routed wire runs beside them on the same layer. Near a pin of a
+# routed net the keep-out is left off, so that the pin keeps its access.
+def keep_off(block, tech, keep_nets, routed_set):
+    access = {}
+    for name in routed_set:
+        for iterm in block.findNet(name).getITerms():
+            inst = iterm.getInst()
+            for pin in iterm.getMTerm().getMPins():
+                for shape in pin.getGeometry():
+                    layer = shape.getTechLayer()
+                    if layer is None:
+                        continue
+                    x1, y1, x2, y2 = transformed(inst, shape)
+                    reach = 2 * max(layer.getPitch(), 1)
+                    access.setdefault(layer.getName(), []).append((x1 - reach, y1 - reach, x2 + reach, y2 + reach))
+    boxes = 0
+    skipped = 0
+    for name in keep_nets:
+        net = block.findNet(name)
+        if net is None or name in routed_set:
+            continue
+        for special_wire in net.getSWires():
+            for box in special_wire.getWires():
+                if box.isVia():
+                    continue
+                layer = box.getTechLayer()
+                pitch = layer.getPitch()
+                x1, y1, x2, y2 = box.xMin() - pitch, box.yMin() - pitch, box.xMax() + pitch, box.yMax() + pitch
+                if any(x1 < ax2 and x2 > ax1 and y1 < ay2 and y2 > ay1
+                       for ax1, ay1, ax2, ay2 in access.get(layer.getName(), [])):
+                    skipped += 1
+                    continue
+                odb.dbObstruction.create(block, layer, x1, y1, x2, y2)
+                boxes += 1
+    return boxes, skipped
+
+
 def main():
     # Settings come from the environment, since openroad -python passes no arguments.
     names = ["ECO_LEFS", "ECO_PATCHED_DEF", "ECO_CHANGED_NETS", "ECO_PATCHED_DB", "ECO_SCRATCH_DB",
@@ -117,6 +155,7 @@ def main():
     args.route_box = [int(value) for value in os.environ["ECO_ROUTE_BOX"].split()]
     args.drc_report = os.environ["ECO_DRC_REPORT"]
     args.threads = int(os.environ["ECO_THREADS"])
+    args.layers = os.environ.get("ECO_SIGNAL_LAYERS", "M2-M7")
     changed = [line.strip() for line in open(args.changed) if line.strip()]
     if not changed:
         fail("no changed nets listed")
@@ -183,13 +222,23 @@ def main():
     print(f"eco splice: {held} nets held as special wiring ({shapes} shapes), {len(changed)} changed and"
           f" {len(released)} released nets to route", flush=True)
 
+    # KEEP-OUT
+    keep_file = os.environ.get("ECO_KEEP_OFF_NETS", "")
+    if keep_file:
+        keep_nets = [line.strip() for line in open(keep_file) if line.strip()]
+        if not keep_nets:
+            fail(f"{keep_file} lists no net")
+        boxes, skipped = keep_off(block, tech.getDB().getTech(), keep_nets, routed_set)
+        print(f"eco splice: keep-out of one pitch beside {len(keep_nets)} nets near the worst paths, {boxes}"
+              f" boxes, {skipped} left off near routed pins", flush=True)
+
     # ROUTE
     # A violation against held wiring cannot be repaired by the router. The held nets that
     # a violation names are added to the released list and the stage stops with status 3,
     # so that make starts a new scratch session that routes them too.
     design.evalTclString(f"set_thread_count {args.threads}")
     design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
-    design.evalTclString("set_routing_layers -signal M2-M7 -clock M4-M7")
+    design.evalTclString(f"set_routing_layers -signal {args.layers} -clock M4-M7")
     design.evalTclString("global_route -verbose")
     design.evalTclString(f"detailed_route -output_drc {args.drc_report} -verbose 1 -droute_end_iter 20")
     violations = 0

@@ -49,6 +49,85 @@ if {[info exists ::env(ECO_NEW_CELLS)] && $::env(ECO_NEW_CELLS) ne ""} {
   }
 }
 puts "eco timing: [llength $new_cells] new cells, [llength $new_registers] of them registers"
+
+# PATHS NEAR THE WORST
+# With ECO_CRITICAL_OUT set, the endpoints whose setup paths at SS lie within
+# ECO_CRITICAL_WINDOW ps of the die's worst are written with their slacks, and the nets
+# of those paths in the database's names, so that the splice keeps new wires off them.
+# With ECO_WATCH_ENDPOINTS set, the same endpoints are timed again and compared.
+proc endpoint_slack {endpoint} {
+  set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_pins -quiet $endpoint]] 0]
+  if {$path eq ""} { set path [lindex [find_timing_paths -path_delay max -corner slow -to [get_ports -quiet $endpoint]] 0] }
+  if {$path eq ""} { return "" }
+  return [get_property $path slack]
+}
+
+if {[info exists ::env(ECO_CRITICAL_OUT)] && $::env(ECO_CRITICAL_OUT) ne ""} {
+  set_case_analysis 0 [get_ports scan_enable]
+  lassign [worst_path max slow] worst worst_end
+  set limit [expr {$worst + $::env(ECO_CRITICAL_WINDOW)}]
+  set paths [find_timing_paths -path_delay max -corner slow -group_path_count 100000 -endpoint_path_count 20 \
+    -unique_paths_to_endpoint -slack_max $limit]
+  set endpoints [dict create]
+  set critical_nets [dict create]
+  foreach path $paths {
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set slack [get_property $path slack]
+    if {![dict exists $endpoints $endpoint] || $slack < [dict get $endpoints $endpoint]} {
+      dict set endpoints $endpoint $slack
+    }
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      foreach net [get_nets -quiet -of_objects $pin] {
+        set db_net [sta::sta_to_db_net $net]
+        if {$db_net ne "NULL"} { dict set critical_nets [$db_net getName] 1 }
+      }
+    }
+  }
+  set handle [open $::env(ECO_CRITICAL_OUT).endpoints w]
+  dict for {endpoint slack} $endpoints { puts $handle [format "%s %.2f" $endpoint $slack] }
+  close $handle
+  set handle [open $::env(ECO_CRITICAL_OUT).nets w]
+  foreach name [lsort [dict keys $critical_nets]] { puts $handle $name }
+  close $handle
+  puts [format "eco timing: %d paths to %d endpoints within %s ps of the worst (%.1f ps), over %d nets" \
+    [llength $paths] [dict size $endpoints] $::env(ECO_CRITICAL_WINDOW) $worst [dict size $critical_nets]]
+  unset_case_analysis [get_ports scan_enable]
+}
+
+set watch_failed 0
+if {[info exists ::env(ECO_WATCH_ENDPOINTS)] && $::env(ECO_WATCH_ENDPOINTS) ne ""} {
+  set_case_analysis 0 [get_ports scan_enable]
+  set handle [open $::env(ECO_WATCH_ENDPOINTS)]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set watched 0
+  set largest_loss -1e9
+  set worst_watched 1e9
+  foreach line $lines {
+    if {[string trim $line] eq ""} { continue }
+    lassign $line endpoint before
+    set after [endpoint_slack $endpoint]
+    if {$after eq ""} {
+      puts "eco timing: FAIL, watched endpoint $endpoint not found"
+      exit 1
+    }
+    incr watched
+    set loss [expr {$before - $after}]
+    if {$loss > $largest_loss} { set largest_loss $loss; set largest_end $endpoint }
+    if {$after < $worst_watched} { set worst_watched $after; set worst_watched_end $endpoint }
+    if {abs($loss) >= 1.0} { puts [format "eco timing: watched %s %.1f ps, was %.1f ps" $endpoint $after $before] }
+  }
+  if {$watched == 0} {
+    puts "eco timing: FAIL, no watched endpoint listed"
+    exit 1
+  }
+  puts [format "eco timing: %d watched endpoints, worst %.1f ps at %s, largest loss %.1f ps at %s" \
+    $watched $worst_watched $worst_watched_end $largest_loss $largest_end]
+  if {$worst_watched < 0} { set watch_failed 1 }
+  unset_case_analysis [get_ports scan_enable]
+}
+
 if {[llength $new_cells] == 0} {
   set_case_analysis 0 [get_ports scan_enable]
   lassign [worst_path max slow] setup setup_end
@@ -98,7 +177,7 @@ report_check_types -max_slew -max_capacitance -violators
 # GATE
 # The change stands only on a database that meets setup and hold here; a metal-only
 # change swaps no threshold to mend a miss.
-if {$die_setup < 0 || $die_hold < 0} {
+if {$die_setup < 0 || $die_hold < 0 || $watch_failed} {
   puts "eco timing: FAIL, the database misses setup or hold"
   exit 1
 }
