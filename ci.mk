@@ -1,12 +1,13 @@
 # LANDING CHECKS
-# Function of both levels with coverage and mutants, the four-state simulation, the tile
+# Function of both levels and of the ECO level (the patched RTL and bench) with coverage and
+# mutants, the four-state simulations, the mask report's selftest, the tile
 # through placement with its checks and the spare report's selftest on that placement, the
 # top synthesized against views of the placed tile, and early sign-off of both levels.
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-tile-function ci-fourstate ci-tile ci-spares ci-top ci-early
+.PHONY: ci ci-function ci-tile-function ci-eco-function ci-fourstate ci-tile ci-spares ci-masks ci-top ci-early
 
-ci: ci-function ci-tile-function ci-fourstate ci-tile ci-spares ci-top ci-early
+ci: ci-function ci-tile-function ci-eco-function ci-fourstate ci-tile ci-spares ci-masks ci-top ci-early
 
 ci-function:
 	signoff run signoff/tieke_dcg.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
@@ -14,8 +15,14 @@ ci-function:
 ci-tile-function:
 	signoff run signoff/dcg_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 
-ci-fourstate:
+ci-eco-function: eco-sources
+	signoff run signoff/tieke_dcg_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco_function
+
+ci-fourstate: eco-fourstate
 	bash scripts/fourstate.sh $(CI_OUT)/fourstate
+
+ci-masks:
+	$(MAKE) --no-print-directory mask-report-selftest
 
 ci-tile: tile-ci
 

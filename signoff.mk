@@ -1,28 +1,30 @@
 # FULL SIGN-OFF
-# make signoff rebuilds both levels from synthesis to GDS, writes the views, runs the
-# signoff command at each level and then the project's own checks. The tile's sign-off
-# runs beside the top's build, and the top's sign-off beside the own checks that do not
-# read it; each flow keeps its pinned thread count, so the layout is the same as in a
-# serial run. The power breakdown and the spare report read sign-off's instance power,
-# so they come last. Every step runs even after a failure, and the exit status gives the
-# verdict of all of them.
-# The boundary timing is compared with Release 1.2's views, which its release commit
-# rebuilds (DEVELOPERS.md); RELEASE_1_2_VIEWS names their folder.
+# make signoff rebuilds both 1.3 levels from synthesis to GDS, writes the views, runs the
+# signoff command at each level and then the project's own checks, and makes Release 1.4
+# on the 1.3 top: the patched RTL's synthesis, the metal-only change by the splice route,
+# the ECO level's sign-off and the own checks on its layout (flow/eco/release.mk). The
+# tile's sign-off runs beside the top's build, and the top's sign-off beside the own checks
+# and the ECO's build; each flow keeps its pinned thread count, so the layout is the same
+# as in a serial run. The power breakdowns and the spare reports read sign-off's instance
+# power, so they come after it. Every step runs even after a failure, and the exit status
+# gives the verdict of all of them.
 SIGNOFF_OUT := build/signoff
 OWN_CHECKS := fourstate fourstate-netlist tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share \
-	scan-shift-tile scan-shift-top pin-check view-compare-1.2
+	scan-shift-tile scan-shift-top pin-check
 LATE_CHECKS := spare-report power-breakdown
-RELEASE_1_2_VIEWS ?=
 
 .PHONY: signoff signoff-build signoff-tile-build signoff-top-build signoff-run signoff-run-tile signoff-run-top
-.PHONY: signoff-checks signoff-late-checks views tile-view-files top-view-files top-final-check fourstate view-compare-1.2
+.PHONY: signoff-checks signoff-late-checks views tile-view-files top-view-files top-final-check fourstate
+.PHONY: signoff-eco-build signoff-run-eco
 
 signoff:
 	$(MAKE) --no-print-directory signoff-tile-build
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-top-build signoff-run-tile || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-run-top signoff-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j3 signoff-run-top signoff-checks signoff-eco-build || status=1; \
 	$(MAKE) --no-print-directory signoff-late-checks || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-run-eco eco-checks || status=1; \
+	$(MAKE) --no-print-directory eco-late-checks || status=1; \
 	exit $$status
 
 signoff-build: signoff-tile-build
@@ -48,6 +50,16 @@ signoff-run-top:
 	signoff run signoff/tieke_dcg.toml --out $(SIGNOFF_OUT)/tieke_dcg > $(SIGNOFF_OUT)/tieke_dcg.log 2>&1; \
 	status=$$?; tail -3 $(SIGNOFF_OUT)/tieke_dcg.log; exit $$status
 
+# The metal-only change of 1.4 on the finished 1.3 top, to its hand-off views
+signoff-eco-build:
+	$(MAKE) --no-print-directory -j1 eco-synth eco-patch eco-near-nets eco-critical eco-splice eco-splice-timing \
+		eco-final eco-views
+
+signoff-run-eco:
+	mkdir -p $(SIGNOFF_OUT)
+	signoff run signoff/tieke_dcg_eco2.toml --out $(SIGNOFF_OUT)/tieke_dcg_eco2 > $(SIGNOFF_OUT)/tieke_dcg_eco2.log 2>&1; \
+	status=$$?; tail -3 $(SIGNOFF_OUT)/tieke_dcg_eco2.log; exit $$status
+
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
@@ -70,9 +82,6 @@ signoff-late-checks:
 		fi; \
 	done | tee $(SIGNOFF_OUT)/late_checks.txt; \
 	! grep -q FAIL $(SIGNOFF_OUT)/late_checks.txt
-
-view-compare-1.2:
-	$(MAKE) --no-print-directory view-compare OLD_VIEWS=$(RELEASE_1_2_VIEWS) OLD_LABEL=1.2 NEW_LABEL=1.3
 
 fourstate:
 	bash scripts/fourstate.sh build/fourstate

@@ -11,6 +11,9 @@ ECO_PATCHED_DEF ?= $(ECO_DIR)/patched.def
 # Net names and instance names, one a line
 ECO_CHANGED_NETS ?= $(ECO_DIR)/changed_nets.txt
 ECO_NEW_CELLS ?= $(ECO_DIR)/new_cells.txt
+# The cells placed by the change, whose neighbourhood the splice releases: the new cells
+# unless set (empty for a change that only rewires cells of the base)
+ECO_PLACED_CELLS ?= $(ECO_NEW_CELLS)
 # The database that the change was made on, whose DRC report the spliced one is compared with
 ECO_BASE_DB ?= $(ECO_DIR)/base.odb
 ECO_OUT ?= $(ECO_DIR)/results
@@ -47,7 +50,7 @@ ECO_DRC_BOX ?= $(shell $(ECO_DIE_BOX) $(ECO_PATCHED_DEF) 2> /dev/null)
 # for the next session. Six sessions at most.
 ECO_SPLICE = ECO_LEFS='$(ECO_LEFS)' ECO_PATCHED_DEF=$(ECO_PATCHED_DEF) \
 	ECO_CHANGED_NETS=$(ECO_CHANGED_NETS) ECO_RELEASED_NETS=$(ECO_OUT)/released_nets.txt \
-	ECO_NEW_CELLS=$(ECO_NEW_CELLS) ECO_ROUTE_BOX='$(ECO_DRC_BOX)' \
+	ECO_NEW_CELLS=$(ECO_NEW_CELLS) ECO_PLACED_CELLS=$(ECO_PLACED_CELLS) ECO_ROUTE_BOX='$(ECO_DRC_BOX)' \
 	ECO_PATCHED_DB=$(ECO_PATCHED_DB) ECO_SCRATCH_DB=$(ECO_OUT)/scratch.odb \
 	ECO_ROUTED_DB=$(ECO_OUT)/routed.odb ECO_ROUTED_NETS=$(ECO_OUT)/routed_nets.txt \
 	ECO_THREADS=$(ECO_THREADS) ECO_SIGNAL_LAYERS=$(ECO_SIGNAL_LAYERS) ECO_KEEP_OFF_NETS=$(ECO_KEEP_OFF_NETS)

@@ -152,6 +152,7 @@ def main():
     args.routed_list = os.environ["ECO_ROUTED_NETS"]
     args.released_list = os.environ["ECO_RELEASED_NETS"]
     args.new_cells = os.environ["ECO_NEW_CELLS"]
+    args.placed_cells = os.environ.get("ECO_PLACED_CELLS", args.new_cells)
     args.route_box = [int(value) for value in os.environ["ECO_ROUTE_BOX"].split()]
     args.drc_report = os.environ["ECO_DRC_REPORT"]
     args.threads = int(os.environ["ECO_THREADS"])
@@ -177,10 +178,14 @@ def main():
             fail(f"changed net {name} is not in the patched DEF")
         if net.getWire() is not None:
             fail(f"changed net {name} still has wires")
-    new_cells = [line.strip() for line in open(args.new_cells) if line.strip()]
+    # Cells that stood in the base when it was routed (spares rewired by a metal-only change)
+    # have no held metal over them, and are left out of this step.
+    new_cells = []
+    if args.placed_cells:
+        new_cells = [line.strip() for line in open(args.placed_cells) if line.strip()]
     over_new_cells = nets_over_new_cells(block, tech.getDB().getTech(), new_cells, set(changed))
-    print(f"eco splice: {len(over_new_cells)} held nets pass within {MARGIN} nm of the {len(new_cells)} new cells",
-          flush=True)
+    print(f"eco splice: {len(over_new_cells)} held nets pass within {MARGIN} nm of the {len(new_cells)} newly placed"
+          f" cells", flush=True)
     released = sorted(set(released) | set(over_new_cells))
     for name in released:
         net = block.findNet(name)
@@ -238,7 +243,7 @@ def main():
     # so that make starts a new scratch session that routes them too.
     design.evalTclString(f"set_thread_count {args.threads}")
     design.evalTclString("set_global_routing_layer_adjustment M2-M7 0.25")
-    design.evalTclString(f"set_routing_layers -signal {args.layers} -clock M4-M7")
+    design.evalTclString(f"set_routing_layers -signal {args.layers} -clock {args.layers}")
     design.evalTclString("global_route -verbose")
     design.evalTclString(f"detailed_route -output_drc {args.drc_report} -verbose 1 -droute_end_iter 20")
     violations = 0
