@@ -144,3 +144,4 @@ include scripts/activity.mk
 include scripts/views.mk
 include scripts/spares.mk
 include scripts/fourstate_netlist.mk
+include scripts/mask.mk

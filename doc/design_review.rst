@@ -502,3 +502,80 @@ notes on ECOs, for faults between the parts, before the flow was written.
      - the 1.3 release run's figures for every held limit, and the flat clock-pin slew
        at SS and FF (runs/025: 54.1 and 37.3 ps against 60 ps; tile power 11.843 mW;
        block power 131.33 mW; flat skew 91.3 ps at SS against 100 ps)
+
+Release 1.4 review
+------------------
+
+The metal-only fix of the register port's reset (ECO-6 of 1.2) was read against the 1.3
+bridge, reset synchronizer, clock gate and register map RTL, the interface, the spare
+islands as built in 1.3, the 1.2 run records and the sign-off tool's rules for an ECO
+level. Five findings were shown, and the change was made with each fix in place.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - MF-1
+     - ``rst_csr_n`` rises before ``clk_csr`` edge r and the initiator raises
+       ``csr_req`` after it. The synchronized reset is still low at edges r and r+1, so
+       a flag that follows ``csr_req`` while the reset is low takes the new request for
+       one held through the reset, and the port and the initiator wait for each other.
+     - high
+     - ``seen_low`` is cleared only at a reset's first edge, found by ``reset_held``
+       (the synchronized reset one edge late), and set by every later edge with
+       ``csr_req`` low, the synchronizer's delay edges included.
+     - the patched bench: a request raised at each delay edge and in the first
+       ``clk_csr`` cycle after the reset, each performed; ``rtl`` and ``equiv`` at
+       ``tieke_dcg_eco2``
+   * - MF-2
+     - The SoC pulses ``rst_csr_n`` during a ``CTRL`` write while its bus converter, not
+       reset, holds ``csr_req`` until it sees ``csr_ack``. A fix that neither performs
+       nor answers the held request leaves the register bus waiting until the initiator
+       is reset.
+     - high
+     - The held request is answered once without effect: ``csr_ack`` with ``csr_error``
+       high and ``csr_rdata`` 0, then the usual end of the handshake. The answer gate
+       opens on the refusal as on a finish.
+     - the patched bench: ``rst_csr_n`` at every offset of a ``CTRL``, register and
+       table write with an initiator that waits for ``csr_ack``; the patched four-state
+       testbench on the ECO netlist
+   * - MF-3
+     - The spare flop's D is the AND of the synchronized reset and its free input, so a
+       change that wires only the free input clears the flag at every reset edge, and
+       the held write runs again or every first request after a reset is refused.
+     - medium
+     - The change rewires both reset AND gates of the island's ``clk_csr`` pair: one
+       feeds ``reset_held`` with the in-reset signal, the other feeds ``seen_low`` with
+       its two terms. The patched RTL describes both registers with no reset term, as
+       the gates make them. The spare report and the four-state run list them as used.
+     - ``equiv`` and ``rtl`` at ``tieke_dcg_eco2``; the four-state simulation of the
+       ECO netlist with ``csr_req`` high and low through ``rst_csr_n``
+   * - MF-4
+     - The register-port island has 12 free logic cells. The flag, the error answer and
+       the ``INFO`` change together need more, and cones copied from a new synthesis come
+       in cell kinds that the islands do not hold.
+     - medium
+     - The patch is written by hand in the spares' kinds (``eco/spare_patch.txt``): the
+       flag takes 9 cells and the error answer 6, 10 of the 12 free gates of the port
+       island; ``INFO`` takes one AND gate and the tie-high cell of the ``lane1feed``
+       island, 15 um from ``u_csr_regs``' read gates.
+     - the patch's count per function in runs/027; ``equiv``, ``frozen`` (no cell added,
+       removed, resized or moved) and the spare report on the ECO database
+   * - MF-5
+     - The ``INFO`` wiring lies near ``u_csr_regs``, where some of the top's worst setup
+       paths start, and in 1.2 spliced wires cost such a path 16 ps, which on 1.3's
+       +12.2 ps would give a miss with no swap to win it back. The 1.2 splice also
+       rerouted more held nets than its first bound allowed.
+     - medium
+     - The splice keeps a track's pitch clear beside the 569 nets of the setup paths
+       within 20 ps of the worst (55 endpoints) and times those endpoints again before
+       the route is accepted. The nets-rerouted bound (72) was set in the level's
+       configuration from the patch before the first route.
+     - the worst paths before and after the splice in runs/027 (no watched endpoint
+       lost time); sign-off's ``slack``, ``goals`` and ``frozen`` at ``tieke_dcg_eco2``,
+       and flat timing on the ECO layout

@@ -73,7 +73,8 @@ with ``clk_csr`` at 4.0 ns, and the testbench also runs the port faster than the
 (0.75 ns), to reach its cases. After ``rst_csr_n`` the first access needs a ``clk_csr``
 period of at least 300 ps: at 150 ps the two halves of the bridge can leave reset in an
 order in which neither answers, which was seen in simulation in two of twelve clock
-phases. The initiator must hold ``csr_req`` low while ``rst_csr_n`` is asserted.
+phases. ``csr_req`` may be at either level during ``rst_csr_n`` ("Register-port
+reset" below).
 
 One access is in progress at a time. An access normally completes within 12 ``clk_csr``
 cycles of the request.
@@ -95,8 +96,8 @@ Address  Name                Access  Fields                                     
 0x5      ``TABLE_WRITE``     WO      any write commits the staged word                       none
 0x6      ``TABLE_RDATA_LO``  RO      a read fetches a word and returns its bits 31:0         none
 0x7      ``TABLE_RDATA_HI``  RO      bits 63:32 of the last fetched word                     0x00000000
-0x8      ``INFO``            RO      bits 4:0 ``COEF_WIDTH`` (16), bits 7:5 ``REVISION``     0xDC600F30
-                                     (1), bits 15:8 latency in cycles (15), bits 31:16
+0x8      ``INFO``            RO      bits 4:0 ``COEF_WIDTH`` (16), bits 7:5 ``REVISION``     0xDC600F50
+                                     (2), bits 15:8 latency in cycles (15), bits 31:16
                                      0xDC60
 =======  ==================  ======  ======================================================  ===========
 
@@ -106,8 +107,11 @@ thermometer codes, while the running pointers keep advancing (``spec.rst``, "DWA
 bypass"). Both take effect on the first sample group captured after the write takes
 effect in the core domain, which is before the write is acknowledged.
 
-``INFO.REVISION`` tells the register maps apart. It reads 1 in Release 1.2. In 1.0 and
-1.1 it reads 0, ``CTRL`` bit 1 reads 0 and writes to it are ignored.
+``INFO.REVISION`` tells the register maps and port behaviours apart. It reads 2 from
+Release 1.4 on, whose register port answers a request held through ``rst_csr_n`` with
+``csr_error`` ("Register-port reset" below). It reads 1 in Releases 1.2 and 1.3, which
+perform such a request again. In 1.0 and 1.1 it reads 0, ``CTRL`` bit 1 reads 0 and
+writes to it are ignored.
 
 Writing ``TABLE_WRITE`` writes the staged 64-bit word to address ``TABLE_ADDR[7:0]`` of
 all eight table copies. The access is acknowledged after the last copy is written.
@@ -190,18 +194,59 @@ after a flush
                                                        the core half saw it while the core was in reset
                                                        or the core entered reset before the acknowledge.
                                                        ``CTRL`` reads 0x00000001 after the reset either way
-``rst_csr_n`` during a ``CTRL`` write                  the write is dropped without acknowledge. Both
-                                                       bits of the write take effect together or neither
-                                                       does, and the write is not repeated if ``csr_req``
-                                                       is low while ``rst_csr_n`` is asserted
-``rst_csr_n`` during an access                         the access is dropped without acknowledge. A
-                                                       register write or table write may or may not have
-                                                       taken effect. It is not repeated if ``csr_req`` is
-                                                       low while ``rst_csr_n`` is asserted, and can be
-                                                       repeated if ``csr_req`` stays high through it
+``rst_csr_n`` during a ``CTRL`` write                  both bits of the write take effect together or
+                                                       neither does, and the write is never repeated
+                                                       ("Register-port reset" below)
+``rst_csr_n`` during an access                         the access may or may not have taken effect, and
+                                                       it is never repeated ("Register-port reset"
+                                                       below)
 ``rst_core_n`` during an access                        see the table above
 Two accesses                                           cannot meet: the handshake carries one at a time
 =====================================================  ==================================================
+
+Register-port reset
+-------------------
+
+``rst_csr_n`` clears both halves of the register-port bridge and no register of the
+core. The ``clk_csr`` half keeps a flag, "``csr_req`` seen low since this reset began"
+(``spec.rst``, "Resets"). A request is performed only with the flag set, so a request
+that was high through the reset is answered once, with ``csr_error`` high, ``csr_rdata``
+0 and no effect, and the handshake then ends as usual. The initiator may hold
+``csr_req`` at either level through the reset, and one that is not reset with the port
+is never left waiting. The flag is cleared at the third ``clk_csr`` edge after
+``rst_csr_n`` falls, the first at which the half is in reset, and set at any later edge
+with ``csr_req`` low, including the two edges of the synchronizer's delay after
+``rst_csr_n`` rises.
+
+The outcome of a write (``CTRL``, a staging register or ``TABLE_WRITE``) with
+``rst_csr_n`` asserted at each point of its handshake:
+
+======================================  ==============================================  ==========================================
+``rst_csr_n`` asserted                  Initiator holds ``csr_req`` until ``csr_ack``   ``csr_req`` low during the reset
+======================================  ==============================================  ==========================================
+before ``csr_req`` rises, with          performed once after the reset                  nothing happens
+``csr_req`` low at an edge after the
+flag is cleared
+before ``csr_req`` rises, with          answered once with ``csr_error``, no effect      not applicable
+``csr_req`` high at every edge after
+the flag is cleared
+after ``csr_req`` rises, before         the write may or may not have taken effect,     dropped without acknowledge; it may or
+``csr_ack`` rises                       and is never performed again. The held          may not have taken effect, and is never
+                                        request is answered once with ``csr_error``     performed again
+after ``csr_ack`` rises, before it      the write has taken effect. If ``csr_req`` is   the write has taken effect; no further
+falls                                   still high after the reset, it is answered      answer
+                                        once more with ``csr_error``
+at power-up                             performed once, or answered once with           nothing happens
+                                        ``csr_error`` and no effect, as the flag's
+                                        power-up value decides
+======================================  ==============================================  ==========================================
+
+A read behaves in the same way, with no effect in any case. A ``TABLE_WRITE`` that takes
+effect writes all eight copies. A request raised in the first ``clk_csr`` cycle after
+``rst_csr_n`` rises, or during the reset after ``csr_req`` was low at an edge, is
+performed. The flag has no reset term, so its value at power-up is not defined: a
+request held high through the power-up reset is performed once or refused, never
+performed twice. Hold ``csr_req`` low at power-up for a known outcome.
 
 Test pins
 ---------

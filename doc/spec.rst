@@ -231,7 +231,8 @@ Release 1.0 and 1.1 have no bypass: ``CTRL`` bit 1 reads 0 and ignores writes, a
 ``INFO.REVISION`` reads 0. Release 1.2 was made as an ECO on the routed top of 1.1 (the
 tile is unchanged). From Release 1.3 the bypass is part of ``rtl/`` and is synthesized and
 laid out with the rest of the top, and ``INFO.REVISION`` still reads 1, since the register
-map is the same as in 1.2.
+map is the same as in 1.2. It reads 2 from Release 1.4, whose register port refuses a
+request held through ``rst_csr_n`` ("Resets").
 
 Pipeline and latency
 --------------------
@@ -343,6 +344,21 @@ the tables and the pipeline alone. An access in progress is dropped without an
 acknowledge. After reset each half accepts a new request only once it has seen the
 other half idle, so a request that was pending when the reset came is never executed
 again.
+
+The ``clk_csr`` half also keeps the flag ``seen_low``, "``csr_req`` seen low since this
+reset began". It is cleared at the first ``clk_csr`` edge of a reset, the first at which
+the half's synchronized reset is low, and set by every later edge with ``csr_req`` low:
+the edges during the reset and the two of the synchronizer's delay after ``rst_csr_n``
+rises count. After that first edge the reset does not force it. A second register,
+``reset_held``, holds the synchronized reset one edge late to find that first edge. In
+IDLE a request goes on to the core half only with ``seen_low`` set. With it clear the
+request was held high through the reset, and the half answers it at once with
+``csr_ack``, ``csr_error`` high and ``csr_rdata`` 0, and waits in DONE for ``csr_req`` to
+fall, as for any answer. So a request raised after the reset began, with ``csr_req`` low
+at some edge since, is performed, and no access is performed twice. Neither register has
+a reset term, so at power-up the flag's value is not defined until ``csr_req`` is low at
+an edge, and a request held high through the power-up reset is either performed once or
+refused.
 
 Minimum lengths, with both clocks running:
 
@@ -643,3 +659,8 @@ Release 1.2 changed the RTL only through a patch that was applied to a copy, and
 ECO level was signed off against the patched RTL. Release 1.3 puts the 1.2 function into
 ``rtl/``, ``model/`` and the top testbench exactly as patched, and nothing else changes in
 them. The constraints are those of 1.1.
+
+Release 1.4 changes the register port's reset behaviour and ``INFO.REVISION`` through
+patches in ``eco/`` that are applied to copies, as 1.2 did, and is made in the metal
+layers of the 1.3 top with its spare cells. ``rtl/``, ``model/``, the testbenches and the
+constraints stay 1.3's.

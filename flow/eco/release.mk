@@ -212,3 +212,17 @@ eco-view-compare:
 eco-power-breakdown:
 	$(MAKE) --no-print-directory power-breakdown POWER_TOP=build/signoff/tieke_dcg_eco2 \
 		POWER_OUT=$(ECO_BUILD)/power/breakdown.rst
+
+# PICTURE
+# The register port area of the ECO top, with the spares used, the rewired cells of the
+# base and the changed nets' wires marked, for the run record.
+ECO_IMAGE_DB ?= $(ECO_RESULTS)/6_final.odb
+ECO_IMAGE_WINDOW ?= 0 355 45 456
+
+.PHONY: eco-image
+
+eco-image:
+	IMAGE_DB=$(ECO_IMAGE_DB) IMAGE_USED=$(ECO_DIR)/used_spares.csv IMAGE_REWIRED=$(ECO_DIR)/rewired_cells.csv \
+		IMAGE_NETS=$(ECO_CHANGED_NETS) IMAGE_WINDOW='$(ECO_IMAGE_WINDOW)' IMAGE_CSV=$(ECO_DIR)/image.csv \
+		openroad -python -no_splash -exit $(CURDIR)/flow/eco/image_dump.py
+	IMAGE_CSV=$(ECO_DIR)/image.csv IMAGE_PNG=$(ECO_DIR)/eco_port.png python3 $(CURDIR)/flow/eco/image.py
