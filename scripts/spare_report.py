@@ -12,6 +12,7 @@ DUMP_FORMAT = "spare-dump-1"
 MIX_COLUMNS = ["kind", "master", "count", "role", "inputs"]
 ISLAND_COLUMNS = ["island", "domains", "reset_sources"]
 POWER_COLUMNS = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
+USED_COLUMNS = ["instance", "master", "function"]
 NAME_RE = re.compile(r"^[a-z0-9]+$")
 SPARE_RE = re.compile(r"^spare_([a-z0-9]+)_(.+)_(\d+)$")
 HOLD_RE = re.compile(r"^(hold\d+|eco_hold_buffer_\d+)$")
@@ -139,6 +140,20 @@ def read_power(path):
     return rows
 
 
+def read_used(path):
+    lines = read_text(path, "used spare list").splitlines()
+    if not lines or lines[0].split(",") != USED_COLUMNS:
+        raise InputError(f"{path}: the header is not {','.join(USED_COLUMNS)}")
+    used = {}
+    for number, line in enumerate(lines[1:], 2):
+        fields = line.split(",")
+        if len(fields) != len(USED_COLUMNS) or not all(fields) or re.search(r"\s", line) \
+                or fields[0] in used or not re.fullmatch(r"[a-z0-9_]+", fields[2]):
+            raise InputError(f"{path}: line {number} ({line!r}): cannot read")
+        used[fields[0]] = {"master": fields[1], "function": fields[2]}
+    return used
+
+
 # CHECKS
 class Checks:
     """Broken rules by check"""
@@ -187,8 +202,16 @@ def source_text(pin):
     return f"net {pin['net']}, from {end_text(pin['source'])}" if pin["net"] else "unconnected"
 
 
+def end_key(end):
+    return end["kind"], end.get("inst", end.get("port")), end.get("pin")
+
+
+def place_text(spare):
+    return f"{spare['x']:.4f}, {spare['y']:.4f} {spare.get('orient', '(no orientation)')}"
+
+
 class Level:
-    def __init__(self, name, mix, islands, spares, registers, checks, limit_um):
+    def __init__(self, name, mix, islands, spares, registers, checks, limit_um, used=None, base=None):
         self.name = name
         self.mix = mix
         self.islands = islands
@@ -196,6 +219,8 @@ class Level:
         self.registers = registers
         self.checks = checks
         self.limit_um = limit_um
+        self.used = used or {}  # listed spare name -> master, function
+        self.base = base or {}  # spares of the base database
         self.parsed = {}  # spare name -> (island, domain, kind, index)
         self.by_island = defaultdict(list)
         self.register_names = {register["name"] for register in registers}
@@ -292,6 +317,9 @@ class Level:
             stem = f"spare_{island}_{domain}" if domain else None
             inputs = {pin_name: pin for pin_name, pin in spare["pins"].items() if pin["dir"] == "input"}
             outputs = {pin_name: pin for pin_name, pin in spare["pins"].items() if pin["dir"] == "output"}
+            listed = name in self.used
+            if role == "free" and listed:
+                continue
             if role == "free":
                 tie = f"spare_{island}_{self.mix[kind]['inputs']}"
                 for pin_name, pin in sorted(inputs.items()):
@@ -307,6 +335,9 @@ class Level:
                 for pin_name, pin in outputs.items():
                     if pin["net"] != net:
                         self.checks.fail("tie output not on its net", f"{name}/{pin_name} is on {pin['net']}, not {net}")
+                    if listed:
+                        self.check_used_tie(pin, island, kind)
+                        continue
                     strangers = [load for load in pin["loads"]
                                  if load["kind"] != "inst" or not load["inst"].startswith(f"spare_{island}_")]
                     if strangers:
@@ -315,11 +346,12 @@ class Level:
             elif domain not in self.islands[island]:
                 continue  # reported as an extra cell
             elif kind == "reset_and":
-                self.check_reset_and(name, island, domain, index)
+                if not listed:
+                    self.check_reset_and(name, island, domain, index)
             elif kind == "flop":
-                self.check_flop(name, stem, index)
+                self.check_flop(name, stem, index, listed)
             elif kind == "gate":
-                self.check_gate(name, island, domain, stem)
+                self.check_gate(name, island, domain, stem, listed)
 
     def check_reset_and(self, name, island, domain, index):
         source = self.sources.get((island, domain))
@@ -336,9 +368,9 @@ class Level:
             self.checks.fail("reset_and Y loads other than its flop's D", f"{name}/Y loads "
                              + (", ".join(end_text(load) for load in loads[:4]) or "nothing") + f", not {flop}/D")
 
-    def check_flop(self, name, stem, index):
+    def check_flop(self, name, stem, index, listed=False):
         d, clk, se, si, qn = (self.pin(name, pin) for pin in ("D", "CLK", "SE", "SI", "QN"))
-        if not self.source_is(d, f"{stem}_reset_and_{index}", "Y", parity=0):
+        if not listed and not self.source_is(d, f"{stem}_reset_and_{index}", "Y", parity=0):
             self.checks.fail("flop D not on its own reset_and", f"{name}/D is on {source_text(d) if d else 'no pin'}")
         if not self.source_is(clk, f"{stem}_gate_0", "GCLK", parity=0):
             self.checks.fail("flop CLK not on its gate's GCLK", f"{name}/CLK is on {source_text(clk) if clk else 'no pin'}")
@@ -352,24 +384,31 @@ class Level:
         if not chained:
             self.checks.fail("flop SI not on the scan chain", f"{name}/SI is on {source_text(si) if si else 'no pin'}")
         loads = qn["resolved_loads"] if qn else []
-        scan_input = len(loads) == 1 and (
-            (loads[0]["kind"] == "port" and loads[0]["port"].startswith("scan_out"))
-            or (loads[0]["kind"] == "inst" and loads[0]["pin"] == "SI" and self.is_scan_flop(loads[0]["inst"])))
-        if not scan_input:
+        if listed:
+            # A used flop's QN drives logic as well, and must still reach one scan input.
+            scan_inputs = [load for load in loads if self.is_scan_input(load)]
+            if len(scan_inputs) != 1:
+                self.checks.fail("used flop QN reaches other than one scan input", f"{name}/QN reaches "
+                                 + (", ".join(end_text(load) for load in scan_inputs[:4]) or "no scan input"))
+        elif not (len(loads) == 1 and self.is_scan_input(loads[0])):
             self.checks.fail("flop QN loads other than one scan input", f"{name}/QN loads "
                              + (", ".join(end_text(load) for load in loads[:4]) or "nothing"))
+
+    def is_scan_input(self, load):
+        return (load["kind"] == "port" and load["port"].startswith("scan_out")) \
+            or (load["kind"] == "inst" and load["pin"] == "SI" and self.is_scan_flop(load["inst"]))
 
     def is_scan_flop(self, inst):
         return inst in self.register_names or (inst in self.parsed and self.parsed[inst][2] == "flop")
 
-    def check_gate(self, name, island, domain, stem):
+    def check_gate(self, name, island, domain, stem, listed=False):
         clk, ena, se, gclk = (self.pin(name, pin) for pin in ("CLK", "ENA", "SE", "GCLK"))
         port = f"clk_{domain}"
         if not self.source_is(clk, port=port, parity=0):
             self.checks.fail("gate CLK does not reach its clock port", f"{name}/CLK is on "
                              f"{source_text(clk) if clk else 'no pin'}, not on {port}")
         source = self.sources.get((island, domain))
-        if source and not self.source_is(ena, source, "QN", parity=0):
+        if source and not listed and not self.source_is(ena, source, "QN", parity=0):
             self.checks.fail("gate ENA not on in_reset", f"{name}/ENA is on {source_text(ena) if ena else 'no pin'}, "
                              f"not on the in_reset polarity (even inversions) of {source}/QN")
         if not self.source_is(se, port="scan_enable", parity=0):
@@ -378,9 +417,88 @@ class Level:
         loads = gclk["resolved_loads"] if gclk else []
         reached = {load["inst"] for load in loads if load["kind"] == "inst" and load["pin"] == "CLK"
                    and load["inversions"] % 2 == 0}
-        if reached != flops or len(loads) != len(flops):
+        if listed:
+            if not flops <= reached:
+                self.checks.fail("used gate GCLK no longer clocks its flops", f"{name}/GCLK does not reach "
+                                 + ", ".join(f"{flop}/CLK" for flop in sorted(flops - reached)))
+        elif reached != flops or len(loads) != len(flops):
             self.checks.fail("gate GCLK loads other than its flops' CLK", f"{name}/GCLK loads "
                              + (", ".join(end_text(load) for load in loads[:4]) or "nothing"))
+
+    # USED SPARES
+    # A used tie may drive cells of the base, but a spare that is not listed may take it only
+    # on an input that the mix ties to it.
+    def check_used_tie(self, pin, island, kind):
+        for load in pin["loads"]:
+            if load["kind"] != "inst" or load["inst"] not in self.spares or load["inst"] in self.used:
+                continue
+            parsed = self.parsed.get(load["inst"])
+            own = parsed is not None and parsed[0] == island and (
+                (self.mix[parsed[2]]["role"] == "free" and self.mix[parsed[2]]["inputs"] == kind)
+                or (parsed[2] == "reset_and" and load["pin"] == "B" and kind == "tie_low"))
+            if not own:
+                self.checks.fail("used tie drives a spare input not tied to it",
+                                 f"{pin['net']} drives {end_text(load)}, which is not listed")
+
+    def check_used(self):
+        for name, entry in sorted(self.used.items()):
+            spare = self.spares.get(name)
+            if spare is None:
+                if name.startswith("spare_"):
+                    self.checks.fail("used spare not in the database", f"{name} ({entry['function']}) is listed, "
+                                     f"but the database has no such cell")
+                else:
+                    self.checks.fail("used cell is no spare", f"{name} ({entry['function']}) is not a spare "
+                                     f"cell of {self.name}")
+                continue
+            if name not in self.parsed:
+                continue  # reported as a name not of the mix
+            if entry["master"] != spare["master"]:
+                self.checks.fail("used spare master differs from the list", f"{name} is {spare['master']}, "
+                                 f"the list gives {entry['master']}")
+            base = self.base.get(name)
+            if base is None:
+                self.checks.fail("used spare not in the base", f"{name} is not a spare of the base database")
+                continue
+            if base["master"] != spare["master"]:
+                self.checks.fail("used spare master changed", f"{name} is {spare['master']}, "
+                                 f"{base['master']} in the base")
+            if (spare["x"], spare["y"], spare["bbox"], spare.get("orient")) \
+                    != (base["x"], base["y"], base["bbox"], base.get("orient")) or "orient" not in spare:
+                self.checks.fail("used spare moved", f"{name} is at {place_text(spare)}, "
+                                 f"at {place_text(base)} in the base")
+            if self.parsed[name][2] == "flop":
+                self.check_chain_place(name, spare, base)
+
+    # The chain place is the scan source on SI and the one scan input that QN reaches.
+    def check_chain_place(self, name, spare, base):
+        si, base_si = spare["pins"].get("SI"), base["pins"].get("SI")
+        if si is None or base_si is None or si["net"] is None or base_si["net"] is None \
+                or end_key(si["source"]) != end_key(base_si["source"]):
+            self.checks.fail("used flop left its chain place", f"{name}/SI is on "
+                             f"{source_text(si) if si else 'no pin'}, in the base on "
+                             f"{source_text(base_si) if base_si else 'no pin'}")
+        qn, base_qn = spare["pins"].get("QN"), base["pins"].get("QN")
+        scan = sorted(end_key(load) for load in (qn["resolved_loads"] if qn else []) if self.is_scan_input(load))
+        base_scan = sorted(end_key(load) for load in (base_qn["resolved_loads"] if base_qn else [])
+                           if self.is_scan_input(load))
+        if scan != base_scan or len(scan) != 1:
+            shown = lambda keys: ", ".join(f"{inst}/{pin}" if kind == "inst" else f"port {inst}"
+                                           for kind, inst, pin in keys) or "none"
+            self.checks.fail("used flop left its chain place", f"{name}/QN reaches scan input {shown(scan)}, "
+                             f"in the base {shown(base_scan)}")
+
+    # Cells and used cells by island, then by kind (with the pair's domain) and master
+    def used_by_island(self):
+        order = list(self.mix)
+        table = {}
+        for name, (island, domain, kind, index) in sorted(self.parsed.items(),
+                                                          key=lambda item: (order.index(item[1][2]), item[0])):
+            counts = table.setdefault(island, {}).setdefault((f"{domain} {kind}" if domain else kind,
+                                                              self.spares[name]["master"]), [0, 0])
+            counts[0] += 1
+            counts[1] += name in self.used
+        return table
 
     # Islands: box over their cells, domains of the pairs present, hold cells on their pins
     def island_table(self):
@@ -465,10 +583,14 @@ def main():
     parser.add_argument("--power", help="sign-off's power/instances.tsv of the same database")
     parser.add_argument("--no-power", action="store_true", help="leave the power share out")
     parser.add_argument("--limit-um", type=float, default=30.0, help="register to island distance (Manhattan)")
+    parser.add_argument("--used", help="the spares that an ECO uses (instance,master,function)")
+    parser.add_argument("--base", help="the dump of the database that the ECO was made on (with --used)")
     parser.add_argument("--out", help="the report (reStructuredText)")
     args = parser.parse_args()
     if not args.no_power and not args.power:
         parser.error("give --power or --no-power")
+    if bool(args.used) != bool(args.base):
+        parser.error("--used and --base go together")
 
     out = Path(args.out) if args.out else None
     if out and out.exists():
@@ -478,16 +600,24 @@ def main():
         islands = read_islands(args.islands)
         header, spares, registers, cells = read_dump(args.dump)
         power = None if args.no_power else read_power(args.power)
+        used, base = None, None
+        if args.used:
+            used = read_used(args.used)
+            base_header, base, _, _ = read_dump(args.base)
+            if base_header["block"] != header["block"]:
+                raise InputError(f"the base {args.base} is block {base_header['block']}, not {header['block']}")
     except InputError as error:
         print(f"spare report: FAIL {args.level}: input: {error}")
         return 2
 
     checks = Checks(args.level)
-    level = Level(args.level, mix, islands, spares, registers, checks, args.limit_um)
+    level = Level(args.level, mix, islands, spares, registers, checks, args.limit_um, used, base)
     level.parse_names()
     level.check_mix()
     level.find_sources()
     level.check_pins()
+    if used is not None:
+        level.check_used()
     table = level.island_table()
     worst, counts = level.distances(table)
 
@@ -511,6 +641,9 @@ def main():
     lines = title(f"Spare cells of {args.level}", "=")
     lines += [f"Database ``{header['db']}`` (block ``{header['block']}``), "
               f"{len(spares)} spares in {len(table)} islands, {len(registers)} registers.", ""]
+    if used is not None:
+        lines[-1:] = [f"The database is an ECO with {len(used)} spares used (``{args.used}``), made on the base "
+                      f"``{base_header['db']}``.", ""]
     lines += title("Spares by cell", "-")
     by_master = Counter(spare["master"] for spare in spares.values())
     kinds = defaultdict(set)
@@ -526,6 +659,33 @@ def main():
                          entry["delay"], entry["hold"]) for island, entry in table.items()])
     lines += ["", "Delay cells are the island's spare HB cells; hold buffers are the hold cells that the walks from "
               "the island's pins passed.", ""]
+    if used is not None:
+        lines += title("Spares used", "-")
+        rows = [(name, entry["master"], level.parsed[name][0] if name in level.parsed else "-", entry["function"])
+                for name, entry in sorted(used.items())]
+        lines += rst_table(["instance", "master", "island", "function"], rows or [("none", "", "", "")])
+        lines += ["", "A used spare keeps its master, place and orientation of the base, and a used flop its scan "
+                  "chain place (the scan source on SI and the one scan input that QN reaches), its scan enable "
+                  "and its gate's clock. The rules on tie and reset inputs, on loads and on gate enables are not "
+                  "applied to used spares. A used tie may drive cells of the base.", ""]
+        lines += title("Spares used and left by island", "-")
+        by_island = level.used_by_island()
+        totals = {island: [sum(column) for column in zip(*by_island[island].values())]
+                  for island in islands if island in by_island}
+        lines += rst_table(["island", "cells", "used", "left"],
+                           [(island, total, taken, total - taken) for island, (total, taken) in totals.items()])
+        lines.append("")
+        for island, (total, taken) in totals.items():
+            if not taken:
+                continue
+            lines += title(f"Island {island}", "~")
+            lines += rst_table(["kind", "master", "cells", "used", "left"],
+                               [(label, master, count, used_count, count - used_count)
+                                for (label, master), (count, used_count) in by_island[island].items()])
+            lines.append("")
+        idle = sum(1 for total, taken in totals.values() if not taken)
+        if idle:
+            lines += [f"The other {idle} islands have no spare used.", ""]
     lines += title("Register to island distance", "-")
     rows = []
     for domain in sorted(worst):

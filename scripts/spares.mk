@@ -6,6 +6,10 @@ SPARE_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
 SPARE_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 SPARE_TILE_POWER ?= $(CURDIR)/build/signoff/dcg_tile/power/instances.tsv
 SPARE_TOP_POWER ?= $(CURDIR)/build/signoff/tieke_dcg/power/instances.tsv
+SPARE_ECO_DB ?= $(CURDIR)/build/eco/flow/results/asap7/tieke_dcg/base/6_final.odb
+SPARE_ECO_USED ?= $(CURDIR)/build/eco/used_spares.csv
+SPARE_ECO_POWER ?= $(CURDIR)/build/signoff/tieke_dcg_eco2/power/instances.tsv
+SPARE_ECO_BASE_DB ?= $(SPARE_TOP_DB)
 SPARE_LIMIT_UM ?= 30
 SPARE_NO_POWER ?=
 
@@ -16,7 +20,8 @@ SPARE_REPORT_PY := python3 $(CURDIR)/scripts/spare_report.py --mix $(CURDIR)/flo
 SPARE_OPENROAD := openroad -no_init -no_splash -exit
 SPARE_MAKEFILE := $(firstword $(MAKEFILE_LIST))
 
-# $(call spare_level,level,db,power): dump the database, then judge it
+# $(call spare_level,level,db,power,design[,options]): dump the database, then judge it with
+# the design's islands
 spare_power_option = $(if $(SPARE_NO_POWER),--no-power,--power $(1))
 define spare_level
 	mkdir -p $(SPARE_OUT)
@@ -24,11 +29,11 @@ define spare_level
 	rm -f $(SPARE_OUT)/$(1).jsonl $(SPARE_OUT)/$(1).rst
 	SPARE_DB=$(2) SPARE_DUMP=$(SPARE_OUT)/$(1).jsonl $(SPARE_OPENROAD) $(SPARE_DUMP_TCL) > $(SPARE_OUT)/$(1)_dump.log 2>&1 \
 		|| { cat $(SPARE_OUT)/$(1)_dump.log; echo "spare report: FAIL $(1): the dump of $(2) failed"; exit 1; }
-	$(SPARE_REPORT_PY) --level $(1) --dump $(SPARE_OUT)/$(1).jsonl --islands $(CURDIR)/flow/$(1)/spare_islands.csv \
-		$(call spare_power_option,$(3)) --out $(SPARE_OUT)/$(1).rst
+	$(SPARE_REPORT_PY) --level $(1) --dump $(SPARE_OUT)/$(1).jsonl --islands $(CURDIR)/flow/$(4)/spare_islands.csv \
+		$(call spare_power_option,$(3)) $(5) --out $(SPARE_OUT)/$(1).rst
 endef
 
-.PHONY: spare-report spare-report-tile spare-report-top spare-report-selftest spare-chains
+.PHONY: spare-report spare-report-tile spare-report-top spare-report-eco spare-report-selftest spare-chains
 
 # Both levels are reported even where the first fails.
 spare-report:
@@ -38,36 +43,93 @@ spare-report:
 	exit $$status
 
 spare-report-tile:
-	$(call spare_level,dcg_tile,$(SPARE_TILE_DB),$(SPARE_TILE_POWER))
+	$(call spare_level,dcg_tile,$(SPARE_TILE_DB),$(SPARE_TILE_POWER),dcg_tile)
 
 spare-report-top:
-	$(call spare_level,tieke_dcg,$(SPARE_TOP_DB),$(SPARE_TOP_POWER))
+	$(call spare_level,tieke_dcg,$(SPARE_TOP_DB),$(SPARE_TOP_POWER),tieke_dcg)
+
+# ECO OF THE TOP
+# The used spares are held to their place and chain in the base, the 1.3 top, which is
+# dumped first.
+SPARE_ECO_BASE_DUMP = $(SPARE_OUT)/tieke_dcg_eco2_base.jsonl
+
+spare-report-eco:
+	mkdir -p $(SPARE_OUT)
+	rm -f $(SPARE_OUT)/tieke_dcg_eco2.rst $(SPARE_ECO_BASE_DUMP)
+	test -f $(SPARE_ECO_USED) || { echo "spare report: FAIL tieke_dcg_eco2: no used spare list $(SPARE_ECO_USED)"; exit 1; }
+	test -f $(SPARE_ECO_BASE_DB) || { echo "spare report: FAIL tieke_dcg_eco2: no base database $(SPARE_ECO_BASE_DB)"; exit 1; }
+	SPARE_DB=$(SPARE_ECO_BASE_DB) SPARE_DUMP=$(SPARE_ECO_BASE_DUMP) $(SPARE_OPENROAD) $(SPARE_DUMP_TCL) \
+		> $(SPARE_OUT)/tieke_dcg_eco2_base_dump.log 2>&1 || { cat $(SPARE_OUT)/tieke_dcg_eco2_base_dump.log; \
+		echo "spare report: FAIL tieke_dcg_eco2: the dump of the base $(SPARE_ECO_BASE_DB) failed"; exit 1; }
+	$(call spare_level,tieke_dcg_eco2,$(SPARE_ECO_DB),$(SPARE_ECO_POWER),tieke_dcg,--used $(SPARE_ECO_USED) --base $(SPARE_ECO_BASE_DUMP))
 
 # SELFTEST
 # Runs in CI once the tile is placed, without sign-off, so power is left out. Each case is a
 # copy of the placed tile made by scripts/spare_mutate.tcl: the control copy must pass, and
-# each broken copy must fail for its own reason.
+# each broken copy must fail for its own reason. The ECO cases judge a copy with five spares
+# of the island in use (use), with their list and the control copy as the base.
 SPARE_SELFTEST := $(SPARE_OUT)/selftest
 SPARE_SELFTEST_DB ?= $(TILE_RESULTS)/3_place.odb
 SPARE_SELFTEST_ISLAND ?= centresouth
-SPARE_SELFTEST_CASES := master loaded signal island
-spare_reason_master := FAIL dcg_tile: master differs from the mix: spare_$(SPARE_SELFTEST_ISLAND)_nand_0 is
-spare_reason_loaded := FAIL dcg_tile: free gate output loaded: spare_$(SPARE_SELFTEST_ISLAND)_nor_0/Y drives selftest_spare_load_0/A
-spare_reason_signal := FAIL dcg_tile: free gate input not on its tie: spare_$(SPARE_SELFTEST_ISLAND)_and_0/A is on net
+SPARE_SELFTEST_CASES := master loaded signal island eco_unlisted eco_missing eco_nonspare eco_moved
+spare_stem := spare_$(SPARE_SELFTEST_ISLAND)
+spare_reason_master := FAIL dcg_tile: master differs from the mix: $(spare_stem)_nand_0 is
+spare_reason_loaded := FAIL dcg_tile: free gate output loaded: $(spare_stem)_nor_0/Y drives selftest_spare_load_0/A
+spare_reason_signal := FAIL dcg_tile: free gate input not on its tie: $(spare_stem)_and_0/A is on net
 spare_reason_island := FAIL dcg_tile: missing island: $(SPARE_SELFTEST_ISLAND) has no spare cells
 
-# $(call spare_case,case,mutation): mutate a copy, dump it and judge it without power
-define spare_case
-	@echo "spare-report-selftest: case $(1)"
+# ECO cases: the reasons each must fail for, and for no other
+spare_reasons_eco_unlisted := 'free gate input not on its tie: $(spare_stem)_nor_0/A is on net' \
+	'free gate output loaded: $(spare_stem)_nor_0/Y drives selftest_spare_load_0/A' \
+	'flop QN loads other than one scan input: $(spare_stem)_core_flop_0/QN loads selftest_spare_load_1/A' \
+	'reset_and A not on the synchronized reset: $(spare_stem)_core_reset_and_0/A is on net' \
+	'gate ENA not on in_reset: $(spare_stem)_core_gate_0/ENA is on net' \
+	'tie net loads a cell that is no spare of its island: $(spare_stem)_tie_high loads selftest_spare_load_2/A'
+spare_reasons_eco_missing := 'used spare not in the database: $(spare_stem)_nand_9 (selftest)'
+spare_reasons_eco_nonspare := 'used cell is no spare: selftest_spare_load_0 (selftest)'
+spare_reasons_eco_moved := 'used flop left its chain place: $(spare_stem)_core_flop_0/SI is on net' \
+	'used spare moved: $(spare_stem)_nor_0 is at'
+spare_xor_master := $(shell grep '^xor,' $(CURDIR)/flow/common/spare_mix.csv | cut -d, -f2)
+
+# $(call spare_copy,copy,mutation): mutate a copy and dump it
+define spare_copy
 	@SPARE_DB=$(SPARE_SELFTEST_DB) SPARE_MUTATED=$(SPARE_SELFTEST)/$(1).odb MUTATION=$(2) \
-		MUTATION_ISLAND=$(SPARE_SELFTEST_ISLAND) $(SPARE_OPENROAD) $(SPARE_MUTATE_TCL) > $(SPARE_SELFTEST)/$(1)_mutate.log 2>&1 \
+		MUTATION_ISLAND=$(SPARE_SELFTEST_ISLAND) SPARE_USED_LIST=$(SPARE_SELFTEST)/$(1)_used.csv \
+		$(SPARE_OPENROAD) $(SPARE_MUTATE_TCL) > $(SPARE_SELFTEST)/$(1)_mutate.log 2>&1 \
 		|| { cat $(SPARE_SELFTEST)/$(1)_mutate.log; echo "$(1): the mutation failed"; exit 1; }
 	@grep '^spare mutate:' $(SPARE_SELFTEST)/$(1)_mutate.log | sed 's/^/    /' || true
 	@SPARE_DB=$(SPARE_SELFTEST)/$(1).odb SPARE_DUMP=$(SPARE_SELFTEST)/$(1).jsonl $(SPARE_OPENROAD) $(SPARE_DUMP_TCL) \
 		> $(SPARE_SELFTEST)/$(1)_dump.log 2>&1 || { cat $(SPARE_SELFTEST)/$(1)_dump.log; echo "$(1): the dump failed"; exit 1; }
-	@$(SPARE_REPORT_PY) --level dcg_tile --dump $(SPARE_SELFTEST)/$(1).jsonl \
-		--islands $(CURDIR)/flow/dcg_tile/spare_islands.csv --no-power --out $(SPARE_SELFTEST)/$(1).rst \
+endef
+
+# $(call spare_judge,case,copy[,options]): judge a copy without power
+define spare_judge
+	@$(SPARE_REPORT_PY) --level dcg_tile --dump $(SPARE_SELFTEST)/$(2).jsonl \
+		--islands $(CURDIR)/flow/dcg_tile/spare_islands.csv --no-power $(3) --out $(SPARE_SELFTEST)/$(1).rst \
 		> $(SPARE_SELFTEST)/$(1).log 2>&1; echo $$? > $(SPARE_SELFTEST)/$(1).status
+endef
+
+# $(call spare_case,case,mutation)
+define spare_case
+	@echo "spare-report-selftest: case $(1)"
+	$(call spare_copy,$(1),$(2))
+	$(call spare_judge,$(1),$(1))
+endef
+
+# $(call spare_eco_case,case,copy,list): judge a copy with a list of used spares
+define spare_eco_case
+	@echo "spare-report-selftest: case $(1)"
+	$(call spare_judge,$(1),$(2),--used $(3) --base $(SPARE_SELFTEST)/good.jsonl)
+endef
+
+# $(call spare_expect,case,count,reasons): the case failed for each reason and for no other
+define spare_expect
+	@for reason in $(3); do \
+		grep -qF "spare report: FAIL dcg_tile: $$reason" $(SPARE_SELFTEST)/$(1).log \
+			|| { echo "$(1): not failed for: $$reason"; exit 1; }; \
+	done
+	@tail -n 1 $(SPARE_SELFTEST)/$(1).log | grep -qx 'spare report: FAIL dcg_tile: $(2) broken rules' \
+		|| { echo "$(1): broken rules other than the $(2) expected"; exit 1; }
 endef
 
 spare-report-selftest:
@@ -79,13 +141,31 @@ spare-report-selftest:
 	$(call spare_case,loaded,loaded)
 	$(call spare_case,signal,signal)
 	$(call spare_case,island,island)
-# Verdicts: the control passes, each broken copy fails, and for the reason of its case
-	@echo "good: $$(tail -n 1 $(SPARE_SELFTEST)/good.log)"
-	@test "$$(cat $(SPARE_SELFTEST)/good.status)" = 0 && tail -n 1 $(SPARE_SELFTEST)/good.log | grep -qx 'spare report: pass' \
-		|| { grep 'FAIL' $(SPARE_SELFTEST)/good.log; echo "spare-report-selftest: the good copy failed"; exit 1; }
+	@echo "spare-report-selftest: copy use"
+	$(call spare_copy,use,use)
+	$(call spare_eco_case,eco_used,use,$(SPARE_SELFTEST)/use_used.csv)
+	@printf 'instance,master,function\n$(spare_stem)_xor_0,$(spare_xor_master),selftest\n' \
+		> $(SPARE_SELFTEST)/eco_unlisted_used.csv
+	$(call spare_eco_case,eco_unlisted,use,$(SPARE_SELFTEST)/eco_unlisted_used.csv)
+	@{ cat $(SPARE_SELFTEST)/use_used.csv; echo '$(spare_stem)_nand_9,NAND2x1_ASAP7_75t_L,selftest'; } \
+		> $(SPARE_SELFTEST)/eco_missing_used.csv
+	$(call spare_eco_case,eco_missing,use,$(SPARE_SELFTEST)/eco_missing_used.csv)
+	@{ cat $(SPARE_SELFTEST)/use_used.csv; echo 'selftest_spare_load_0,BUFx2_ASAP7_75t_R,selftest'; } \
+		> $(SPARE_SELFTEST)/eco_nonspare_used.csv
+	$(call spare_eco_case,eco_nonspare,use,$(SPARE_SELFTEST)/eco_nonspare_used.csv)
+	@echo "spare-report-selftest: copy use_moved"
+	$(call spare_copy,use_moved,use_moved)
+	$(call spare_eco_case,eco_moved,use_moved,$(SPARE_SELFTEST)/use_moved_used.csv)
+# Verdicts: the control and the ECO's own list pass, each broken copy or list fails, and for
+# the reason of its case
+	@for case in good eco_used; do \
+		echo "$$case: $$(tail -n 1 $(SPARE_SELFTEST)/$$case.log)"; \
+		test "$$(cat $(SPARE_SELFTEST)/$$case.status)" = 0 && tail -n 1 $(SPARE_SELFTEST)/$$case.log | grep -qx 'spare report: pass' \
+			|| { grep 'FAIL' $(SPARE_SELFTEST)/$$case.log; echo "spare-report-selftest: $$case failed"; exit 1; }; \
+	done
 	@for case in $(SPARE_SELFTEST_CASES); do \
 		echo "$$case: $$(tail -n 1 $(SPARE_SELFTEST)/$$case.log)"; \
-		grep '^spare report: FAIL' $(SPARE_SELFTEST)/$$case.log | grep -v 'broken rules$$' | sed 's/^/    /' | head -n 3; \
+		grep '^spare report: FAIL' $(SPARE_SELFTEST)/$$case.log | grep -v 'broken rules$$' | sed 's/^/    /' | head -n 6; \
 		test "$$(cat $(SPARE_SELFTEST)/$$case.status)" = 1 \
 			|| { echo "spare-report-selftest: $$case did not fail"; exit 1; }; \
 	done
@@ -93,7 +173,11 @@ spare-report-selftest:
 	@grep -qF '$(spare_reason_loaded)' $(SPARE_SELFTEST)/loaded.log || { echo "loaded: not failed for the load"; exit 1; }
 	@grep -qF '$(spare_reason_signal)' $(SPARE_SELFTEST)/signal.log || { echo "signal: not failed for the input"; exit 1; }
 	@grep -qF '$(spare_reason_island)' $(SPARE_SELFTEST)/island.log || { echo "island: not failed for the island"; exit 1; }
-	@echo "spare-report-selftest: the good copy passed and all $(words $(SPARE_SELFTEST_CASES)) broken copies failed for their reasons"
+	$(call spare_expect,eco_unlisted,6,$(spare_reasons_eco_unlisted))
+	$(call spare_expect,eco_missing,1,$(spare_reasons_eco_missing))
+	$(call spare_expect,eco_nonspare,1,$(spare_reasons_eco_nonspare))
+	$(call spare_expect,eco_moved,2,$(spare_reasons_eco_moved))
+	@echo "spare-report-selftest: the control copy and the ECO list passed, and all $(words $(SPARE_SELFTEST_CASES)) broken cases failed for their reasons"
 
 # Chain and position of every spare flop, for the integration notes
 spare-chains:

@@ -212,7 +212,8 @@ foreach inst [$block getInsts] {
       }
     }
     puts $out [json_obj record [json_str spare] name [json_str $name] master [json_str [$master getName]] \
-      status [json_str [$inst getPlacementStatus]] fixed [expr {[$inst isFixed] ? "true" : "false"}] dont_touch [expr {[$inst isDoNotTouch] ? "true" : "false"}] \
+      status [json_str [$inst getPlacementStatus]] orient [json_str [$inst getOrient]] \
+      fixed [expr {[$inst isFixed] ? "true" : "false"}] dont_touch [expr {[$inst isDoNotTouch] ? "true" : "false"}] \
       x $x y $y bbox [json_list [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]] \
       area [format %.6f [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]] \
       pins [json_list $pins]]
