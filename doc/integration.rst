@@ -8,11 +8,92 @@ on the north edge. The function is described in ``spec.rst`` and the ports and r
 in ``interface.rst``. Every figure here names its run record in ``runs/`` and the commit
 of the layout it was measured on. Where a figure does not exist yet, we say so.
 
-Release 1.3 is commit 9107135 (runs/026), and its figures below come from the layouts of
-runs/023 (tile) and runs/025 (top), which the release build reproduced; its hand-off
-views are those of that build (``make views``).
+Release 1.4 is the 1.3 tile with the 1.3 top changed in its metal layers (runs/027). Its
+hand-off views come from the ECO database (``make eco-views``, ``build/eco/views``), and
+the tile's are 1.3's. Release 1.3 is commit 9107135 (runs/026), and its figures below come
+from the layouts of runs/023 (tile) and runs/025 (top), which the release build
+reproduced; its hand-off views are those of that build (``make views``).
 Release 1.2 is commit cba48e1 (runs/022), 1.1 is commit a9ff2b9 (runs/014) and 1.0 is
 commit 1c96e4d (runs/010). Figures of earlier releases are named as such.
+
+Release 1.4
+-----------
+
+Release 1.4 fixes the register port's reset. A request that the initiator holds high
+through ``rst_csr_n`` is answered once with ``csr_error`` and no effect, instead of being
+performed again, and ``csr_req`` may be at either level during the reset
+(``interface.rst``, "Register-port reset"). ``INFO`` reads 0xDC600F50 (``REVISION`` 2).
+Nothing else in the register map, the datapath, the latency, the ports, the pins or the
+port budgets changes, and the tile is 1.3's.
+
+The change uses spare cells of the 1.3 top and no new cell, so the base masks are reused.
+No cell was added, removed, resized or moved (sign-off ``frozen`` with ``base_layers``).
+The masks to make again are those of the layers that differ between the 1.3 and 1.4 GDS
+(``make mask-report``, runs/027):
+
+=======  ======  ==================  ========
+Layer    GDS     Area changed (um2)  Polygons
+=======  ======  ==================  ========
+M1       19/0    0.004               20
+V1       21/0    0.036               111
+M2       20/0    1.751               231
+V2       25/0    0.119               366
+M3       30/0    4.836               200
+V3       35/0    0.028               64
+M4       40/0    0.577               30
+=======  ======  ==================  ========
+
+M1 changes only where a new via lands on a cell pin. M5 to M9, V4 to V9 and every base
+layer are unchanged.
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+The change uses 15 of the 26 cells of the register-port island and 2 of the ``lane1feed``
+island's 21 (``make spare-report-eco``). The other 16 islands are untouched.
+
+=============  ==============================================  =============================================
+Island         Used                                            Left
+=============  ==============================================  =============================================
+``port``       ``clk_csr`` flop pair with its reset gates and  ``clk_core`` flop pair with its reset gates and
+               clock gate, 2 NAND2, 2 NOR2, 2 AND2, OAI21,     clock gate, XOR2, buffer, two hold delay
+               AO22, 2 inverters                               cells, tie cells
+``lane1feed``  1 AND2, and its tie-high cell as the tie of a   every other cell; the tie-high cell still
+               read-data gate                                  ties the island's own inputs
+=============  ==============================================  =============================================
+
+The next fix at the register port has the ``clk_core`` pair, an XOR2, a buffer and the
+delay cells of the island, and the 12 free logic cells of ``lane0feed``, 17 um away.
+
+Register port after the fix
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``spare_port_csr_flop_0`` is the flag ``seen_low`` and ``spare_port_csr_flop_1`` is
+``reset_held``. Both stay at their places on chain 8 with their scan inputs, scan enable
+and clock, so the chains and their lengths are 1.3's. ``seen_low`` is the last register of
+chain 8, so ``scan_out[8]`` follows the flag in functional operation (it is undefined
+there, as before). Neither register has a reset term: at power-up the flag is unknown
+until ``csr_req`` is low at a ``clk_csr`` edge, and a request held high through the
+power-up reset is performed once or refused, never performed twice.
+
+Boundary against 1.3
+~~~~~~~~~~~~~~~~~~~~
+
+The 1.4 views were compared with 1.3's (``make eco-view-compare``, runs/027). Two pins
+moved by more than 1.1 ps:
+
+==========================  ========  ========
+Figure                      SS        FF
+==========================  ========  ========
+``csr_req`` setup           +26.9 ps  +11.1 ps
+``csr_req`` hold            -10.9 ps  -4.1 ps
+``scan_out[8]`` clock to    +29.9 ps  +12.5 ps
+output (``clk_csr``)
+==========================  ========  ========
+
+``csr_req`` gains two gate inputs, and ``scan_out[8]``'s last register now drives logic as
+well. Both stay inside their budgets (2.0 ns for ``csr_*``, 400 ps for ``scan_out``).
+Insertion, skew, clock-pin slew and flat timing are those of 1.3.
 
 Release 1.2
 -----------

@@ -29,14 +29,16 @@ A release run starts from a clean clone with `build/` linked to an empty cache f
 
     git clone <repository> tieke-dcg && cd tieke-dcg
     mkdir -p /var/cache/tieke-release && ln -sfn /var/cache/tieke-release build
-    make signoff RELEASE_1_2_VIEWS=<Release 1.2 build>/eco/views
+    make signoff
 
-`make signoff` builds the tile, then builds the top while the tile's sign-off runs, then
-runs the top's sign-off beside the project's own checks, and last the spare report and
-the power breakdown, which read sign-off's instance power. `RELEASE_1_2_VIEWS` names the
-hand-off views of Release 1.2 (the folder that holds `tieke_dcg/tieke_dcg_ss.lib`), which
-`make view-compare-1.2` compares with the new ones; without it that check fails. A
-`make signoff` of the 1.2 release commit cba48e1 writes them to `build/eco/views`.
+`make signoff` builds the 1.3 tile, then builds the 1.3 top while the tile's sign-off
+runs, then runs the top's sign-off beside the project's own checks and the build of the
+1.4 change on the finished top (`signoff-eco-build`), then the spare report and the power
+breakdown of both levels, which read sign-off's instance power. Last it signs off the ECO
+level `tieke_dcg_eco2` beside the own checks on the ECO layout (`eco-checks`, the mask
+report and the boundary against 1.3 included), and runs its spare report and power
+breakdown (`eco-late-checks`). Their verdicts are in `build/signoff/tieke_dcg_eco2.log`,
+`build/signoff/eco_checks.txt` and `build/signoff/eco_late_checks.txt`.
 
 `make signoff` took 3 h 14 min on 15 cores for 1.0 (runs/010), 1 h 53 min for 1.1
 (runs/014), 2 h 55 min for 1.2 (runs/022, with the ECO level) and 2 h 47 min for 1.3
@@ -51,6 +53,7 @@ folder (the lock check compares it with the project's lock):
 
     signoff run signoff/dcg_tile.toml --release --out build/release/dcg_tile
     signoff run signoff/tieke_dcg.toml --release --out build/release/tieke_dcg
+    signoff run signoff/tieke_dcg_eco2.toml --release --out build/release/tieke_dcg_eco2
 
 Give every `signoff run --only` its own `--out` too, since a run empties its folder.
 
@@ -60,7 +63,8 @@ rows are recorded by a plain `signoff run --record` of their own.
 ## Earlier releases
 
 Each release rebuilds from its own commit with `make signoff` in a clean checkout:
-1.2 is cba48e1 (the 1.1 levels, then the ECO level `tieke_dcg_eco1` on the 1.1 top),
+1.3 is 9107135 (`make signoff RELEASE_1_2_VIEWS=<Release 1.2 build>/eco/views`, where the
+views of a 1.2 build are compared with the new ones), 1.2 is cba48e1 (the 1.1 levels, then the ECO level `tieke_dcg_eco1` on the 1.1 top),
 1.1 is a9ff2b9 and 1.0 is 1c96e4d. The lock of today does not hold 1.2's ECO limits or
 1.0's SRAM power, so their `lock` (and for 1.0 `record`) checks fail against it; nothing
 else changes (runs/011, runs/022).
@@ -91,3 +95,26 @@ checks the islands on both final databases, and `make tile-spare-image` and
 A metal-only change on the 1.3 base uses the tools in `flow/eco/` (`flow/eco/README.md`):
 the change is made in a copy of the final top database, and `make eco-route` routes the
 changed nets with every other net held and `make eco-timing` times the result.
+
+## Release 1.4: the metal-only change
+
+The change is `eco/spare_patch.txt`, a list of spare cells and connections written by
+hand, which `make eco-patch` applies by name to the final 1.3 top
+(`flow/eco/spare_patch.tcl`, outputs in `build/eco`). The RTL, bench and four-state
+testbench changes are the patches `eco/*.patch`, which `make eco-sources` applies to
+copies in `build/eco/src`; `make eco-synth` synthesizes the patched RTL for `equiv`. The
+stages, each from the one before:
+
+| Target | What it does |
+| --- | --- |
+| `eco-patch` | rewires the spares, writes `patched.odb`, the changed nets and the used spares |
+| `eco-near-nets` | counts the held nets near the rewired cells (the nets-rerouted bound) |
+| `eco-critical` | the setup paths within 20 ps of the worst on the 1.3 top, their endpoints and nets |
+| `eco-splice` | the splice route on M2 to M4, one pitch clear of the critical nets |
+| `eco-splice-timing` | times the spliced top and the critical endpoints again; stops on a miss |
+| `eco-final`, `eco-views` | the finished database, GDS and hand-off views in `build/eco` |
+| `eco-image` | the register port area with the change marked |
+
+The bound on nets rerouted in `signoff/tieke_dcg_eco2.toml` was set before the first
+route and is not raised after a figure is seen. A repair, where one is needed, may only
+wire spare buffers or delay cells into a path or reroute a net.
