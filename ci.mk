@@ -18,8 +18,9 @@ ci-tile-function:
 ci-eco-function: eco-sources
 	signoff run signoff/tieke_dcg_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco_function
 
-ci-fourstate: eco-fourstate
+ci-fourstate: eco-sources
 	bash scripts/fourstate.sh $(CI_OUT)/fourstate
+	$(MAKE) --no-print-directory eco-fourstate
 
 ci-masks:
 	$(MAKE) --no-print-directory mask-report-selftest

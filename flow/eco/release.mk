@@ -149,8 +149,10 @@ ECO_CHECK_OUT := $(CURDIR)/build/signoff
 .PHONY: eco-checks eco-late-checks eco-chains eco-scan-enable eco-flat-timing eco-port-insertion eco-slvt-share
 .PHONY: eco-scan-shift eco-pin-check eco-view-compare eco-power-breakdown
 
-# Four-state simulation of the patched RTL with the patched testbench
-eco-fourstate: eco-sources
+# Four-state simulation of the patched RTL with the patched testbench. The copies are not
+# made again here, since the ECO level's sign-off may be reading them beside it.
+eco-fourstate:
+	test -s $(ECO_SRC)/tb/fourstate_tb.sv
 	FOURSTATE_TB=$(ECO_SRC)/tb/fourstate_tb.sv bash scripts/fourstate.sh build/eco/fourstate \
 		$(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_DESIGN)"))["files"]))')
 

@@ -12,6 +12,20 @@ port on its own 250 MHz clock.
 
 ![Top of 1.3 with its spare islands outlined in red (runs/025)](runs/025_top_spares.png)
 
+**Release 1.4 is not released yet.** It fixes the register port's reset in the metal
+layers of the 1.3 top: a request held high through `rst_csr_n` is answered once with
+`csr_error` and no effect instead of being performed again, so the rule that `csr_req` be
+low during `rst_csr_n` is gone, and `INFO.REVISION` reads 2. The change rewires 17 of the
+top's 383 spare cells and 8 gates of the base, adds, removes, resizes and moves no cell,
+and changes the masks of M1 to M4 and V1 to V3 only. It is signed off as the level
+`tieke_dcg_eco2`. On the development build (the release build of 1.3 with the change made
+on it, runs/027) `signoff run signoff/tieke_dcg_eco2.toml` passes every check but
+`record`, which had no row yet, and every own check on the ECO layout passes; its row was
+then recorded on that build. `make signoff` from a clean checkout, which builds 1.3 and
+makes the change, and the release bars at the three levels are still to run (see Open).
+
+![Register port area of 1.4: spares used in red, rewired base cells in yellow, new wires by layer (runs/027)](runs/027_eco_port.png)
+
 **Release 1.3 is commit 9107135.** It carries the 1.2 function in `rtl/` and lays both
 levels out again with islands of spare cells, so that the next fix can be made in the
 metal layers alone. Function, ports, pins, outlines, macro placement, port budgets and
@@ -37,6 +51,25 @@ build's `build/eco/views/`.
 clean checkout of its commit. 1.0's own limits counted each SRAM twice, so its lock check
 fails against today's lock and nothing else changes; commit dbb03af holds 1.0's design
 and flow files with today's lock (runs/011).
+
+## What changes in 1.4
+
+- Register port: the `clk_csr` half of the bridge keeps the flag "`csr_req` seen low since
+  this reset began" on two spare registers (`doc/spec.rst`, "Resets"), and refuses a
+  request that was held through the reset with `csr_ack`, `csr_error` high and
+  `csr_rdata` 0. `doc/interface.rst` gives the outcome of `rst_csr_n` at every point of
+  an access and at power-up. `INFO` reads 0xDC600F50.
+- The RTL, testbench and four-state testbench change by patches in `eco/`, applied to
+  copies; `rtl/`, `model/`, `tb/` and `constraints/` are 1.3's. The change itself is
+  `eco/spare_patch.txt`, a hand-written list of spares and connections (flag 9 cells,
+  error answer 6, `INFO` 2), routed by the splice route of `flow/eco/` on M2 to M4 with
+  every other net held and a track kept clear beside the nets of the paths within 20 ps
+  of the worst (`DEVELOPERS.md`, "Release 1.4").
+- Masks: M1 (via landings only), V1, M2, V2, M3, V3 and M4 differ from 1.3 (`make
+  mask-report`, 7.35 um2 of XOR); no base layer differs.
+- Seen by the SoC: `csr_req`'s setup requirement grows by 26.9 ps at SS and 11.1 ps at
+  FF, and `scan_out[8]`'s clock to output by 29.9 and 12.5 ps; every other boundary
+  figure moved by 1.1 ps at most (`doc/integration.rst`).
 
 ## What changes in 1.3
 
@@ -106,38 +139,40 @@ and flow files with today's lock (runs/011).
 
 ## Targets and measured figures
 
-The 1.3 column is the layouts of runs/023 (tile) and runs/025 (top), which the release
-build of runs/026 reproduced. The 1.2 column is the release build of cba48e1 (runs/022); its tile is 1.1's and
-its top the ECO level `tieke_dcg_eco1`.
+The 1.4 column is the development build of runs/027: the release build of 1.3 (runs/026)
+with the change made on its top. The 1.3 column is the layouts of runs/023 (tile) and
+runs/025 (top), which the release build of runs/026 reproduced.
 
-| Target | Limit | 1.3 (9107135, runs/025 and 026) | 1.2 (cba48e1, runs/022) |
+| Target | Limit | 1.4 (runs/027) | 1.3 (9107135, runs/025 and 026) |
 | --- | --- | --- | --- |
-| Power, tile, own workload | at most 12.0 mW | 11.843 mW | 11.835 mW |
-| Power, whole block, streaming window | at most 132.3 mW | 131.33 mW | 131.05 mW |
-| Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +70.0 ps | +71.3 ps |
-| Hold, tile, at FF (sign-off) | slack >= 0 | +8.7 ps | +8.9 ps |
-| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +2.2 ps |
-| Hold, top, at FF (sign-off, tile views) | slack >= 0, aim +10 ps | +17.6 ps (func and shift) | +10.8 ps |
-| Flat timing, both levels, setup at SS | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +2.2 ps (func), +624.6 ps (shift) |
-| Flat timing, both levels, hold at FF | slack >= 0, aim +10 ps | +9.7 ps (func and shift), a scan path inside each tile | +7.4 ps (func and shift) |
-| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 431.0 ps at SS, 243.8 ps at FF | 436.9 ps at SS, 257.6 ps at FF |
-| Clock skew over every flop and SRAM (flat) | at most 100 ps | 91.3 ps at SS, 45.5 ps at FF | 61.4 ps at SS, 44.5 ps at FF |
-| Insertion at every output-port register | report at SS and FF | `cell_code` 377.1 to 405.3 ps (SS), 211.9 to 230.9 ps (FF) | `cell_code` 401.2 to 425.1 ps (SS), 220.8 to 241.1 ps (FF) |
-| Clock-pin slew | at most 60 ps | sign-off at TT: top 22.0 ps, tile 42.1 ps; flat: 54.1 ps at SS, 37.3 ps at FF | sign-off at TT: top 23.3 ps; flat: 54.2 ps at SS, 36.6 ps at FF |
-| Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | 15 |
+| Metal-only change | no cell added, removed, resized or moved; nets rerouted at most 72 | 0 of each; 26 nets rerouted | not applicable |
+| Masks changed against 1.3 | metal and via layers only | M1, V1, M2, V2, M3, V3, M4 | not applicable |
+| Power, tile, own workload | at most 12.0 mW | 11.843 mW (1.3 tile) | 11.843 mW |
+| Power, whole block, streaming window | at most 132.3 mW | 131.33 mW | 131.33 mW |
+| Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +70.0 ps (1.3 tile) | +70.0 ps |
+| Hold, tile, at FF (sign-off) | slack >= 0 | +8.7 ps (1.3 tile) | +8.7 ps |
+| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +12.2 ps (func), +617.9 ps (shift) |
+| Hold, top, at FF (sign-off, tile views) | slack >= 0, aim +10 ps | +17.6 ps (func and shift) | +17.6 ps (func and shift) |
+| Flat timing, both levels, setup at SS | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +12.2 ps (func), +617.9 ps (shift) |
+| Flat timing, both levels, hold at FF | slack >= 0, aim +10 ps | +9.7 ps (func and shift), a scan path inside each tile | +9.7 ps (func and shift), a scan path inside each tile |
+| Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 431.0 ps at SS, 243.8 ps at FF | 431.0 ps at SS, 243.8 ps at FF |
+| Clock skew over every flop and SRAM (flat) | at most 100 ps | 91.3 ps at SS, 45.5 ps at FF | 91.3 ps at SS, 45.5 ps at FF |
+| Insertion at every output-port register | report at SS and FF | `cell_code` 377.1 to 405.3 ps (SS), 211.9 to 230.9 ps (FF) | `cell_code` 377.1 to 405.3 ps (SS), 211.9 to 230.9 ps (FF) |
+| Clock-pin slew | at most 60 ps | sign-off at TT: top 22.0 ps, tile 42.1 ps; flat: 54.1 ps at SS, 37.3 ps at FF | sign-off at TT: top 22.0 ps, tile 42.1 ps; flat: 54.1 ps at SS, 37.3 ps at FF |
+| Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | 15 in every bench run |
 | Throughput | 8 samples per cycle | 8 | 8 |
-| Cells, top | sign-off bound 12,500 synthesized cells | 8,413 synthesized; 14,879 placed without fill | 8,413 (patched RTL); 13,961 |
-| Spare cells | every register within 30 um of an island of its domain | tile 126 cells, 26.5 um; top 383 cells, 28.6 um (`clk_core`), 15.6 um (`clk_csr`) | none |
-| Die area | top at most 59,500 um2 | 59,460.3 um2 (130.464 x 455.760 um) | the same |
-| Outlines and every pin's position, layer and order | as in 1.0 | identical (`make pin-check`) | identical |
-| Routing layers | top M7, power M8 and M9 | M2 to M7; sign-off's `drc` and `electrical` pass (worst slew 292.4 ps against 320 ps) | the same |
-| SLVT share | at most 25% | 0% (0 of 131,831 cells without fill) | 0% |
-| Static IR drop | tile 1.0%, top 2.0% | tile 0.41%; top 1.03% VDD, 1.15% VSS | 0.41%; 1.03% VDD, 1.15% VSS |
-| Scan shift, every chain | every flop on one chain | 9 chains, 18,248 flops, spares included | 9 chains, 18,114 flops |
-| Four-state simulation | no control output unknown after reset | RTL: pass; final netlists with every spare watched: pass | pass on the patched RTL |
-| Mutants, top bench | 85% of all, 70% in control | 26 of 30, 18 of 20 | 26 of 30, 18 of 20 |
-| Mutants, tile bench | 85% of all, 70% in control | 30 of 30, 17 of 20 | 30 of 30, 17 of 20 |
-| Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 476 lines, 97.7% of 172 branches | 100% of 476 lines, 97.7% of 172 branches |
+| Cells, top | sign-off bound 12,500 synthesized cells | 8,505 synthesized (patched RTL); 14,879 placed, none added, removed, resized or moved | 8,413 synthesized; 14,879 placed without fill |
+| Spare cells | every register within 30 um of an island of its domain | 17 used (15 of the register-port island, 2 of `lane1feed`), 366 left; every register within 30 um of an island of its domain | tile 126 cells, 26.5 um; top 383 cells, 28.6 um (`clk_core`), 15.6 um (`clk_csr`) |
+| Die area | top at most 59,500 um2 | the same | 59,460.3 um2 (130.464 x 455.760 um) |
+| Outlines and every pin's position, layer and order | as in 1.0 | identical (`make pin-check`) | identical (`make pin-check`) |
+| Routing layers | top M7, power M8 and M9 | the same; the change routes 26 nets on M2 to M4; `drc` and `electrical` pass (worst slew 292.4 ps) | M2 to M7; sign-off's `drc` and `electrical` pass (worst slew 292.4 ps against 320 ps) |
+| SLVT share | at most 25% | 0% | 0% (0 of 131,831 cells without fill) |
+| Static IR drop | tile 1.0%, top 2.0% | 1.03% VDD, 1.15% VSS (top) | tile 0.41%; top 1.03% VDD, 1.15% VSS |
+| Scan shift, every chain | every flop on one chain | 9 chains, 18,248 flops, chains and lengths as in 1.3 | 9 chains, 18,248 flops, spares included |
+| Four-state simulation | no control output unknown after reset | patched RTL: pass; ECO netlist with `csr_req` high and low through `rst_csr_n`: pass | RTL: pass; final netlists with every spare watched: pass |
+| Mutants, top bench | 85% of all, 70% in control | 27 of 30, 18 of 20 (patched RTL and bench) | 26 of 30, 18 of 20 |
+| Mutants, tile bench | 85% of all, 70% in control | 30 of 30, 17 of 20 (1.3) | 30 of 30, 17 of 20 |
+| Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 483 lines, 97.7% of 175 branches | 100% of 476 lines, 97.7% of 172 branches |
 
 Sign-off's record (`runs/signoff.csv`) holds the 1.3 rows of both levels: the tile's was
 written by `signoff run --record` on the release build of runs/026, whose tile is the
@@ -149,6 +184,17 @@ place for a note; they stay in Release 1.2's commit cba48e1.
 
 Closed:
 
+- The register port's reset fix of 1.4 on the development build (runs/027): the metal-only
+  change with 17 spares and no new cell, `tieke_dcg_eco2` passing every sign-off check
+  (`frozen` with the base layers, `equiv` against the patched RTL's synthesis and `rtl`
+  included) with its record row written on that build, and every own check on the ECO
+  layout passing: four-state simulation of the patched RTL and of the ECO netlist with
+  `csr_req` high and low through `rst_csr_n`, chains, scan enable, flat timing, port
+  insertion, SLVT, scan shift, pins, the boundary against 1.3, the mask report, the spare
+  report with the used spares and the power breakdown; the patched bench meets the
+  coverage and mutant bars (review rows MF-1 to MF-5 in `doc/design_review.rst`)
+- the mask report (`make mask-report`), whose selftest fails on a moved cell, on a layer
+  that the layer map does not name and on unreadable input, and runs in CI
 - Release 1.3 (runs/026): `make signoff` in one piece from a clean checkout, SIGNOFF
   PASS at both levels in the release bars with every own check passing; the 1.2 function
   in `rtl/`, `model/` and the top bench as locked; the ECO level retired; spare islands at both levels (`doc/spec.rst`, "Spare
@@ -178,6 +224,14 @@ Closed:
 
 Open:
 
+- Release 1.4 is not released: `make signoff` from a clean checkout (1.3 rebuilt, the
+  change made and signed off, every own check) and `signoff run --release` at the tile,
+  the top and `tieke_dcg_eco2` have not run yet. The figures of the 1.4 column come from
+  the development build.
+- A request held high through the power-up reset is performed once or refused, as the
+  flag's power-up value decides, since the flag has no reset term. In four-state
+  simulation the flag stays unknown in that case, so the four-state runs hold `csr_req`
+  low at power-up and test it high and low through later resets.
 - The base's aim of 10 ps of setup and hold is met at the top (+12.2 and +17.6 ps) and
   for setup in flat timing (+12.2 ps), and missed for hold in flat timing by 0.3 ps: the
   worst flat hold paths (+9.7 ps) are scan shift paths between sector registers inside
@@ -211,11 +265,14 @@ Known weaknesses:
   The port budgets of the SDC still hold.
 - Flat skew at SS is 91.3 ps against the 100 ps limit (77.9 ps in runs/024): a top
   register of the DWA slot a at 339.7 ps against a tile spare register at 431.0 ps.
-- The interface states three limits of the register port that the 1.2 review found
-  (ECO-4, ECO-6, ECO-7): a request near the end of core reset may be performed, `csr_req`
-  must be low during `rst_csr_n`, and the first access after `rst_csr_n` needs `clk_csr`
-  no faster than 300 ps. The RTL is as in 1.2, and the bench does not reach these cases.
-  The register port island's spares are placed for the fix of ECO-6.
+- The interface states two limits of the register port that the 1.2 review found (ECO-4,
+  ECO-7): a request near the end of core reset may be performed, and the first access
+  after `rst_csr_n` needs `clk_csr` no faster than 300 ps. ECO-6 (`csr_req` low during
+  `rst_csr_n`) is fixed in 1.4. The register-port island has its `clk_core` register
+  pair, an XOR2, a buffer and two delay cells left, and the `lane0feed` island 17 um away
+  its 12 free logic cells, for the next fix there.
+- In 1.4 `scan_out[8]` follows the flag in functional operation, where it is undefined,
+  since the flag is the last register of chain 8.
 - Each tile's BUFx6f leaves drive up to 30 registers, and the clock-pin slew at SS is
   54.1 ps against the 60 ps bound in flat timing. Sign-off judges it at TT only.
 - The tile's flops are RVT, a threshold swap made for dynamic power, which costs 33 ps
@@ -246,7 +303,11 @@ The project needs the `signoff` command, OpenROAD-flow-scripts with its ASAP7 pl
 | `make tile-ci` | tile synthesis through placement, with the flow and floorplan checks |
 | `make tile-synth`, `tile-floorplan`, `tile-place`, `tile-cts`, `tile-route`, `tile-final`, `tile-views` | one tile stage from its saved database |
 | `make top-views`, `top-synth`, `top-floorplan`, `top-place`, `top-cts`, `top-route`, `top-eco`, `top-final` | the same for the top; `top-eco` repairs the routed top, in a second round (`top-eco-again`) where the first leaves a hold miss |
-| `make signoff RELEASE_1_2_VIEWS=...` | both levels from synthesis to GDS, their views, both sign-off runs and the project's own checks, with the boundary compared against 1.2's views |
+| `make signoff` | both 1.3 levels from synthesis to GDS, their views, both sign-off runs and the project's own checks, then the 1.4 change on the top, the sign-off of `tieke_dcg_eco2` and the own checks on its layout |
+| `make eco-sources`, `eco-synth`, `eco-patch`, `eco-critical`, `eco-splice`, `eco-splice-timing`, `eco-final`, `eco-views`, `eco-image` | the stages of the 1.4 change (`DEVELOPERS.md`) |
+| `make eco-checks`, `eco-late-checks` | the own checks on the ECO layout |
+| `make mask-report`, `mask-report-selftest` | the 1.3 and 1.4 GDS compared layer by layer, and its selftest |
+| `make spare-report-eco`, `fourstate-netlist-eco` | the spare report and the four-state run on the ECO database and netlist |
 | `make views` | GDS, LEF, Liberty at SS, TT (tile) and FF, netlist, SPEF and the SDC of each mode of both levels in `build/views/` |
 | `make spare-report`, `spare-report-selftest`, `spare-chains` | the spare islands on both final databases, the report's selftest, the spare flops' chain places |
 | `make tile-spare-image`, `top-spare-image` | the level with its spare islands outlined |
