@@ -358,3 +358,13 @@ the classes that stock blocks also show.
      - 
      - 2,081.3 of cells
      - 026_tile_record.rst
+   * - 1.4 metal-only change on the 1.3 top of run 026's build: 17 spares rewired, 26 nets spliced on M2-M4 with a keep-out beside the nets of the paths near the worst
+     - ECO
+     - GDS; SIGNOFF PASS of tieke_dcg_eco2 (30 checks, with --record); every own check on the ECO layout passing; 7 metal masks changed, no base layer
+     - +12.2
+     - 0
+     - +17.6
+     - 0
+     - 0
+     - 1,863.2 of cells (none added)
+     - 027_eco_metal.rst

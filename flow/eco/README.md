@@ -17,10 +17,15 @@ Every input is a make variable with a default under `build/eco`:
 | `ECO_PATCHED_DB` | `patched.odb` | the base with the change made and the changed nets' wires removed |
 | `ECO_PATCHED_DEF` | `patched.def` | the same database as DEF, read by the scratch sessions |
 | `ECO_CHANGED_NETS` | `changed_nets.txt` | the nets to route, one a line |
-| `ECO_NEW_CELLS` | `new_cells.txt` | the rewired spare cells, one instance name a line |
+| `ECO_NEW_CELLS` | `new_cells.txt` | the rewired cells, one instance name a line |
 | `ECO_BASE_DB` | `base.odb` | the database that the change was made on |
 | `ECO_OUT` | `results` | output folder |
 | `ECO_THREADS` | 8 | the router's threads; its result depends on the count |
+| `ECO_PLACED_CELLS` | `ECO_NEW_CELLS` | the cells placed by the change, near whose pins held nets are released; empty for a change that only rewires cells of the base |
+| `ECO_SIGNAL_LAYERS` | `M2-M7` | the layers that the routed nets may use |
+| `ECO_KEEP_OFF_NETS` | empty | held nets that routed wires keep a track's pitch away from on the same layer |
+| `ECO_CRITICAL_OUT`, `ECO_CRITICAL_WINDOW` | empty, 20 | `eco-timing` writes the endpoints and nets of the setup paths within the window (ps) of the worst to `<stem>.endpoints` and `<stem>.nets` |
+| `ECO_WATCH_ENDPOINTS` | empty | an endpoints file that `eco-timing` times again, failing on a negative slack |
 
 | Target | What it does | Output in `ECO_OUT` |
 |--------|--------------|---------------------|
@@ -46,11 +51,12 @@ The router sees held wiring only as fixed metal. It does not check held wires ag
 the new cells, and it keeps some rules (corner spacing, end-of-line keep-out) only between
 the nets that it routes. Three steps make up for that:
 
-- Held nets with metal within 50 nm of a new cell's pins or obstructions are routed again.
+- Held nets with metal within 50 nm of a placed cell's pins or obstructions are routed again.
   In 1.2 the added registers had pins and obstructions on M2 in free sites over which the
   base's router had run wires; the router's own report showed none of the shorts. Spare
-  cells stood in the layout when the base was routed, so for them the step should release
-  few nets, if any.
+  cells stood in the layout when the base was routed, and the nets on their own pins always
+  pass within the margin, so a change that only rewires spares sets `ECO_PLACED_CELLS`
+  empty and the step releases nothing (runs/027).
 - A violation that the router reports against a held net releases that net, and a new
   session starts (the session stops with status 3).
 - After a clean session the router's checker (`splice_drc.tcl`) runs over the whole die
