@@ -136,7 +136,14 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
    task automatic write_register(input logic [3:0] address, input logic [31:0] data);
      access_t result;
      int index;
-@@ -603,7 +717,7 @@
+@@ -600,10 +714,14 @@
+     expect_register(ADDR_RDATA_HI, mirror_rdata_hi);
+   endtask
+ 
++  function automatic logic [31:0] info_value();
++    return {16'hDC60, 8'(LATENCY), 3'd2, 5'(coef_width)};
++  endfunction
++
    task automatic read_info();
      logic [31:0] info;
      read_register(ADDR_INFO, info);
@@ -145,7 +152,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
        fail($sformatf("INFO reads 0x%08h", info));
      end
      coef_width = int'(info[4:0]);
-@@ -819,6 +933,7 @@
+@@ -819,6 +937,7 @@
    task automatic csr_reset_now(input int cycles);
      #0.5;
      rst_csr_n = 1'b0;
@@ -153,7 +160,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
      csr_req = 1'b0;
      scramble_request();
      csr_abort = 1'b1;
-@@ -830,6 +945,23 @@
+@@ -830,6 +949,23 @@
      csr_reset_window = 1'b0;
    endtask
  
@@ -177,11 +184,11 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
    // An access in the first clk_csr cycle after a core reset may be refused while the
    // reset passes the synchronizer. Later ones must be accepted.
    task automatic first_access_after_core_reset();
-@@ -1519,6 +1651,238 @@
+@@ -1519,6 +1655,246 @@
      end
    endtask
  
-+  // Outcome of a write with rst_csr_n at `offset`, from its answer: 1 when it must have
++  // Outcome of a request with rst_csr_n at `offset`, from its answer: 1 when it must have
 +  // been performed, 0 when it must have had no effect, -1 when either is allowed.
 +  // rst_csr_n falls half a nanosecond after the falling clk_csr edge `offset` cycles after
 +  // the one that raises csr_req, so a negative offset raises csr_req during the reset. The
@@ -191,26 +198,26 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
 +  task automatic check_held_answer(input int offset, input held_t result, output int outcome);
 +    string when;
 +    when = result.after_reset ? "after the reset" : "before the reset";
-+    $display("held write, rst_csr_n at offset %0d: answered %s with csr_error %0d, %0d answers", offset, when,
++    $display("held request, rst_csr_n at offset %0d: answered %s with csr_error %0d, %0d answers", offset, when,
 +             result.error, result.answers);
 +    if (offset < -3) begin
 +      if (result.error) begin
-+        fail($sformatf("write raised %0d cycles into rst_csr_n, after csr_req was low at an edge, was refused", -offset));
++        fail($sformatf("request raised %0d cycles into rst_csr_n, after csr_req was low at an edge, was refused", -offset));
 +      end
 +      outcome = 1;
 +    end else if (offset < 0) begin
 +      if (!result.error) begin
-+        fail($sformatf("write raised %0d cycles into rst_csr_n and held through it was performed", -offset));
++        fail($sformatf("request raised %0d cycles into rst_csr_n and held through it was performed", -offset));
 +      end
 +      outcome = 0;
 +    end else if (result.after_reset) begin
 +      if (!result.error) begin
-+        fail($sformatf("write cut by rst_csr_n in cycle %0d and held through it was answered without csr_error", offset));
++        fail($sformatf("request cut by rst_csr_n in cycle %0d and held through it was answered without csr_error", offset));
 +      end
 +      outcome = -1;
 +    end else begin
 +      if (result.error) begin
-+        fail($sformatf("write answered before rst_csr_n in cycle %0d took the port was refused", offset));
++        fail($sformatf("request answered before rst_csr_n in cycle %0d took the port was refused", offset));
 +      end
 +      outcome = 1;
 +    end
@@ -220,15 +227,15 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
 +    return outcome == 1 ? "performed" : "refused";
 +  endfunction
 +
-+  task automatic held_with_reset(input logic [3:0] address, input logic [31:0] data, input int offset, input int lag,
-+                                 output held_t result);
++  task automatic held_with_reset(input bit write, input logic [3:0] address, input logic [31:0] data, input int offset,
++                                 input int lag, output held_t result);
 +    fork
 +      begin
 +        if (offset < 0) begin
 +          wait (rst_csr_n === 1'b0);
 +          repeat (-offset) @(negedge clk_csr);
 +        end
-+        held_access(1'b1, address, data, offset >= 0, lag, result);
++        held_access(write, address, data, offset >= 0, lag, result);
 +      end
 +      begin
 +        if (offset >= 0) begin
@@ -243,9 +250,9 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
 +  endtask
 +
 +  // rst_csr_n at `offset` of a write to a staging register (kind 0), TABLE_ADDR (1) or
-+  // TABLE_WRITE (2) whose initiator holds csr_req until it sees csr_ack. The register or
-+  // word is read back against the old and the new value, and a second write after it
-+  // must stick.
++  // TABLE_WRITE (2), or a read of INFO (3), whose initiator holds csr_req until it sees
++  // csr_ack. The register or word is read back against the old and the new value, and a
++  // second write after it must stick. A read answered normally returns INFO.
 +  task automatic csr_reset_held(input int kind, input int offset, input int lag);
 +    held_t result;
 +    logic [3:0] address;
@@ -270,7 +277,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
 +        value = {21'b0, value[10:0]};
 +        value = (value == previous) ? value ^ 32'h100 : value;
 +      end
-+      default: begin
++      2: begin
 +        target = 8'(16 * random_below(16) + 13);
 +        table_write(target, table_image[target]);
 +        write_register(ADDR_WDATA_LO, ~table_image[target][31:0]);
@@ -279,11 +286,19 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
 +        new_word = {mirror_hi, mirror_lo};
 +        value = '0;
 +      end
++      3: begin
++        address = ADDR_INFO;
++        value = '0;
++      end
 +    endcase
-+    held_with_reset(address, value, offset, lag, result);
++    held_with_reset(kind != 3, address, value, offset, lag, result);
 +    check_held_answer(offset, result, outcome);
 +
-+    if (kind < 2) begin
++    if (kind == 3) begin
++      if (!result.error && result.rdata !== info_value()) begin
++        fail($sformatf("INFO read held through rst_csr_n returned 0x%08h", result.rdata));
++      end
++    end else if (kind < 2) begin
 +      read_register(address, data);
 +      if (data !== previous && data !== value) begin
 +        fail($sformatf("address 0x%0h reads 0x%08h after a held write of 0x%08h over 0x%08h", address, data, value,
@@ -332,7 +347,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
 +    bit ambiguous;
 +    previous = ctrl_value();
 +    push_change(32'h1, index);
-+    held_with_reset(ADDR_CTRL, 32'h1, offset, 0, result);
++    held_with_reset(1'b1, ADDR_CTRL, 32'h1, offset, 0, result);
 +    check_held_answer(offset, result, outcome);
 +
 +    csr_access(1'b0, ADDR_CTRL, '0, readback);
@@ -385,7 +400,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
 +      end
 +    join
 +    if (result.error) begin
-+      fail($sformatf("write raised %0d quarter cycles after rst_csr_n rose was refused", step));
++      fail($sformatf("write raised %0d quarter cycles from the rise of rst_csr_n was refused", step));
 +    end
 +    if (address == ADDR_TABLE_ADDR) begin
 +      mirror_table_addr = value;
@@ -416,7 +431,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
    task automatic run_csr_reset();
      start(16'h2010);
      stream(STREAM_RANDOM, 60);
-@@ -1536,10 +1900,28 @@
+@@ -1536,10 +1912,28 @@
      for (int offset = 0; offset < 12; offset++) begin
        csr_reset_during_access(offset % 2, offset);
      end
@@ -446,7 +461,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
      set_ctrl(1'b0, 1'b0);
  
      // the same while muted, with table writes
-@@ -1548,6 +1930,9 @@
+@@ -1548,7 +1942,16 @@
        csr_reset_during_access(offset % 4, offset);
        csr_reset_during_access(2, offset);
      end
@@ -454,9 +469,16 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
 +      csr_reset_held(2, offset, 0);
 +    end
      check_registers();
++
++    // reads of INFO held through the same resets
++    for (int offset = -5; offset < 9; offset++) begin
++      csr_reset_held(3, offset, 0);
++    end
++
      set_ctrl(1'b0, 1'b1);
      stream(STREAM_RANDOM, 60);
-@@ -1572,6 +1957,9 @@
+     set_ctrl(1'b0, 1'b0);
+@@ -1572,6 +1975,9 @@
    endtask
  
    task automatic run_min_resets();
@@ -466,7 +488,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
      start(16'(1) << random_range(8, 15) | 16'(1) << random_range(1, 7) | 16'h0001);
      busy_phase(6);
  
-@@ -1610,6 +1998,20 @@
+@@ -1610,6 +2016,20 @@
      stream(STREAM_RANDOM, 30);
      unmute();
      busy_phase(4);
@@ -477,7 +499,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
 +    offset = -1 - random_below(3);
 +    fork
 +      core_reset(8);
-+      held_with_reset(ADDR_WDATA_LO, random_word() | 32'h1, offset, 0, held);
++      held_with_reset(1'b1, ADDR_WDATA_LO, random_word() | 32'h1, offset, 0, held);
 +    join
 +    check_held_answer(offset, held, outcome);
 +    first_access_after_core_reset();
@@ -487,7 +509,7 @@ diff -ruN a/tb/tieke_dcg_tb.sv b/tb/tieke_dcg_tb.sv
      stream(STREAM_RANDOM, 60);
    endtask
  
-@@ -1655,15 +2057,25 @@
+@@ -1655,15 +2075,25 @@
        table_valid[address] = 1'b0;
      end
  

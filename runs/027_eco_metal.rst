@@ -105,3 +105,44 @@ setup requirement grows by 26.9 ps at SS and 11.1 ps at FF (two more loads on th
 and ``scan_out[8]``'s clock to output by 29.9 and 12.5 ps, because ``seen_low`` is the last
 flop of chain 8 and its output now drives logic too. Every other figure moved by at most
 1.1 ps.
+
+Sign-off and own checks
+-----------------------
+
+With the bench patches in place, ``signoff run signoff/tieke_dcg_eco2.toml`` on this
+build failed only ``record``, which had no row yet. ``--record`` then wrote the row::
+
+    SIGNOFF PASS tieke_dcg_eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+====================  =====================================================================
+Check                 Result
+====================  =====================================================================
+bench                 16 of 16 items (twelve runs), the reset cases in ``csr_reset``
+coverage              100% of 483 lines, 97.7% of 175 branches of the patched RTL
+mutants               27 of 30 and 18 of 20 in control logic
+gatesim               24 of 24 (every run on the synthesis and the ECO netlist, from three
+                      random starts and from all ones)
+equiv, rtl            pass against the patched RTL's synthesis and the patched RTL
+power, ir             131.33 mW over the streaming window; 1.03% VDD, 1.15% VSS
+own checks            ``eco-checks`` and ``eco-late-checks`` all pass (four-state on the
+                      patched RTL and on the ECO netlist, chains, scan enable, flat timing,
+                      port insertion, SLVT 0%, scan shift on every chain, pins, the boundary
+                      against 1.3, the mask report, the spare report, the power breakdown)
+====================  =====================================================================
+
+The four-state run on the ECO netlist first failed its spare check: the unused ``clk_core``
+gate of the register-port island passed an edge during the new ``rst_csr_n`` pulse of the
+patched testbench, as every gate does in its domain's reset. The check now counts a
+spare gate's edges only from 20 ns after both resets are high, and its selftest, whose
+broken copy ties a gate's enable high, still fails.
+
+Rebuilt from the make chain
+---------------------------
+
+``build/eco`` was then removed and ``make signoff-eco-build``, ``make -j2 signoff-run-eco
+eco-checks`` and ``make eco-late-checks`` ran from the 1.3 build: the patched synthesis, the
+spliced database, the final DEF and the final netlist came out byte for byte the same
+(the GDS differs only in the time stamp of its library header, and the mask report's
+figures are the same), sign-off passed with the new row (31 checks, ``record`` compared)
+and every own check passed again.
+
