@@ -561,10 +561,10 @@ level. Five findings were shown, and the change was made with each fix in place.
        in cell kinds that the islands do not hold.
      - medium
      - The patch is written by hand in the spares' kinds (``eco/spare_patch.txt``): the
-       flag takes 9 cells and the error answer 6, 10 of the 12 free gates of the port
-       island; ``INFO`` takes one AND gate and the tie-high cell of the ``lane1feed``
-       island, 15 um from ``u_csr_regs``' read gates.
-     - the patch's count per function in runs/027; ``equiv``, ``frozen`` (no cell added,
+       flag takes 9 cells and the error answer 7, 10 of the 12 free gates of the port
+       island and a NAND2 of ``lane0feed``; ``INFO`` takes one AND gate and the tie-high
+       cell of the ``lane1feed`` island, 15 um from ``u_csr_regs``' read gates.
+     - the patch's count per function in runs/027 and runs/028; ``equiv``, ``frozen`` (no cell added,
        removed, resized or moved) and the spare report on the ECO database
    * - MF-5
      - The ``INFO`` wiring lies near ``u_csr_regs``, where some of the top's worst setup
@@ -576,6 +576,18 @@ level. Five findings were shown, and the change was made with each fix in place.
        within 20 ps of the worst (55 endpoints) and times those endpoints again before
        the route is accepted. The nets-rerouted bound (72) was set in the level's
        configuration from the patch before the first route.
-     - the worst paths before and after the splice in runs/027 (no watched endpoint
-       lost time); sign-off's ``slack``, ``goals`` and ``frozen`` at ``tieke_dcg_eco2``,
+     - the worst paths before and after the splice in runs/027 and runs/028 (no watched
+       endpoint lost time); sign-off's ``slack``, ``goals`` and ``frozen`` at ``tieke_dcg_eco2``,
        and flat timing on the ECO layout
+
+The patched bench found a sixth fault, older than 1.4. When ``rst_csr_n`` falls just after
+the core half has answered a read, the core half's reset (two ``clk_core`` edges) cleared
+the answer's data and error flag while the ``clk_csr`` half, whose reset takes two or
+three ``clk_csr`` edges, still finished the access from its synchronizer. The initiator
+got ``csr_ack`` with ``csr_error`` low and ``csr_rdata`` 0 (an ``INFO`` read at offset 2
+in ``test=csr_reset``), in 1.3 as in the first 1.4 patch. The core half's answer gate now
+opens on an answer only, not in reset, so the kept answer is the one that the
+``clk_csr`` half reads; a refused request therefore no longer loads the ``clk_csr``
+half's answer registers, and ``csr_error`` is their error flag or ``csr_ack`` with
+``seen_low`` clear. Covered by the patched bench (``test=csr_reset``, held reads and
+writes at every offset), ``equiv`` and ``rtl`` (runs/028).

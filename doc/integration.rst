@@ -8,7 +8,7 @@ on the north edge. The function is described in ``spec.rst`` and the ports and r
 in ``interface.rst``. Every figure here names its run record in ``runs/`` and the commit
 of the layout it was measured on. Where a figure does not exist yet, we say so.
 
-Release 1.4 is the 1.3 tile with the 1.3 top changed in its metal layers (runs/027). Its
+Release 1.4 is the 1.3 tile with the 1.3 top changed in its metal layers (runs/028). Its
 hand-off views come from the ECO database (``make eco-views``, ``build/eco/views``), and
 the tile's are 1.3's. Release 1.3 is commit 9107135 (runs/026), and its figures below come
 from the layouts of runs/023 (tile) and runs/025 (top), which the release build
@@ -29,18 +29,18 @@ port budgets changes, and the tile is 1.3's.
 The change uses spare cells of the 1.3 top and no new cell, so the base masks are reused.
 No cell was added, removed, resized or moved (sign-off ``frozen`` with ``base_layers``).
 The masks to make again are those of the layers that differ between the 1.3 and 1.4 GDS
-(``make mask-report``, runs/027):
+(``make mask-report``, runs/028):
 
 =======  ======  ==================  ========
 Layer    GDS     Area changed (um2)  Polygons
 =======  ======  ==================  ========
-M1       19/0    0.004               20
-V1       21/0    0.036               111
-M2       20/0    1.751               231
-V2       25/0    0.119               366
-M3       30/0    4.836               200
-V3       35/0    0.028               64
-M4       40/0    0.577               30
+M1       19/0    0.006               34
+V1       21/0    0.055               171
+M2       20/0    2.201               295
+V2       25/0    0.146               451
+M3       30/0    4.628               241
+V3       35/0    0.030               69
+M4       40/0    0.629               32
 =======  ======  ==================  ========
 
 M1 changes only where a new via lands on a cell pin. M5 to M9, V4 to V9 and every base
@@ -49,8 +49,9 @@ layer are unchanged.
 Spares used and left
 ~~~~~~~~~~~~~~~~~~~~
 
-The change uses 15 of the 26 cells of the register-port island and 2 of the ``lane1feed``
-island's 21 (``make spare-report-eco``). The other 16 islands are untouched.
+The change uses 15 of the 26 cells of the register-port island, two of the ``lane1feed``
+island (an AND2 and its tie-high cell) and one each of ``lane0feed`` and ``lane0dwa`` (``make spare-report-eco``). The
+other 14 islands are untouched.
 
 =============  ==============================================  =============================================
 Island         Used                                            Left
@@ -60,17 +61,22 @@ Island         Used                                            Left
                AO22, 2 inverters                               cells, tie cells
 ``lane1feed``  1 AND2, and its tie-high cell as the tie of a   every other cell; the tie-high cell still
                read-data gate                                  ties the island's own inputs
+``lane0feed``  1 NAND2 (``csr_error``)                         every other cell
+``lane0dwa``   1 AO22 (the core half's answer gate)            every other cell
 =============  ==============================================  =============================================
 
 The next fix at the register port has the ``clk_core`` pair, an XOR2, a buffer and the
-delay cells of the island, and the 12 free logic cells of ``lane0feed``, 17 um away.
+delay cells of the island, and 11 free logic cells of ``lane0feed``, 17 um away.
 
 Register port after the fix
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``spare_port_csr_flop_0`` is the flag ``seen_low`` and ``spare_port_csr_flop_1`` is
 ``reset_held``. Both stay at their places on chain 8 with their scan inputs, scan enable
-and clock, so the chains and their lengths are 1.3's. ``seen_low`` is the last register of
+and clock, so the chains and their lengths are 1.3's. The core half of the bridge keeps
+its last answer (read data and error flag) through ``rst_csr_n``, so that an answer that
+the ``clk_csr`` half takes during its reset synchronizer's delay carries its data; its
+answer clock gate is the only gate of the block that stays closed in reset. ``seen_low`` is the last register of
 chain 8, so ``scan_out[8]`` follows the flag in functional operation (it is undefined
 there, as before). Neither register has a reset term: at power-up the flag is unknown
 until ``csr_req`` is low at a ``clk_csr`` edge, and a request held high through the
@@ -79,21 +85,24 @@ power-up reset is performed once or refused, never performed twice.
 Boundary against 1.3
 ~~~~~~~~~~~~~~~~~~~~
 
-The 1.4 views were compared with 1.3's (``make eco-view-compare``, runs/027). Two pins
+The 1.4 views were compared with 1.3's (``make eco-view-compare``, runs/028). Four pins
 moved by more than 1.1 ps:
 
-==========================  ========  ========
-Figure                      SS        FF
-==========================  ========  ========
-``csr_req`` setup           +26.9 ps  +11.1 ps
-``csr_req`` hold            -10.9 ps  -4.1 ps
-``scan_out[8]`` clock to    +29.9 ps  +12.5 ps
+==============================  =========  =========
+Figure (ps)                     SS         FF
+==============================  =========  =========
+``csr_error`` clock to output   +129.2     +15.4
+``csr_ack`` clock to output     +59.1      +22.7
+``scan_out[8]`` clock to        +46.8      +19.7
 output (``clk_csr``)
-==========================  ========  ========
+``csr_req`` setup               +27.0      +11.1
+``csr_req`` hold                -10.4      -3.9
+==============================  =========  =========
 
-``csr_req`` gains two gate inputs, and ``scan_out[8]``'s last register now drives logic as
-well. Both stay inside their budgets (2.0 ns for ``csr_*``, 400 ps for ``scan_out``).
-Insertion, skew, clock-pin slew and flat timing are those of 1.3.
+``csr_error`` passes two more gates, one of them 17 um away, and ``csr_ack``,
+``csr_req`` and ``scan_out[8]``'s last register drive new gate inputs. All stay inside
+their budgets (2.0 ns for ``csr_*``, 400 ps for ``scan_out``). Insertion, skew, clock-pin
+slew and flat timing are those of 1.3.
 
 Release 1.2
 -----------

@@ -230,9 +230,13 @@ flag is cleared
 before ``csr_req`` rises, with          answered once with ``csr_error``, no effect      not applicable
 ``csr_req`` high at every edge after
 the flag is cleared
-after ``csr_req`` rises, before         the write may or may not have taken effect,     dropped without acknowledge; it may or
-``csr_ack`` rises                       and is never performed again. The held          may not have taken effect, and is never
-                                        request is answered once with ``csr_error``     performed again
+after ``csr_req`` rises, before         if the core half answered before the reset      dropped without acknowledge; it may or
+``csr_ack`` rises                       reached the port, that answer comes with its    may not have taken effect, and is never
+                                        data for one ``clk_csr`` cycle and the write    performed again
+                                        has taken effect. Otherwise the write may or
+                                        may not have taken effect, and the held
+                                        request is answered once with ``csr_error``
+                                        after the reset. It is never performed again
 after ``csr_ack`` rises, before it      the write has taken effect. If ``csr_req`` is   the write has taken effect; no further
 falls                                   still high after the reset, it is answered      answer
                                         once more with ``csr_error``

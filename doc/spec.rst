@@ -339,9 +339,13 @@ table write, the addressed table word is undefined in every copy and must be
 rewritten.
 
 ``rst_csr_n`` clears the ``clk_csr`` half of the bridge and, through its own
-synchronizer in the ``clk_core`` domain, the core half. It leaves the core registers,
-the tables and the pipeline alone. An access in progress is dropped without an
-acknowledge. After reset each half accepts a new request only once it has seen the
+synchronizer in the ``clk_core`` domain, the core half, except the core half's last
+answer (read data and error flag), which is kept. It leaves the core registers, the
+tables and the pipeline alone. An access in progress is dropped without an acknowledge,
+unless the core half answered it before the reset reached the ``clk_csr`` half, which
+takes two or three ``clk_csr`` edges against the core half's two ``clk_core`` edges: the
+``clk_csr`` half then finishes it with the kept data and error flag, and the reset clears
+``csr_ack`` one cycle later. After reset each half accepts a new request only once it has seen the
 other half idle, so a request that was pending when the reset came is never executed
 again.
 
@@ -353,8 +357,9 @@ rises count. After that first edge the reset does not force it. A second registe
 ``reset_held``, holds the synchronized reset one edge late to find that first edge. In
 IDLE a request goes on to the core half only with ``seen_low`` set. With it clear the
 request was held high through the reset, and the half answers it at once with
-``csr_ack``, ``csr_error`` high and ``csr_rdata`` 0, and waits in DONE for ``csr_req`` to
-fall, as for any answer. So a request raised after the reset began, with ``csr_req`` low
+``csr_ack`` and waits in DONE for ``csr_req`` to fall, as for any answer. ``csr_error`` is
+the answer's error flag or ``csr_ack`` with ``seen_low`` clear, which holds only in such a
+refusal, and ``csr_rdata`` is still 0 from the reset. So a request raised after the reset began, with ``csr_req`` low
 at some edge since, is performed, and no access is performed twice. Neither register has
 a reset term, so at power-up the flag's value is not defined until ``csr_req`` is low at
 an edge, and a request held high through the power-up reset is either performed once or

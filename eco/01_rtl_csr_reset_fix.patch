@@ -1,7 +1,24 @@
+diff -ruN a/rtl/top/dcg_bridge_core.sv b/rtl/top/dcg_bridge_core.sv
+--- a/rtl/top/dcg_bridge_core.sv
++++ b/rtl/top/dcg_bridge_core.sv
+@@ -70,9 +70,12 @@
+     .gated_clk   (command_clk)
+   );
+ 
++  // The answer gate stays closed in the port's reset, so the answer is kept: the port half
++  // can still take it during its own reset synchronizer's delay, after this half has
++  // dropped the level, and must then read the answer's data and error flag.
+   dcg_clock_gate u_answer_gate (
+     .clk         (clk_core),
+-    .enable      (finish | !reset_n),
++    .enable      (finish),
+     .test_enable (scan_enable),
+     .gated_clk   (answer_clk)
+   );
 diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
 --- a/rtl/top/dcg_bridge_csr.sv
 +++ b/rtl/top/dcg_bridge_csr.sv
-@@ -32,9 +32,29 @@
+@@ -32,8 +32,30 @@
  
    state_t state;
    logic   acknowledge_seen;
@@ -11,8 +28,10 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
 +  logic   done;
 +  logic   take;
 +  logic   refuse;
++  logic   answered;
    logic   finish;
- 
++  logic   answer_error;
++
 +  // REQUEST SEEN LOW
 +  // seen_low is "csr_req seen low since this reset began". It is cleared at the first
 +  // clk_csr edge of a reset, the first at which reset_n is low, and set by every later
@@ -28,11 +47,10 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
 +  logic   reset_held;
 +  logic   first_edge;
 +  logic   flag_clk;
-+
+ 
    logic control_clk;
    logic command_clk;
-   logic answer_clk;
-@@ -46,8 +66,13 @@
+@@ -46,8 +68,14 @@
      .sync_out (acknowledge_seen)
    );
  
@@ -43,12 +61,13 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
 +  // reset, and it is answered at once with csr_error and no effect (refuse).
 +  assign take = (state == IDLE) & csr_req;
 +  assign refuse = take & !seen_low;
-+  assign finish = ((state == WAIT) & acknowledge_seen) | refuse;
++  assign answered = (state == WAIT) & acknowledge_seen;
++  assign finish = answered | refuse;
 +  assign first_edge = !reset_n & !reset_held;
  
    // CLOCK GATES
    dcg_clock_gate u_control_gate (
-@@ -59,7 +84,7 @@
+@@ -59,26 +87,37 @@
  
    dcg_clock_gate u_command_gate (
      .clk         (clk_csr),
@@ -57,7 +76,12 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
      .test_enable (scan_enable),
      .gated_clk   (command_clk)
    );
-@@ -71,14 +96,25 @@
+ 
+   dcg_clock_gate u_answer_gate (
+     .clk         (clk_csr),
+-    .enable      (finish | !reset_n),
++    .enable      (answered | !reset_n),
+     .test_enable (scan_enable),
      .gated_clk   (answer_clk)
    );
  
@@ -86,7 +110,7 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
      end else begin
        case (state)
          SETTLE: begin
-@@ -87,21 +123,19 @@
+@@ -87,21 +126,19 @@
            end
          end
          IDLE: begin
@@ -111,7 +135,7 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
              state <= IDLE;
            end
          end
-@@ -109,6 +143,26 @@
+@@ -109,6 +146,26 @@
      end
    end
  
@@ -138,25 +162,29 @@ diff -ruN a/rtl/top/dcg_bridge_csr.sv b/rtl/top/dcg_bridge_csr.sv
    // HELD REQUEST
    always_ff @(posedge command_clk) begin
      if (!reset_n) begin
-@@ -124,13 +178,16 @@
+@@ -124,15 +181,19 @@
  
    // ANSWER
    // The core half holds its answer while its acknowledge level is high, so the
 -  // answer is taken on the first cycle that the synchronized level is seen.
 +  // answer is taken on the first cycle that the synchronized level is seen. A refused
-+  // request takes csr_error high; csr_rdata takes the core half's answer data, which
-+  // is 0 then, since the core half was reset by the same rst_csr_n and has answered
-+  // nothing since.
++  // request loads nothing: csr_rdata is still 0 from the reset, since nothing has been
++  // answered since, and csr_error is high while its acknowledge is.
    always_ff @(posedge answer_clk) begin
      if (!reset_n) begin
-       csr_error <= 1'b0;
+-      csr_error <= 1'b0;
++      answer_error <= 1'b0;
        csr_rdata <= '0;
      end else begin
 -      csr_error <= acknowledge_error;
-+      csr_error <= acknowledge_error | refuse;
++      answer_error <= acknowledge_error;
        csr_rdata <= acknowledge_rdata;
      end
    end
+ 
++  assign csr_error = answer_error | (csr_ack & !seen_low);
++
+ endmodule
 diff -ruN a/rtl/top/dcg_csr_regs.sv b/rtl/top/dcg_csr_regs.sv
 --- a/rtl/top/dcg_csr_regs.sv
 +++ b/rtl/top/dcg_csr_regs.sv

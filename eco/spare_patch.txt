@@ -26,16 +26,22 @@ expect spare_port_inv_0 INVx2_ASAP7_75t_L
 expect spare_port_inv_1 INVx2_ASAP7_75t_L
 expect spare_lane1feed_and_0 AND2x2_ASAP7_75t_L
 expect spare_lane1feed_tie_high_0 TIEHIx1_ASAP7_75t_L
+expect spare_lane0feed_nand_0 NAND2x1_ASAP7_75t_L
+expect spare_lane0dwa_ao_0 AO22x1_ASAP7_75t_L
+expect spare_lane0dwa_tie_high_0 TIEHIx1_ASAP7_75t_L
+expect u_bridge_csr.csr_error$_SDFF_PN0_ SDFHx1_ASAP7_75t_L
+expect u_bridge_core.u_answer_gate.u_icg ICGx2_ASAP7_75t_R
+expect _07321_ INVx1_ASAP7_75t_R
+expect _07323_ INVx1_ASAP7_75t_R
+expect _08458_ OA21x2_ASAP7_75t_R
+expect _08461_ AO21x1_ASAP7_75t_L
 expect u_bridge_csr.state\[2\]$_DFF_P_ SDFHx1_ASAP7_75t_L
-expect u_bridge_core.acknowledge_error$_SDFF_PN0_ SDFHx1_ASAP7_75t_L
 expect _13721_ INVx1_ASAP7_75t_R
 expect _13723_ AO21x1_ASAP7_75t_R
 expect _13728_ OR2x2_ASAP7_75t_R
 expect _13729_ AOI21x1_ASAP7_75t_R
-expect _13716_ NOR2x1_ASAP7_75t_R
 expect _13869_ OAI22x1_ASAP7_75t_R
 expect _13875_ AOI21x1_ASAP7_75t_R
-expect _13903_ NAND2x1_ASAP7_75t_R
 expect _11743_ OR3x1_ASAP7_75t_R
 expect _11854_ OA22x2_ASAP7_75t_R
 expect _11856_ AO21x1_ASAP7_75t_R
@@ -49,10 +55,17 @@ net request _13721_/A
 net request_n _13721_/Y
 net idle_n u_bridge_csr.state\[2\]$_DFF_P_/QN
 net finish_n _13728_/Y
-net acknowledge_error_n u_bridge_core.acknowledge_error$_SDFF_PN0_/QN
+net csr_ack _07321_/Y
+net answer_error_n _07323_/A
 net port_tie_high spare_port_nand_0/A
 net seen_low_n spare_port_csr_flop_0/QN
 net reset_held_n spare_port_csr_flop_1/QN
+
+# core half of the bridge, clk_core
+net answer_done _08461_/A1
+net answer_busy _08461_/A2
+net answer_refuse _08458_/Y
+net lane0dwa_tie_high spare_lane0dwa_nand_0/A
 
 # u_csr_regs read data, clk_core
 net info_n _11743_/Y
@@ -88,8 +101,8 @@ connect spare_port_csr_gate_0/ENA eco_flag_enable
 
 # ERROR ANSWER
 # In IDLE a request goes on to the core half only with seen_low set (accept). With it
-# clear the request is refused: DONE and csr_ack at once, and csr_error through the
-# answer gate, which opens on finish or refuse.
+# clear the request is refused: DONE and csr_ack at once, and csr_error is the answer's
+# error flag or csr_ack with seen_low clear, which holds only in a refused answer.
 function error_answer
 drive spare_port_nor_0/Y eco_accept
 connect spare_port_nor_0/A request_n
@@ -108,11 +121,23 @@ connect spare_port_and_0/A finish_n
 connect spare_port_and_0/B eco_refuse_n
 connect _13729_/A2 eco_finish_n
 connect _13875_/A1 eco_finish_n
-connect _13903_/B eco_finish_n
-drive spare_port_and_1/Y eco_error_n
-connect spare_port_and_1/A acknowledge_error_n
-connect spare_port_and_1/B eco_refuse_n
-connect _13716_/A eco_error_n
+drive spare_lane0feed_nand_0/Y eco_refused_n
+connect spare_lane0feed_nand_0/A csr_ack
+connect spare_lane0feed_nand_0/B seen_low_n
+drive spare_port_and_1/Y eco_error_out_n
+connect spare_port_and_1/A answer_error_n
+connect spare_port_and_1/B eco_refused_n
+connect _07323_/A eco_error_out_n
+
+# ANSWER KEPT THROUGH THE PORT'S RESET
+# The core half's answer gate opens on finish alone, no longer in reset.
+function answer_hold
+drive spare_lane0dwa_ao_0/Y eco_answer_enable
+connect spare_lane0dwa_ao_0/A1 answer_done
+connect spare_lane0dwa_ao_0/A2 answer_busy
+connect spare_lane0dwa_ao_0/B1 answer_refuse
+connect spare_lane0dwa_ao_0/B2 lane0dwa_tie_high
+connect u_bridge_core.u_answer_gate.u_icg/ENA eco_answer_enable
 
 # INFO.REVISION 2
 # Read bit 5 loses the INFO term and read bit 6 gains it (0xDC600F30 to 0xDC600F50).

@@ -18,17 +18,13 @@ kinds, and ``make eco-patch`` applied it by name on the 1.3 database::
     eco patch: function error_answer uses 6 spare cells
     eco patch: 17 spare cells used, 8 cells of the base rewired, 26 nets changed
 
-=============  ================================================================  =====
-Function       Spare cells                                                       Count
-=============  ================================================================  =====
-flag           ``spare_port_csr_flop_0`` (``seen_low``), ``_flop_1``            9
-               (``reset_held``), both reset AND gates, the ``clk_csr`` clock
-               gate, two NAND2, the OAI21 and the AO22 (gate enable)
-error answer   two NOR2 (accept, refuse), two inverters, two AND2 (finish and    6
-               ``csr_error``'s D)
-INFO revision  ``spare_lane1feed_and_0`` (read bit 6) and the island's           2
-               tie-high cell (read bit 5 loses its ``INFO`` term)
-=============  ================================================================  =====
+=============  =====================================================================================================================================  =====
+Function       Spare cells                                                                                                                            Count
+=============  =====================================================================================================================================  =====
+flag           the two ``clk_csr`` spare flops (``seen_low``, ``reset_held``), their reset AND gates, the clock gate, two NAND2, the OAI21, the AO22  9
+error answer   two NOR2 (accept, refuse), two inverters, two AND2 (finish, ``csr_error``'s D)                                                         6
+INFO revision  ``spare_lane1feed_and_0`` (read bit 6) and the island's tie-high cell (read bit 5)                                                     2
+=============  =====================================================================================================================================  =====
 
 The register-port island keeps its XOR2, buffer, two delay cells and the ``clk_core``
 pair. The first sign-off check on the patched database, before any route, failed

@@ -368,3 +368,13 @@ the classes that stock blocks also show.
      - 0
      - 1,863.2 of cells (none added)
      - 027_eco_metal.rst
+   * - 1.4 change again with the core half's answer kept through the port's reset (a held read cut at offset 2 returned 0 in run 027's RTL): 19 spares, 36 nets spliced on M2-M4
+     - ECO
+     - GDS; SIGNOFF PASS of tieke_dcg_eco2 (31 checks, record compared with run 027's row, then written again); every own check on the ECO layout passing
+     - +12.2
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 1,863.2 of cells (none added)
+     - 028_eco_answer.rst

@@ -15,16 +15,17 @@ port on its own 250 MHz clock.
 **Release 1.4 is not released yet.** It fixes the register port's reset in the metal
 layers of the 1.3 top: a request held high through `rst_csr_n` is answered once with
 `csr_error` and no effect instead of being performed again, so the rule that `csr_req` be
-low during `rst_csr_n` is gone, and `INFO.REVISION` reads 2. The change rewires 17 of the
-top's 383 spare cells and 8 gates of the base, adds, removes, resizes and moves no cell,
-and changes the masks of M1 to M4 and V1 to V3 only. It is signed off as the level
+low during `rst_csr_n` is gone, and `INFO.REVISION` reads 2. The core half of the bridge
+also keeps its last answer through `rst_csr_n`, so that an answer taken during the reset's
+synchronizer delay carries its data (in 1.3 such a read returned 0). The change rewires 19
+of the top's 383 spare cells and 8 gates of the base, adds, removes, resizes and moves no
+cell, and changes the masks of M1 to M4 and V1 to V3 only. It is signed off as the level
 `tieke_dcg_eco2`. On the development build (the release build of 1.3 with the change made
-on it, runs/027) `signoff run signoff/tieke_dcg_eco2.toml` passes every check but
-`record`, which had no row yet, and every own check on the ECO layout passes; its row was
-then recorded on that build. `make signoff` from a clean checkout, which builds 1.3 and
+on it, runs/028) `signoff run signoff/tieke_dcg_eco2.toml` passes all 31 checks with its
+record row, and every own check on the ECO layout passes. `make signoff` from a clean checkout, which builds 1.3 and
 makes the change, and the release bars at the three levels are still to run (see Open).
 
-![Register port area of 1.4: spares used in red, rewired base cells in yellow, new wires by layer (runs/027)](runs/027_eco_port.png)
+![Register port area of 1.4: spares used in red, rewired base cells in yellow, new wires by layer (runs/028)](runs/028_eco_port.png)
 
 **Release 1.3 is commit 9107135.** It carries the 1.2 function in `rtl/` and lays both
 levels out again with islands of spare cells, so that the next fix can be made in the
@@ -57,19 +58,20 @@ and flow files with today's lock (runs/011).
 - Register port: the `clk_csr` half of the bridge keeps the flag "`csr_req` seen low since
   this reset began" on two spare registers (`doc/spec.rst`, "Resets"), and refuses a
   request that was held through the reset with `csr_ack`, `csr_error` high and
-  `csr_rdata` 0. `doc/interface.rst` gives the outcome of `rst_csr_n` at every point of
-  an access and at power-up. `INFO` reads 0xDC600F50.
+  `csr_rdata` 0. The core half keeps its last answer through `rst_csr_n`. `doc/interface.rst`
+  gives the outcome of `rst_csr_n` at every point of an access and at power-up. `INFO`
+  reads 0xDC600F50.
 - The RTL, testbench and four-state testbench change by patches in `eco/`, applied to
   copies; `rtl/`, `model/`, `tb/` and `constraints/` are 1.3's. The change itself is
   `eco/spare_patch.txt`, a hand-written list of spares and connections (flag 9 cells,
-  error answer 6, `INFO` 2), routed by the splice route of `flow/eco/` on M2 to M4 with
+  error answer 7, `INFO` 2, the core half's answer gate 1), routed by the splice route of `flow/eco/` on M2 to M4 with
   every other net held and a track kept clear beside the nets of the paths within 20 ps
   of the worst (`DEVELOPERS.md`, "Release 1.4").
 - Masks: M1 (via landings only), V1, M2, V2, M3, V3 and M4 differ from 1.3 (`make
-  mask-report`, 7.35 um2 of XOR); no base layer differs.
-- Seen by the SoC: `csr_req`'s setup requirement grows by 26.9 ps at SS and 11.1 ps at
-  FF, and `scan_out[8]`'s clock to output by 29.9 and 12.5 ps; every other boundary
-  figure moved by 1.1 ps at most (`doc/integration.rst`).
+  mask-report`, 7.70 um2 of XOR); no base layer differs.
+- Seen by the SoC: clock to output grows by 129.2 ps on `csr_error`, 59.1 ps on `csr_ack`
+  and 46.8 ps on `scan_out[8]` at SS, and `csr_req`'s setup requirement by 27.0 ps; every
+  other boundary figure moved by 1.1 ps at most (`doc/integration.rst`).
 
 ## What changes in 1.3
 
@@ -139,20 +141,20 @@ and flow files with today's lock (runs/011).
 
 ## Targets and measured figures
 
-The 1.4 column is the development build of runs/027: the release build of 1.3 (runs/026)
+The 1.4 column is the development build of runs/028: the release build of 1.3 (runs/026)
 with the change made on its top. The 1.3 column is the layouts of runs/023 (tile) and
 runs/025 (top), which the release build of runs/026 reproduced.
 
-| Target | Limit | 1.4 (runs/027) | 1.3 (9107135, runs/025 and 026) |
+| Target | Limit | 1.4 (runs/028) | 1.3 (9107135, runs/025 and 026) |
 | --- | --- | --- | --- |
-| Metal-only change | no cell added, removed, resized or moved; nets rerouted at most 72 | 0 of each; 26 nets rerouted | not applicable |
+| Metal-only change | no cell added, removed, resized or moved; nets rerouted at most 72 | 0 of each; 36 nets rerouted | not applicable |
 | Masks changed against 1.3 | metal and via layers only | M1, V1, M2, V2, M3, V3, M4 | not applicable |
 | Power, tile, own workload | at most 12.0 mW | 11.843 mW (1.3 tile) | 11.843 mW |
 | Power, whole block, streaming window | at most 132.3 mW | 131.33 mW | 131.33 mW |
 | Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +70.0 ps (1.3 tile) | +70.0 ps |
 | Hold, tile, at FF (sign-off) | slack >= 0 | +8.7 ps (1.3 tile) | +8.7 ps |
 | Core clock, top, setup at SS (sign-off, tile views) | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +12.2 ps (func), +617.9 ps (shift) |
-| Hold, top, at FF (sign-off, tile views) | slack >= 0, aim +10 ps | +17.6 ps (func and shift) | +17.6 ps (func and shift) |
+| Hold, top, at FF (sign-off, tile views) | slack >= 0, aim +10 ps | +16.2 ps (func and shift), a used spare register | +17.6 ps (func and shift) |
 | Flat timing, both levels, setup at SS | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +12.2 ps (func), +617.9 ps (shift) |
 | Flat timing, both levels, hold at FF | slack >= 0, aim +10 ps | +9.7 ps (func and shift), a scan path inside each tile | +9.7 ps (func and shift), a scan path inside each tile |
 | Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 431.0 ps at SS, 243.8 ps at FF | 431.0 ps at SS, 243.8 ps at FF |
@@ -161,11 +163,11 @@ runs/025 (top), which the release build of runs/026 reproduced.
 | Clock-pin slew | at most 60 ps | sign-off at TT: top 22.0 ps, tile 42.1 ps; flat: 54.1 ps at SS, 37.3 ps at FF | sign-off at TT: top 22.0 ps, tile 42.1 ps; flat: 54.1 ps at SS, 37.3 ps at FF |
 | Latency, I/Q port to cell-code port | at most 20 cycles, fixed | 15 in every bench run | 15 in every bench run |
 | Throughput | 8 samples per cycle | 8 | 8 |
-| Cells, top | sign-off bound 12,500 synthesized cells | 8,505 synthesized (patched RTL); 14,879 placed, none added, removed, resized or moved | 8,413 synthesized; 14,879 placed without fill |
-| Spare cells | every register within 30 um of an island of its domain | 17 used (15 of the register-port island, 2 of `lane1feed`), 366 left; every register within 30 um of an island of its domain | tile 126 cells, 26.5 um; top 383 cells, 28.6 um (`clk_core`), 15.6 um (`clk_csr`) |
+| Cells, top | sign-off bound 12,500 synthesized cells | 8,585 synthesized (patched RTL); 14,879 placed, none added, removed, resized or moved | 8,413 synthesized; 14,879 placed without fill |
+| Spare cells | every register within 30 um of an island of its domain | 19 used (15 of the register-port island, 2 of `lane1feed`, 1 each of `lane0feed` and `lane0dwa`), 364 left; every register within 30 um of an island of its domain | tile 126 cells, 26.5 um; top 383 cells, 28.6 um (`clk_core`), 15.6 um (`clk_csr`) |
 | Die area | top at most 59,500 um2 | the same | 59,460.3 um2 (130.464 x 455.760 um) |
 | Outlines and every pin's position, layer and order | as in 1.0 | identical (`make pin-check`) | identical (`make pin-check`) |
-| Routing layers | top M7, power M8 and M9 | the same; the change routes 26 nets on M2 to M4; `drc` and `electrical` pass (worst slew 292.4 ps) | M2 to M7; sign-off's `drc` and `electrical` pass (worst slew 292.4 ps against 320 ps) |
+| Routing layers | top M7, power M8 and M9 | the same; the change routes 36 nets on M2 to M4; `drc` and `electrical` pass (worst slew 292.4 ps) | M2 to M7; sign-off's `drc` and `electrical` pass (worst slew 292.4 ps against 320 ps) |
 | SLVT share | at most 25% | 0% | 0% (0 of 131,831 cells without fill) |
 | Static IR drop | tile 1.0%, top 2.0% | 1.03% VDD, 1.15% VSS (top) | tile 0.41%; top 1.03% VDD, 1.15% VSS |
 | Scan shift, every chain | every flop on one chain | 9 chains, 18,248 flops, chains and lengths as in 1.3 | 9 chains, 18,248 flops, spares included |
@@ -184,8 +186,8 @@ place for a note; they stay in Release 1.2's commit cba48e1.
 
 Closed:
 
-- The register port's reset fix of 1.4 on the development build (runs/027): the metal-only
-  change with 17 spares and no new cell, `tieke_dcg_eco2` passing every sign-off check
+- The register port's reset fix of 1.4 on the development build (runs/028): the metal-only
+  change with 19 spares and no new cell, `tieke_dcg_eco2` passing every sign-off check
   (`frozen` with the base layers, `equiv` against the patched RTL's synthesis and `rtl`
   included) with its record row written on that build, and every own check on the ECO
   layout passing: four-state simulation of the patched RTL and of the ECO netlist with
@@ -273,6 +275,16 @@ Known weaknesses:
   its 12 free logic cells, for the next fix there.
 - In 1.4 `scan_out[8]` follows the flag in functional operation, where it is undefined,
   since the flag is the last register of chain 8.
+- The 1.4 bench reaches `rst_csr_n` at every offset of writes and `INFO` reads with
+  `clk_csr` at 4.0 ns only; the 300 ps bound on `clk_csr` after a reset, a request held
+  through `rst_core_n` alone and the `clk_csr` half leaving reset while the core half's
+  acknowledge is still high are not reached (four branches of the bridge RTL stay
+  uncovered). A write cut at offsets 0 to 2 may or may not take effect, and the bench
+  accepts both. The power-up case with `csr_req` high saw only the refused outcome in the
+  RTL bench; gatesim's random and all-ones starts run it on the netlists.
+- The fault that 1.4 mends in the core half (a read cut by `rst_csr_n` just after the core
+  half answered returned 0 without `csr_error`) is in 1.2 and 1.3 too; their interfaces
+  did not state it.
 - Each tile's BUFx6f leaves drive up to 30 registers, and the clock-pin slew at SS is
   54.1 ps against the 60 ps bound in flat timing. Sign-off judges it at TT only.
 - The tile's flops are RVT, a threshold swap made for dynamic power, which costs 33 ps
