@@ -44,11 +44,11 @@ tieke_dcg_eco2,core_area_um2,58198.7
 tieke_dcg_eco2,die_area_um2,59460.3
 tieke_dcg_eco2,excepted_endpoints,300
 tieke_dcg_eco2,exceptions,20
-tieke_dcg_eco2,hold_slack_ns,0.017555
+tieke_dcg_eco2,hold_slack_ns,0.016213
 tieke_dcg_eco2,max_delays_ns,0.8888
 tieke_dcg_eco2,period_ns,0.8888
 tieke_dcg_eco2,power_mw,131.33
 tieke_dcg_eco2,setup_slack_ns,0.01224
-tieke_dcg_eco2,synth_cells,8505
+tieke_dcg_eco2,synth_cells,8585
 tieke_dcg_eco2,timed_endpoints,14256
-tieke_dcg_eco2,wire_length_um,205852
+tieke_dcg_eco2,wire_length_um,205956
