@@ -272,7 +272,7 @@ Known weaknesses:
   after `rst_csr_n` needs `clk_csr` no faster than 300 ps. ECO-6 (`csr_req` low during
   `rst_csr_n`) is fixed in 1.4. The register-port island has its `clk_core` register
   pair, an XOR2, a buffer and two delay cells left, and the `lane0feed` island 17 um away
-  its 12 free logic cells, for the next fix there.
+  11 free logic cells, for the next fix there.
 - In 1.4 `scan_out[8]` follows the flag in functional operation, where it is undefined,
   since the flag is the last register of chain 8.
 - The 1.4 bench reaches `rst_csr_n` at every offset of writes and `INFO` reads with
