@@ -102,3 +102,33 @@ Figure                             SS        FF
 ``csr_error`` now passes two more gates and runs to ``lane0feed`` and back; at 378.8 ps
 at SS it stays far inside the 2.0 ns output budget. Every other figure moved by at most
 1.1 ps.
+
+Sign-off and own checks
+-----------------------
+
+``make signoff-eco-build``, ``make -j2 signoff-run-eco eco-checks`` and ``make
+eco-late-checks`` ran from the 1.3 build; sign-off passed with run 027's row compared
+(31 checks), and ``--record`` then wrote this run's row (30 checks, ``record`` not
+applicable while writing).
+
+=================  ====================================================================
+Check              Result
+=================  ====================================================================
+frozen, goals      cells added, removed, resized and moved 0; nets rerouted 36 of 72
+equiv, rtl         pass against the patched RTL's synthesis (8,585 cells) and the RTL
+bench, gatesim     16 of 16 and 24 of 24; mutants 27 of 30 and 18 of 20; coverage 100%
+                   of 483 lines and 97.7% of 175 branches
+power, ir          131.33 mW; 1.03% VDD, 1.15% VSS
+drc, lvs, routing  pass
+mask report        pass: M1, V1, M2, V2, M3, V3 and M4 differ (7.70 um2), no base layer
+spare report       pass: 19 used (port 15, lane1feed 2, lane0feed 1, lane0dwa 1), the
+                   rules of the other 364 hold
+flat timing        setup +12.2 ps, hold +9.7 ps (inside the tiles), insertion
+                   431.0/243.8 ps, skew 91.3/45.5 ps, clock-pin slew 54.1/37.3 ps
+four-state         patched RTL and ECO netlist with ``csr_req`` high and low through
+                   ``rst_csr_n``: pass, used spares watched
+other own checks   chains, scan enable, port insertion, SLVT 0%, scan shift on all 9
+                   chains, pins, boundary, power breakdown: pass
+=================  ====================================================================
+
+CI (``.ci/run`` on a clean clone of a01b049 with an empty HOME) passed in 835 s.
