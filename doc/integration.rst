@@ -8,7 +8,8 @@ on the north edge. The function is described in ``spec.rst`` and the ports and r
 in ``interface.rst``. Every figure here names its run record in ``runs/`` and the commit
 of the layout it was measured on. Where a figure does not exist yet, we say so.
 
-Release 1.4 is the 1.3 tile with the 1.3 top changed in its metal layers (runs/028). Its
+Release 1.4 is commit 89b297a: the 1.3 tile with the 1.3 top changed in its metal layers
+(runs/028), rebuilt byte for byte from a clean checkout and released in runs/029. Its
 hand-off views come from the ECO database (``make eco-views``, ``build/eco/views``), and
 the tile's are 1.3's. Release 1.3 is commit 9107135 (runs/026), and its figures below come
 from the layouts of runs/023 (tile) and runs/025 (top), which the release build
@@ -495,8 +496,11 @@ Total            18,248
 =====  ========  ======  =======
 
 Shift timing on the flat netlists is +625.1 ps of setup at SS and +8.1 ps of hold at FF
-in 1.1 (runs/014, a9ff2b9; +624.7 and +0.5 ps in 1.0), and +617.9 and +9.7 ps in the 1.3
-development build (runs/025; the hold figure is a scan path inside each tile). No test
+in 1.1 (runs/014, a9ff2b9; +624.7 and +0.5 ps in 1.0), +617.9 and +9.7 ps in the 1.3
+development build (runs/025; the hold figure is a scan path inside each tile), and +611.3
+and +9.7 ps in 1.4 (runs/029, 89b297a; the setup figure is the crossing from
+``u_bridge_core.acknowledge_level`` to the ``clk_csr`` synchronizer, 6.6 ps under 1.3's on
+the same path). No test
 patterns or fault coverage figures exist yet.
 
 Power and supply

@@ -378,3 +378,13 @@ the classes that stock blocks also show.
      - 0
      - 1,863.2 of cells (none added)
      - 028_eco_answer.rst
+   * - Release 1.4: make signoff of 89b297a in one piece from a clean checkout (exit 0, 2 h 04 min; 1.3 rebuilt and the change's database equal to run 028's byte for byte), then the release bars at the tile, the top and tieke_dcg_eco2
+     - tile, top, ECO
+     - GDS; SIGNOFF PASS at all three levels in the release bars (tile 28, top 30, tieke_dcg_eco2 31 checks) with every own check passing
+     - +12.2
+     - 0
+     - +16.2
+     - 0
+     - 0
+     - 1,863.2 of cells (none added)
+     - 029_release.rst

@@ -43,7 +43,10 @@ breakdown (`eco-late-checks`). Their verdicts are in `build/signoff/tieke_dcg_ec
 `make signoff` took 3 h 14 min on 15 cores for 1.0 (runs/010), 1 h 53 min for 1.1
 (runs/014), 2 h 55 min for 1.2 (runs/022, with the ECO level) and 2 h 47 min for 1.3
 (runs/026, with a sign-off of the development build beside it; two top ECO rounds take
-about 70 minutes of it). Memory was not sampled in 1.3's release run. In its development
+about 70 minutes of it), and 2 h 04 min for 1.4 (runs/029, with the tile's and the top's
+`--release` beside it). In 1.4's release run used memory stayed at or under 16.1 GB until
+the top build ended and peaked at 42.8 GB with the top's sign-off, the own checks, the 1.4
+change and the top's `--release` side by side. Memory was not sampled in 1.3's release run. In its development
 build the machine's used memory peaked at 37.3 GB with the top's sign-off, its own checks, a second top's ECO
 stage and a CI run side by side; 1.2's `make signoff` peaked at 25.5 GB. The verdicts are in
 `build/signoff/dcg_tile.log`, `build/signoff/tieke_dcg.log`, `build/signoff/checks.txt`

@@ -12,7 +12,7 @@ port on its own 250 MHz clock.
 
 ![Top of 1.3 with its spare islands outlined in red (runs/025)](runs/025_top_spares.png)
 
-**Release 1.4 is not released yet.** It fixes the register port's reset in the metal
+**Release 1.4 is commit 89b297a.** It fixes the register port's reset in the metal
 layers of the 1.3 top: a request held high through `rst_csr_n` is answered once with
 `csr_error` and no effect instead of being performed again, so the rule that `csr_req` be
 low during `rst_csr_n` is gone, and `INFO.REVISION` reads 2. The core half of the bridge
@@ -20,10 +20,14 @@ also keeps its last answer through `rst_csr_n`, so that an answer taken during t
 synchronizer delay carries its data (in 1.3 such a read returned 0). The change rewires 19
 of the top's 383 spare cells and 8 gates of the base, adds, removes, resizes and moves no
 cell, and changes the masks of M1 to M4 and V1 to V3 only. It is signed off as the level
-`tieke_dcg_eco2`. On the development build (the release build of 1.3 with the change made
-on it, runs/028) `signoff run signoff/tieke_dcg_eco2.toml` passes all 31 checks with its
-record row, and every own check on the ECO layout passes. `make signoff` from a clean checkout, which builds 1.3 and
-makes the change, and the release bars at the three levels are still to run (see Open).
+`tieke_dcg_eco2`. `make signoff` ran in one piece from a clean checkout of 89b297a
+(2 h 04 min, exit 0; runs/029): it rebuilt the 1.3 tile and top byte for byte, made the
+change, whose database, DEF and netlist equal those of runs/028 byte for byte, signed off
+all three levels and ran every own check on 1.3 and on the ECO layout, all passing. On
+that build `signoff run --release` passed at the tile, the top and `tieke_dcg_eco2` with
+`signoff/pending` empty (SIGNOFF PASS at each level). The 1.4 figures below come from that
+build. To rebuild 1.4, check out 89b297a and run `make signoff`; the hand-off views are in
+`build/eco/views/`.
 
 ![Register port area of 1.4: spares used in red, rewired base cells in yellow, new wires by layer (runs/028)](runs/028_eco_port.png)
 
@@ -141,11 +145,12 @@ and flow files with today's lock (runs/011).
 
 ## Targets and measured figures
 
-The 1.4 column is the development build of runs/028: the release build of 1.3 (runs/026)
-with the change made on its top. The 1.3 column is the layouts of runs/023 (tile) and
-runs/025 (top), which the release build of runs/026 reproduced.
+The 1.4 column is the release build of runs/029 (commit 89b297a), whose 1.4 layout is
+that of runs/028 byte for byte: the 1.3 top rebuilt with the change made on it. The 1.3
+column is the layouts of runs/023 (tile) and runs/025 (top), which the release build of
+runs/026 reproduced.
 
-| Target | Limit | 1.4 (runs/028) | 1.3 (9107135, runs/025 and 026) |
+| Target | Limit | 1.4 (89b297a, runs/028 and 029) | 1.3 (9107135, runs/025 and 026) |
 | --- | --- | --- | --- |
 | Metal-only change | no cell added, removed, resized or moved; nets rerouted at most 72 | 0 of each; 36 nets rerouted | not applicable |
 | Masks changed against 1.3 | metal and via layers only | M1, V1, M2, V2, M3, V3, M4 | not applicable |
@@ -153,9 +158,9 @@ runs/025 (top), which the release build of runs/026 reproduced.
 | Power, whole block, streaming window | at most 132.3 mW | 131.33 mW | 131.33 mW |
 | Core clock, tile, setup at SS (sign-off) | 888.8 ps, slack >= 0 | +70.0 ps (1.3 tile) | +70.0 ps |
 | Hold, tile, at FF (sign-off) | slack >= 0 | +8.7 ps (1.3 tile) | +8.7 ps |
-| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +12.2 ps (func), +617.9 ps (shift) |
+| Core clock, top, setup at SS (sign-off, tile views) | slack >= 0, aim +10 ps | +12.2 ps (func), +611.3 ps (shift) | +12.2 ps (func), +617.9 ps (shift) |
 | Hold, top, at FF (sign-off, tile views) | slack >= 0, aim +10 ps | +16.2 ps (func and shift), a used spare register | +17.6 ps (func and shift) |
-| Flat timing, both levels, setup at SS | slack >= 0, aim +10 ps | +12.2 ps (func), +617.9 ps (shift) | +12.2 ps (func), +617.9 ps (shift) |
+| Flat timing, both levels, setup at SS | slack >= 0, aim +10 ps | +12.2 ps (func), +611.3 ps (shift) | +12.2 ps (func), +617.9 ps (shift) |
 | Flat timing, both levels, hold at FF | slack >= 0, aim +10 ps | +9.7 ps (func and shift), a scan path inside each tile | +9.7 ps (func and shift), a scan path inside each tile |
 | Clock insertion, pin to every flop and SRAM (flat) | at most 595 ps | 431.0 ps at SS, 243.8 ps at FF | 431.0 ps at SS, 243.8 ps at FF |
 | Clock skew over every flop and SRAM (flat) | at most 100 ps | 91.3 ps at SS, 45.5 ps at FF | 91.3 ps at SS, 45.5 ps at FF |
@@ -176,9 +181,16 @@ runs/025 (top), which the release build of runs/026 reproduced.
 | Mutants, tile bench | 85% of all, 70% in control | 30 of 30, 17 of 20 (1.3) | 30 of 30, 17 of 20 |
 | Coverage, whole RTL (top bench) | 90% lines and branches | 100% of 483 lines, 97.7% of 175 branches | 100% of 476 lines, 97.7% of 172 branches |
 
-Sign-off's record (`runs/signoff.csv`) holds the 1.3 rows of both levels: the tile's was
-written by `signoff run --record` on the release build of runs/026, whose tile is the
-layout of runs/023 (runs/026_tile_record.rst), and the top's on the layout of runs/025.
+Shift-mode setup at SS is 6.6 ps lower in 1.4 than in 1.3, on the same crossing path from
+`u_bridge_core.acknowledge_level` to the `clk_csr` synchronizer: that net is not rerouted,
+but its extracted load rose from 11.0 to 11.7 fF. Until runs/029 the 1.4 column gave 1.3's
++617.9 ps there in error; the figure of runs/028's layout was +611.3 ps too.
+
+Sign-off's record (`runs/signoff.csv`) holds the 1.3 rows of both levels and the 1.4 row
+of `tieke_dcg_eco2` (written on runs/028's layout, which runs/029 rebuilt). The tile's
+row was written by `signoff run --record` on the release build of runs/026, whose tile
+is the layout of runs/023 (runs/026_tile_record.rst), and the top's on the layout of
+runs/025.
 The rows of the retired ECO level `tieke_dcg_eco1` were removed, since the record has no
 place for a note; they stay in Release 1.2's commit cba48e1.
 
@@ -186,10 +198,14 @@ place for a note; they stay in Release 1.2's commit cba48e1.
 
 Closed:
 
-- The register port's reset fix of 1.4 on the development build (runs/028): the metal-only
+- Release 1.4 (runs/029): `make signoff` in one piece from a clean checkout of 89b297a
+  (1.3 rebuilt byte for byte, the change made with the database of runs/028 byte for
+  byte, three levels signed off, every own check passing), and SIGNOFF PASS at the tile,
+  the top and `tieke_dcg_eco2` in the release bars with `signoff/pending` empty
+- The register port's reset fix of 1.4 (runs/028): the metal-only
   change with 19 spares and no new cell, `tieke_dcg_eco2` passing every sign-off check
   (`frozen` with the base layers, `equiv` against the patched RTL's synthesis and `rtl`
-  included) with its record row written on that build, and every own check on the ECO
+  included) with its record row written on runs/028's build, and every own check on the ECO
   layout passing: four-state simulation of the patched RTL and of the ECO netlist with
   `csr_req` high and low through `rst_csr_n`, chains, scan enable, flat timing, port
   insertion, SLVT, scan shift, pins, the boundary against 1.3, the mask report, the spare
@@ -226,17 +242,13 @@ Closed:
 
 Open:
 
-- Release 1.4 is not released: `make signoff` from a clean checkout (1.3 rebuilt, the
-  change made and signed off, every own check) and `signoff run --release` at the tile,
-  the top and `tieke_dcg_eco2` have not run yet. The figures of the 1.4 column come from
-  the development build.
 - A request held high through the power-up reset is performed once or refused, as the
   flag's power-up value decides, since the flag has no reset term. In four-state
   simulation the flag stays unknown in that case, so the four-state runs hold `csr_req`
   low at power-up and test it high and low through later resets.
-- The base's aim of 10 ps of setup and hold is met at the top (+12.2 and +17.6 ps) and
-  for setup in flat timing (+12.2 ps), and missed for hold in flat timing by 0.3 ps: the
-  worst flat hold paths (+9.7 ps) are scan shift paths between sector registers inside
+- The base's aim of 10 ps of setup and hold is met at the top (+12.2 and +17.6 ps in 1.3,
+  +12.2 and +16.2 ps in 1.4) and for setup in flat timing (+12.2 ps), and missed for hold
+  in flat timing by 0.3 ps: the worst flat hold paths (+9.7 ps) are scan shift paths between sector registers inside
   each tile, which the tile's own sign-off reads at +8.7 ps (runs/023). Meeting it means
   laying out the tile again with a larger hold margin, which moves every top figure.
 - Dynamic drop, and test patterns with their fault coverage, are not made.
