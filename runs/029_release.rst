@@ -154,10 +154,29 @@ Coverage                                   100% of 483 lines, 97.7% of 175 branc
 
 Shift-mode setup at SS is +611.3 ps, 6.6 ps under 1.3's +617.9 ps on the same path
 (``u_bridge_core.acknowledge_level`` to the ``clk_csr`` synchronizer's first stage, a
-crossing that shift mode times within one period). The net from the inverter ``_07320_``
-to the synchronizer is not among the rerouted nets; its extracted load rose from 11.0 to
-11.7 fF, and its delay by 4.1 ps. The README's 1.4 column gave 1.3's +617.9 ps there up
-to this run and now gives +611.3 ps.
+crossing under a max delay of 888.8 ps). The net from the inverter ``_07320_`` to the
+synchronizer is not among the rerouted nets; its extracted load rose from 11.0 to 11.7 fF,
+the inverter's delay by 4.1 ps, the wire's by 1.6 ps and the flop's setup time by 0.7 ps.
+The flat shift path at SS, 1.3 (``build/flat_timing/shift_ss/setup_paths.txt``) and then
+1.4 (``build/eco/flat_timing/shift_ss/setup_paths.txt``)::
+
+     2    8.9   99.2  100.4  100.4 v u_bridge_core.acknowledge_level$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+                99.2    0.4  100.8 v _07320_/A (INVx1_ASAP7_75t_R)
+     2   11.0  182.4  111.1  211.9 ^ _07320_/Y (INVx1_ASAP7_75t_R)
+               185.4   13.6  225.5 ^ u_bridge_csr.u_acknowledge_sync.first_stage$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                      888.8  888.8   max_delay
+                      -45.5  843.3   library setup time
+                             617.9   slack (MET)
+
+     2    8.9   99.2  100.4  100.4 v u_bridge_core.acknowledge_level$_SDFFE_PN0P_/QN (SDFHx1_ASAP7_75t_L)
+                99.2    0.4  100.8 v _07320_/A (INVx1_ASAP7_75t_R)
+     2   11.7  192.2  115.2  216.0 ^ _07320_/Y (INVx1_ASAP7_75t_R)
+               195.8   15.2  231.2 ^ u_bridge_csr.u_acknowledge_sync.first_stage$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+                      888.8  888.8   max_delay
+                      -46.2  842.6   library setup time
+                             611.3   slack (MET)
+
+The README's 1.4 column gave 1.3's +617.9 ps there up to this run and now gives +611.3 ps.
 
 Layout
 ------
