@@ -185,6 +185,11 @@ The layout is that of runs/028 (``runs/028_eco_port.png`` shows the register por
 with the used spares and the new wires); its database, DEF and netlist were rebuilt byte
 for byte, so no new picture was made.
 
+CI
+--
+
+``.ci/run`` on a clean clone of b8789a9 with an empty HOME passed in 926 s.
+
 What stays open
 ---------------
 
