@@ -5,7 +5,7 @@ cells = 30000
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.8888
+period_ns = 0.8333
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -23,3 +23,7 @@ top_layer = "M6"
 [[goal]]
 figure = "die_area_um2"
 max = 3970
+
+[[goal]]
+figure = "power_mw"
+max = 13.0

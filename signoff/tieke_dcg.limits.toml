@@ -5,7 +5,7 @@ cells = 12500
 [[timing.clock]]
 name = "clk_core"
 modes = ["func"]
-period_ns = 0.8888
+period_ns = 0.8333
 uncertainty_ns = [0.008, 0.027]
 
 [[timing.clock]]
@@ -57,3 +57,7 @@ max = 20
 [[goal]]
 figure = "die_area_um2"
 max = 59500
+
+[[goal]]
+figure = "power_mw"
+max = 143.2

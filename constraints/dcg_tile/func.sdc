@@ -1,5 +1,5 @@
 # CLOCK
-create_clock -name clk_core -period 888.8 [get_ports clk_core]
+create_clock -name clk_core -period 833.3 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk_core -period 888.8 [get_ports clk_core]
+create_clock -name clk_core -period 833.3 [get_ports clk_core]
 create_clock -name clk_csr -period 4000 [get_ports clk_csr]
 set_clock_uncertainty -setup 27 [get_clocks {clk_core clk_csr}]
 set_clock_uncertainty -hold 8 [get_clocks {clk_core clk_csr}]
@@ -57,9 +57,9 @@ set_input_delay 0 -clock clk_core [get_ports rst_core_n]
 set_input_delay 0 -clock clk_csr [get_ports rst_csr_n]
 set core_reset_first [get_pins {u_core_reset_sync.first_stage*/D}]
 set csr_reset_first [get_pins {u_csr_reset_sync.first_stage*/D u_bridge_reset_sync.first_stage*/D}]
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_first
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_core_n] -to $core_reset_first
 set_false_path -hold -from [get_ports rst_core_n] -to $core_reset_first
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_csr_n] -to $csr_reset_first
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_csr_n] -to $csr_reset_first
 set_false_path -hold -from [get_ports rst_csr_n] -to $csr_reset_first
 
 # REGISTER PORT BRIDGE
@@ -68,11 +68,11 @@ set_false_path -hold -from [get_ports rst_csr_n] -to $csr_reset_first
 # two synchronizer stages later, so one core period bounds every crossing path.
 set request_launch [get_cells {u_bridge_csr.request_level* u_bridge_csr.request_write* u_bridge_csr.request_addr* u_bridge_csr.request_wdata*}]
 set request_capture [get_pins {u_bridge_core.u_request_sync.first_stage*/D u_bridge_core.access_write*/D u_bridge_core.access_addr*/D u_bridge_core.access_wdata*/D}]
-set_max_delay 888.8 -ignore_clock_latency -from $request_launch -to $request_capture
+set_max_delay 833.3 -ignore_clock_latency -from $request_launch -to $request_capture
 set_false_path -hold -from $request_launch -to $request_capture
 
 # The answer levels and held answer return to clk_csr under the same one-period bound.
 set answer_launch [get_cells {u_bridge_core.acknowledge_level* u_bridge_core.acknowledge_error* u_bridge_core.acknowledge_rdata*}]
 set answer_capture [get_pins {u_bridge_csr.u_acknowledge_sync.first_stage*/D u_bridge_csr.csr_error*/D u_bridge_csr.csr_rdata*/D}]
-set_max_delay 888.8 -ignore_clock_latency -from $answer_launch -to $answer_capture
+set_max_delay 833.3 -ignore_clock_latency -from $answer_launch -to $answer_capture
 set_false_path -hold -from $answer_launch -to $answer_capture

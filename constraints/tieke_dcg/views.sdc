@@ -1,5 +1,5 @@
 # CLOCKS
-create_clock -name clk_core -period 888.8 [get_ports clk_core]
+create_clock -name clk_core -period 833.3 [get_ports clk_core]
 create_clock -name clk_csr -period 4000 [get_ports clk_csr]
 
 # Timing views carry no driving cell, derate or port budget, as for the tile. scan_enable

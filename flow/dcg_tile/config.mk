@@ -13,7 +13,7 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/dcg_pkg.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/tile/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/dcg_tile/flow.sdc
 export TILE_FUNC_SDC = $(PROJECT_ROOT)/constraints/dcg_tile/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 888.8
+export ABC_CLOCK_PERIOD_IN_PS = 833.3
 
 # Synthesis maps at the slow corner. The first flavour gives the flops and clock buffers.
 export CORNER = WC
@@ -61,7 +61,7 @@ export TILE_FLOW_SDC = $(PROJECT_ROOT)/constraints/dcg_tile/flow.sdc
 
 # Hold inside the tile reads 4 to 6 ps worse in flat timing at the top, and placement
 # estimates differ a few ps from the extracted wires.
-export HOLD_SLACK_MARGIN = 12
+export HOLD_SLACK_MARGIN = 16
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/connect_supplies.tcl

@@ -25,7 +25,7 @@ export VERILOG_FILES = $(PROJECT_ROOT)/rtl/common/dcg_pkg.sv \
                        $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 export SDC_FILE = $(PROJECT_ROOT)/constraints/tieke_dcg/flow.sdc
 export TOP_FUNC_SDC = $(PROJECT_ROOT)/constraints/tieke_dcg/func.sdc
-export ABC_CLOCK_PERIOD_IN_PS = 888.8
+export ABC_CLOCK_PERIOD_IN_PS = 833.3
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT
 export ADDER_MAP_FILE :=

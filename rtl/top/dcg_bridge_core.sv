@@ -70,9 +70,12 @@ module dcg_bridge_core (
     .gated_clk   (command_clk)
   );
 
+  // The answer gate stays closed in the port's reset, so the answer is kept: the port half
+  // can still take it during its own reset synchronizer's delay, after this half has
+  // dropped the level, and must then read the answer's data and error flag.
   dcg_clock_gate u_answer_gate (
     .clk         (clk_core),
-    .enable      (finish | !reset_n),
+    .enable      (finish),
     .test_enable (scan_enable),
     .gated_clk   (answer_clk)
   );

@@ -42,7 +42,7 @@ module dcg_csr_regs
   localparam logic [3:0] ADDR_TABLE_RDATA_HI = 4'h7;
   localparam logic [3:0] ADDR_INFO = 4'h8;
 
-  localparam logic [2:0] REVISION = 3'd1;
+  localparam logic [2:0] REVISION = 3'd2;
   localparam logic [31:0] INFO_VALUE = {16'hDC60, 8'(LATENCY), REVISION, 5'(COEF_WIDTH)};
 
   logic        allowed;
