@@ -133,7 +133,6 @@ hold-classes:
 
 include flow/tieke_dcg/top.mk
 include flow/eco/eco.mk
-include flow/eco/release.mk
 include ci.mk
 include signoff.mk
 include scripts/scan_shift.mk

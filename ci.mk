@@ -1,13 +1,15 @@
 # LANDING CHECKS
-# Function of both levels and of the ECO level (the patched RTL and bench) with coverage and
-# mutants, the four-state simulations, the mask report's selftest, the tile
-# through placement with its checks and the spare report's selftest on that placement, the
-# top synthesized against views of the placed tile, and early sign-off of both levels.
+# Function of both levels with coverage and mutants, the four-state simulation of the RTL,
+# the selftests that read no layout, the tile through placement with its checks and the
+# spare report's selftest on that placement, the top synthesized against views of the
+# placed tile, and early sign-off of both levels. The other selftests (pin check, view
+# comparison, flat timing, power breakdown, scan shift, netlist four-state, mask report on
+# the top) read routed layouts or sign-off's output, which CI does not make.
 CI_OUT := build/ci
 
-.PHONY: ci ci-function ci-tile-function ci-eco-function ci-fourstate ci-tile ci-spares ci-masks ci-top ci-early
+.PHONY: ci ci-function ci-tile-function ci-fourstate ci-selftests ci-tile ci-spares ci-top ci-early
 
-ci: ci-function ci-tile-function ci-eco-function ci-fourstate ci-tile ci-spares ci-masks ci-top ci-early
+ci: ci-function ci-tile-function ci-fourstate ci-selftests ci-tile ci-spares ci-top ci-early
 
 ci-function:
 	signoff run signoff/tieke_dcg.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/function
@@ -15,15 +17,13 @@ ci-function:
 ci-tile-function:
 	signoff run signoff/dcg_tile.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/tile_function
 
-ci-eco-function: eco-sources
-	signoff run signoff/tieke_dcg_eco2.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/eco_function
-
-ci-fourstate: eco-sources
+ci-fourstate:
 	bash scripts/fourstate.sh $(CI_OUT)/fourstate
-	$(MAKE) --no-print-directory eco-fourstate
 
-ci-masks:
+ci-selftests:
 	$(MAKE) --no-print-directory mask-report-selftest
+	$(MAKE) --no-print-directory port-summary-selftest
+	$(MAKE) --no-print-directory register-activity-selftest
 
 ci-tile: tile-ci
 

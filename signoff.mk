@@ -1,30 +1,33 @@
 # FULL SIGN-OFF
-# make signoff rebuilds both 1.3 levels from synthesis to GDS, writes the views, runs the
-# signoff command at each level and then the project's own checks, and makes Release 1.4
-# on the 1.3 top: the patched RTL's synthesis, the metal-only change by the splice route,
-# the ECO level's sign-off and the own checks on its layout (flow/eco/release.mk). The
-# tile's sign-off runs beside the top's build, and the top's sign-off beside the own checks
-# and the ECO's build; each flow keeps its pinned thread count, so the layout is the same
-# as in a serial run. The power breakdowns and the spare reports read sign-off's instance
-# power, so they come after it. Every step runs even after a failure, and the exit status
-# gives the verdict of all of them.
+# make signoff rebuilds both levels from synthesis to GDS, writes the views, runs the
+# signoff command at each level and then the project's own checks. The tile's sign-off
+# runs beside the top's build, and the top's sign-off beside the own checks that do not
+# read it; each flow keeps its pinned thread count, so the layout is the same as in a
+# serial run. The power breakdown and the spare report read sign-off's instance power,
+# so they come last. Every step runs even after a failure, and the exit status gives the
+# verdict of all of them.
+# The boundary timing is compared with Release 1.4's hand-off views where
+# RELEASE_1_4_VIEWS names their folder (<1.4 build>/eco/views). Without it the comparison
+# is listed in checks.txt as not run.
 SIGNOFF_OUT := build/signoff
+RELEASE_1_4_VIEWS ?=
 OWN_CHECKS := fourstate fourstate-netlist tile-check top-final-check top-scan-enable flat-timing port-insertion slvt-share \
-	scan-shift-tile scan-shift-top pin-check
+	scan-shift-tile scan-shift-top pin-check $(if $(RELEASE_1_4_VIEWS),view-compare-1.4)
 LATE_CHECKS := spare-report power-breakdown
+# The checks' own make runs are named through a variable, so that make -n lists the loops
+# below and runs none of them. Make runs a line that names $(MAKE) directly even under -n,
+# and the loops would then write their logs and check lists.
+CHECK_MAKE = $(MAKE) --no-print-directory -j1
 
 .PHONY: signoff signoff-build signoff-tile-build signoff-top-build signoff-run signoff-run-tile signoff-run-top
-.PHONY: signoff-checks signoff-late-checks views tile-view-files top-view-files top-final-check fourstate
-.PHONY: signoff-eco-build signoff-run-eco
+.PHONY: signoff-checks signoff-late-checks views tile-view-files top-view-files top-final-check fourstate view-compare-1.4
 
 signoff:
 	$(MAKE) --no-print-directory signoff-tile-build
 	status=0; \
 	$(MAKE) --no-print-directory -k -j2 signoff-top-build signoff-run-tile || status=1; \
-	$(MAKE) --no-print-directory -k -j3 signoff-run-top signoff-checks signoff-eco-build || status=1; \
+	$(MAKE) --no-print-directory -k -j2 signoff-run-top signoff-checks || status=1; \
 	$(MAKE) --no-print-directory signoff-late-checks || status=1; \
-	$(MAKE) --no-print-directory -k -j2 signoff-run-eco eco-checks || status=1; \
-	$(MAKE) --no-print-directory eco-late-checks || status=1; \
 	exit $$status
 
 signoff-build: signoff-tile-build
@@ -50,38 +53,34 @@ signoff-run-top:
 	signoff run signoff/tieke_dcg.toml --out $(SIGNOFF_OUT)/tieke_dcg > $(SIGNOFF_OUT)/tieke_dcg.log 2>&1; \
 	status=$$?; tail -3 $(SIGNOFF_OUT)/tieke_dcg.log; exit $$status
 
-# The metal-only change of 1.4 on the finished 1.3 top, to its hand-off views
-signoff-eco-build:
-	$(MAKE) --no-print-directory -j1 eco-synth eco-patch eco-near-nets eco-critical eco-splice eco-splice-timing \
-		eco-final eco-views
-
-signoff-run-eco:
-	mkdir -p $(SIGNOFF_OUT)
-	signoff run signoff/tieke_dcg_eco2.toml --out $(SIGNOFF_OUT)/tieke_dcg_eco2 > $(SIGNOFF_OUT)/tieke_dcg_eco2.log 2>&1; \
-	status=$$?; tail -3 $(SIGNOFF_OUT)/tieke_dcg_eco2.log; exit $$status
-
 signoff-checks:
 	mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	for check in $(OWN_CHECKS); do \
-		if $(MAKE) --no-print-directory -j1 $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+	{ for check in $(OWN_CHECKS); do \
+		if $(CHECK_MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \
 		else \
 			echo "$$check: FAIL (see $(SIGNOFF_OUT)/$$check.log)"; status=1; \
 		fi; \
-	done | tee $(SIGNOFF_OUT)/checks.txt; \
+	done; \
+	$(if $(RELEASE_1_4_VIEWS),,echo "view-compare-1.4: not run (no RELEASE_1_4_VIEWS given)";) } | tee $(SIGNOFF_OUT)/checks.txt; \
 	! grep -q FAIL $(SIGNOFF_OUT)/checks.txt
 
 signoff-late-checks:
 	mkdir -p $(SIGNOFF_OUT)
 	for check in $(LATE_CHECKS); do \
-		if $(MAKE) --no-print-directory -j1 $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
+		if $(CHECK_MAKE) $$check > $(SIGNOFF_OUT)/$$check.log 2>&1; then \
 			echo "$$check: pass"; \
 		else \
 			echo "$$check: FAIL (see $(SIGNOFF_OUT)/$$check.log)"; \
 		fi; \
 	done | tee $(SIGNOFF_OUT)/late_checks.txt; \
 	! grep -q FAIL $(SIGNOFF_OUT)/late_checks.txt
+
+view-compare-1.4:
+	test -s "$(RELEASE_1_4_VIEWS)/tieke_dcg/tieke_dcg_ss.lib" || { \
+		echo "view-compare-1.4: no 1.4 top views in '$(RELEASE_1_4_VIEWS)' (RELEASE_1_4_VIEWS=<1.4 build>/eco/views)"; exit 1; }
+	$(MAKE) --no-print-directory view-compare OLD_VIEWS=$(RELEASE_1_4_VIEWS) OLD_LABEL=1.4 NEW_LABEL=2.0
 
 fourstate:
 	bash scripts/fourstate.sh build/fourstate

@@ -2,20 +2,20 @@ name,figure,value
 dcg_tile,bench_cycles,8109
 dcg_tile,bench_latency_cycles,15
 dcg_tile,bench_samples_per_cycle,1
-dcg_tile,bench_stream_end_ns,7171
-dcg_tile,bench_stream_start_ns,67
-dcg_tile,cell_area_um2,2081.32
+dcg_tile,bench_stream_end_ns,6735
+dcg_tile,bench_stream_start_ns,63
+dcg_tile,cell_area_um2,2098.79
 dcg_tile,core_area_um2,3660.48
 dcg_tile,die_area_um2,3964.55
 dcg_tile,excepted_endpoints,0
 dcg_tile,exceptions,2
-dcg_tile,hold_slack_ns,0.008727
-dcg_tile,period_ns,0.8888
-dcg_tile,power_mw,11.843
-dcg_tile,setup_slack_ns,0.070007
+dcg_tile,hold_slack_ns,0.013839
+dcg_tile,period_ns,0.8333
+dcg_tile,power_mw,12.6225
+dcg_tile,setup_slack_ns,0.041069
 dcg_tile,synth_cells,14897
 dcg_tile,timed_endpoints,8916
-dcg_tile,wire_length_um,59042.5
+dcg_tile,wire_length_um,59149.9
 tieke_dcg,bench_cycles,46084
 tieke_dcg,bench_latency_cycles,15
 tieke_dcg,bench_samples_per_cycle,8
@@ -34,21 +34,3 @@ tieke_dcg,setup_slack_ns,0.01224
 tieke_dcg,synth_cells,8413
 tieke_dcg,timed_endpoints,14252
 tieke_dcg,wire_length_um,205702
-tieke_dcg_eco2,bench_cycles,46084
-tieke_dcg_eco2,bench_latency_cycles,15
-tieke_dcg_eco2,bench_samples_per_cycle,8
-tieke_dcg_eco2,bench_stream_end_ns,40923
-tieke_dcg_eco2,bench_stream_start_ns,35595
-tieke_dcg_eco2,cell_area_um2,1863.22
-tieke_dcg_eco2,core_area_um2,58198.7
-tieke_dcg_eco2,die_area_um2,59460.3
-tieke_dcg_eco2,excepted_endpoints,300
-tieke_dcg_eco2,exceptions,20
-tieke_dcg_eco2,hold_slack_ns,0.016213
-tieke_dcg_eco2,max_delays_ns,0.8888
-tieke_dcg_eco2,period_ns,0.8888
-tieke_dcg_eco2,power_mw,131.33
-tieke_dcg_eco2,setup_slack_ns,0.01224
-tieke_dcg_eco2,synth_cells,8585
-tieke_dcg_eco2,timed_endpoints,14256
-tieke_dcg_eco2,wire_length_um,205956

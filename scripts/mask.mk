@@ -1,9 +1,12 @@
 # MASK REPORT
-# Release 1.4 changes metal only, so a layer outside M1 to M9 and V1 to V9 that differs
-# from 1.3 fails the report.
-MASK_OLD_GDS ?= $(CURDIR)/build/flow_top/results/asap7/tieke_dcg/base/6_final.gds
-MASK_NEW_GDS ?= $(CURDIR)/build/eco/flow/results/asap7/tieke_dcg/base/6_final.gds
-MASK_OUT ?= $(CURDIR)/build/eco/mask_report
+# A metal-only change is compared with its base layer by layer, and a layer outside M1 to
+# M9 and V1 to V9 that differs fails the report. Both layouts are named on make's command
+# line:
+#   make mask-report MASK_OLD_GDS=<base build>/flow_top/results/asap7/tieke_dcg/base/6_final.gds \
+#       MASK_NEW_GDS=<changed top>.gds
+MASK_OLD_GDS ?=
+MASK_NEW_GDS ?=
+MASK_OUT ?= $(CURDIR)/build/mask_report
 MASK_TOP ?= tieke_dcg
 MASK_JOBS ?= 4
 MASK_TIMEOUT ?= 900
@@ -16,17 +19,23 @@ MASK_COMPARE := timeout $(MASK_TIMEOUT) $(MASK_SCRIPT) compare --jobs $(MASK_JOB
 
 .PHONY: mask-report mask-report-selftest mask-report-selftest-top
 
+# $(call mask_inputs,old,new): both layouts are named
+mask_inputs = test -n "$(strip $(1))" -a -n "$(strip $(2))" || { \
+	echo "mask report: FAIL name the base and the changed layout as MASK_OLD_GDS and MASK_NEW_GDS"; exit 1; }
+
 # A crash or a time-out prints no verdict of its own, so one is printed here.
 mask-report:
+	$(call mask_inputs,$(MASK_OLD_GDS),$(MASK_NEW_GDS))
 	$(MASK_COMPARE) --top $(MASK_TOP) --out $(MASK_OUT) $(MASK_OLD_GDS) $(MASK_NEW_GDS) || { \
 		status=$$?; test $$status -eq 1 || echo "mask report: FAIL the report stopped with status $$status"; exit 1; }
 
 # SELFTEST
 # mask-report-selftest draws its own small layout and needs no build, so it can run in CI.
-# mask-report-selftest-top makes the same cases from the 1.3 top GDS. Each case is a copy
-# of the source: identical, one cell instance moved, one M2 wire added, and one shape on a
-# layer that the layer map does not name. The cell is moved off every pitch of the library
-# (0.054 um gates, 0.027 um fins) so that no periodic layer lands on itself and hides.
+# mask-report-selftest-top makes the same cases from this build's final top GDS. Each case
+# is a copy of the source: identical, one cell instance moved, one M2 wire added, and one
+# shape on a layer that the layer map does not name. The cell is moved off every pitch of
+# the library (0.054 um gates, 0.027 um fins) so that no periodic layer lands on itself
+# and hides.
 MASK_MOVE_OFFSET := 0.012 0.006
 MASK_UNNAMED_LAYER := 255/0
 
@@ -38,7 +47,7 @@ mask-report-selftest: MASK_SELFTEST_WIRE = 1.0 1.0 2.0 1.018
 mask-report-selftest: MASK_SELFTEST_SOURCE = $(MASK_SCRIPT) draw $(MASK_SELFTEST_GDS) --top $(MASK_SELFTEST_TOP)
 
 mask-report-selftest-top: MASK_SELFTEST_DIR = $(MASK_OUT)/selftest_top
-mask-report-selftest-top: MASK_SELFTEST_GDS = $(MASK_OLD_GDS)
+mask-report-selftest-top: MASK_SELFTEST_GDS = $(TOP_RESULTS)/6_final.gds
 mask-report-selftest-top: MASK_SELFTEST_TOP = $(MASK_TOP)
 mask-report-selftest-top: MASK_SELFTEST_CELL = BUFx2_ASAP7_75t_R
 mask-report-selftest-top: MASK_SELFTEST_WIRE = 10.0 100.0 12.0 100.018
@@ -103,4 +112,9 @@ mask-report-selftest mask-report-selftest-top:
 	grep -F 'has no cell no_such_cell' $(MASK_SELFTEST_DIR)/no_top.log
 	grep -F '"verdict": "fail"' $(MASK_SELFTEST_DIR)/cut/mask_report.json
 	grep -F '"verdict": "fail"' $(MASK_SELFTEST_DIR)/no_top/mask_report.json
+
+# A layout left unnamed
+	! ( $(call mask_inputs,$(MASK_SELFTEST_GDS),) ) > $(MASK_SELFTEST_DIR)/unnamed_input.log
+	grep -F 'mask report: FAIL name the base and the changed layout' $(MASK_SELFTEST_DIR)/unnamed_input.log
+	( $(call mask_inputs,$(MASK_SELFTEST_GDS),$(MASK_SELFTEST_GDS)) )
 	@echo "$@: the identical and M2 copies passed, and the moved cell, the unnamed layer and every bad input failed"

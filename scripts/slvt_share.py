@@ -8,8 +8,7 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 TILE_NETLIST = ROOT / "build/flow/results/asap7/dcg_tile/base/6_final.v"
 TOP_NETLIST = ROOT / "build/flow_top/results/asap7/tieke_dcg/base/6_final.v"
-# The final top of the 1.4 ECO level is a sign-off netlist too.
-FINAL_TOP_NETLISTS = [TOP_NETLIST, ROOT / "build/eco/flow/results/asap7/tieke_dcg/base/6_final.v"]
+FINAL_TOP_NETLISTS = [TOP_NETLIST]
 DEV_TOP_NETLIST = ROOT / "build/flat_timing/dev/tieke_dcg_dev.v"
 TILE = "dcg_tile"
 TOP = "tieke_dcg"

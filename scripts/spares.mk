@@ -6,10 +6,6 @@ SPARE_TILE_DB ?= $(TILE_RESULTS)/6_final.odb
 SPARE_TOP_DB ?= $(TOP_RESULTS)/6_final.odb
 SPARE_TILE_POWER ?= $(CURDIR)/build/signoff/dcg_tile/power/instances.tsv
 SPARE_TOP_POWER ?= $(CURDIR)/build/signoff/tieke_dcg/power/instances.tsv
-SPARE_ECO_DB ?= $(CURDIR)/build/eco/flow/results/asap7/tieke_dcg/base/6_final.odb
-SPARE_ECO_USED ?= $(CURDIR)/build/eco/used_spares.csv
-SPARE_ECO_POWER ?= $(CURDIR)/build/signoff/tieke_dcg_eco2/power/instances.tsv
-SPARE_ECO_BASE_DB ?= $(SPARE_TOP_DB)
 SPARE_LIMIT_UM ?= 30
 SPARE_NO_POWER ?=
 
@@ -33,7 +29,7 @@ define spare_level
 		$(call spare_power_option,$(3)) $(5) --out $(SPARE_OUT)/$(1).rst
 endef
 
-.PHONY: spare-report spare-report-tile spare-report-top spare-report-eco spare-report-selftest spare-chains
+.PHONY: spare-report spare-report-tile spare-report-top spare-report-selftest spare-chains
 
 # Both levels are reported even where the first fails.
 spare-report:
@@ -47,21 +43,6 @@ spare-report-tile:
 
 spare-report-top:
 	$(call spare_level,tieke_dcg,$(SPARE_TOP_DB),$(SPARE_TOP_POWER),tieke_dcg)
-
-# ECO OF THE TOP
-# The used spares are held to their place and chain in the base, the 1.3 top, which is
-# dumped first.
-SPARE_ECO_BASE_DUMP = $(SPARE_OUT)/tieke_dcg_eco2_base.jsonl
-
-spare-report-eco:
-	mkdir -p $(SPARE_OUT)
-	rm -f $(SPARE_OUT)/tieke_dcg_eco2.rst $(SPARE_ECO_BASE_DUMP)
-	test -f $(SPARE_ECO_USED) || { echo "spare report: FAIL tieke_dcg_eco2: no used spare list $(SPARE_ECO_USED)"; exit 1; }
-	test -f $(SPARE_ECO_BASE_DB) || { echo "spare report: FAIL tieke_dcg_eco2: no base database $(SPARE_ECO_BASE_DB)"; exit 1; }
-	SPARE_DB=$(SPARE_ECO_BASE_DB) SPARE_DUMP=$(SPARE_ECO_BASE_DUMP) $(SPARE_OPENROAD) $(SPARE_DUMP_TCL) \
-		> $(SPARE_OUT)/tieke_dcg_eco2_base_dump.log 2>&1 || { cat $(SPARE_OUT)/tieke_dcg_eco2_base_dump.log; \
-		echo "spare report: FAIL tieke_dcg_eco2: the dump of the base $(SPARE_ECO_BASE_DB) failed"; exit 1; }
-	$(call spare_level,tieke_dcg_eco2,$(SPARE_ECO_DB),$(SPARE_ECO_POWER),tieke_dcg,--used $(SPARE_ECO_USED) --base $(SPARE_ECO_BASE_DUMP))
 
 # SELFTEST
 # Runs in CI once the tile is placed, without sign-off, so power is left out. Each case is a

@@ -73,6 +73,6 @@ set_false_path -hold -from $request_launch -to $request_capture
 
 # The answer levels and held answer return to clk_csr under the same one-period bound.
 set answer_launch [get_cells {u_bridge_core.acknowledge_level* u_bridge_core.acknowledge_error* u_bridge_core.acknowledge_rdata*}]
-set answer_capture [get_pins {u_bridge_csr.u_acknowledge_sync.first_stage*/D u_bridge_csr.csr_error*/D u_bridge_csr.csr_rdata*/D}]
+set answer_capture [get_pins {u_bridge_csr.u_acknowledge_sync.first_stage*/D u_bridge_csr.answer_error*/D u_bridge_csr.csr_rdata*/D}]
 set_max_delay 833.3 -ignore_clock_latency -from $answer_launch -to $answer_capture
 set_false_path -hold -from $answer_launch -to $answer_capture

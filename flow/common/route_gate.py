@@ -5,7 +5,8 @@ import sys
 
 # Detailed routing starts only from a global route without overflow and with timing
 # close enough for the router's own gain (20 to 45 ps of setup on this kit) to cover it.
-SETUP_FLOOR_PS = -20.0
+# The top sets its own floor, since it loses setup from global route to extraction.
+SETUP_FLOOR_PS = float(os.environ.get("GATE_SETUP_FLOOR_PS", "-20"))
 HOLD_FLOOR_PS = -5.0
 
 failures = []

@@ -39,7 +39,23 @@ ECO_DIE_BOX = awk '/^DIEAREA/ { n = 0; for (i = 2; i <= NF; i++) if ($$i ~ /^-?[
 	print x1, y1, x2, y2; exit }'
 ECO_DRC_BOX ?= $(shell $(ECO_DIE_BOX) $(ECO_PATCHED_DEF) 2> /dev/null)
 
-.PHONY: eco-route eco-timing
+.PHONY: eco-near-nets eco-route eco-timing
+
+# NEAR NETS
+# The held nets within the splice's margin of the cells of ECO_NEW_CELLS, counted on the
+# patched DEF before any route. A bound on nets rerouted is set from this count before the
+# first route.
+eco-near-nets:
+	test -s $(ECO_PATCHED_DEF)
+	test -s $(ECO_CHANGED_NETS)
+	test -f $(ECO_NEW_CELLS)
+	mkdir -p $(ECO_OUT) $(ECO_LOG_DIR)
+	rm -f $(ECO_OUT)/near_nets.txt
+	ECO_LEFS='$(ECO_LEFS)' ECO_PATCHED_DEF=$(ECO_PATCHED_DEF) ECO_CHANGED_NETS=$(ECO_CHANGED_NETS) \
+		ECO_NEW_CELLS=$(ECO_NEW_CELLS) ECO_NEAR_NETS=$(ECO_OUT)/near_nets.txt \
+		openroad -python -no_splash -exit $(CURDIR)/flow/eco/near_nets.py > $(ECO_LOG_DIR)/near_nets.log 2>&1 \
+		&& grep "^eco near nets: " $(ECO_LOG_DIR)/near_nets.log || { tail -n 20 $(ECO_LOG_DIR)/near_nets.log; exit 1; }
+	test -f $(ECO_OUT)/near_nets.txt
 
 # SPLICE ROUTE
 # The changed nets are routed in a scratch session from the patched DEF, with every other

@@ -31,7 +31,7 @@ close $summary
 # WORST ENDPOINTS
 set worst [open $report_dir/worst_paths.txt w]
 puts $worst [format "%-8s %-60s %s" slack startpoint endpoint]
-foreach path_end [find_timing_paths -path_delay max -group_path_count 80 -endpoint_path_count 1 -sort_by_slack] {
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
   puts $worst [format "%-8.1f %-60s %s" [get_property $path_end slack] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }

@@ -17,12 +17,13 @@ proc matching {registers pattern} {
 
 # Seeds
 # The register port island starts among the clk_csr half of the bridge and the reset
-# synchronizers beside it, the pointer island among the pointer logic that is not tied to
-# a lane. Each lane band (the tile's pitch) splits its other registers into two clusters,
+# synchronizers beside it, the pointer island among the edge-12 registers of the pointer
+# logic and its run flags. The start registers sit there too, whatever lane they serve,
+# so they count with the pointer logic and not with a lane band. Each lane band (the tile's pitch) splits its other registers into two clusters,
 # started from its feeder and table registers and from the rest, by a few rounds of
 # nearest-centroid assignment.
 set port_pattern {^(u_bridge_csr|u_csr_reset_sync|u_bridge_reset_sync)\.}
-set pointer_pattern {^(u_dwa\.(run_held|dwa_off_held|u_run_gate|u_slot_[ab]\.(running_pointer|u_))|tile_reset_n|u_tile_reset_gate)}
+set pointer_pattern {^(u_dwa\.(run_held|dwa_off_held|u_run_gate|u_slot_[ab]\.(running_pointer|group_total|lane_start|u_))|tile_reset_n|u_tile_reset_gate)}
 set seeds [list [list port [spare_centroid [matching $registers $port_pattern]] {clk_csr clk_core}] \
                 [list pointer [spare_centroid [matching $registers $pointer_pattern]] clk_core]]
 

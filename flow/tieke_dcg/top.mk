@@ -13,7 +13,7 @@ TOP_RESULTS := $(TOP_BUILD)/results/asap7/tieke_dcg/base
 TOP_LOGS := $(TOP_BUILD)/logs/asap7/tieke_dcg/base
 
 .PHONY: top-views top-synth top-floorplan top-place top-cts top-route top-eco top-eco-again top-eco-swap top-eco-aim top-final
-.PHONY: top-report top-image top-spare-image top-check top-final-report top-scan-enable top-grid-study
+.PHONY: top-report top-image top-spare-image top-check top-final-report top-scan-enable top-grid-study top-classes
 
 # TILE VIEWS
 # The newest database of the tile flow is abstracted, one corner a session.
@@ -60,12 +60,17 @@ top-cts:
 		REPORT_DB=$(TOP_RESULTS)/4_cts.odb REPORT_DIR=$(TOP_BUILD)/tieke_dcg/cts \
 		REPORT_SDC=$(CURDIR)/constraints/tieke_dcg/func.sdc
 
-# Detailed routing starts only after route_gate.py has passed the global route.
+# Detailed routing starts only after route_gate.py has passed the global route. The top
+# lost 27 ps of setup from global route to the routed database in runs/025, so its floor
+# is +15 ps and repair after routing only has to win back that loss.
+TOP_GATE_SETUP_PS := 15
+
 top-route:
 	test -f $(TOP_RESULTS)/4_cts.odb
 	$(TOP_ORFS) clean_route
 	$(TOP_ORFS) do-5_1_grt
-	GATE_JSON=$(TOP_LOGS)/5_1_grt.json GATE_LOG=$(TOP_LOGS)/5_1_grt.log python3 $(CURDIR)/flow/common/route_gate.py
+	GATE_JSON=$(TOP_LOGS)/5_1_grt.json GATE_LOG=$(TOP_LOGS)/5_1_grt.log GATE_SETUP_FLOOR_PS=$(TOP_GATE_SETUP_PS) \
+		python3 $(CURDIR)/flow/common/route_gate.py
 	$(TOP_ORFS) do-5_2_route
 
 # The routed database is kept as 5_2_route_pre_eco.odb and the repaired one takes its
@@ -198,3 +203,17 @@ top-grid-study:
 		STUDY_DB=$(TOP_RESULTS)/2_floorplan.odb STUDY_DIR=$(TOP_REPORT_DIR)/grid_study \
 		STUDY_TILE_MW=13.52 STUDY_PITCHES='$(STUDY_PITCHES)'
 	grep "^grid study:" $(TOP_LOGS)/grid_study.log
+
+# Worst setup of each class of top path (DWA stages, table read-back and commands, the
+# lane table path, I/Q inputs, cell codes) on the placed top, or with CLASS_STAGE=grt on
+# the global route of the clock-tree database.
+CLASS_STAGE ?= place
+
+top-classes:
+	rm -f $(TOP_REPORT_DIR)/classes_$(CLASS_STAGE).txt
+	mkdir -p $(TOP_REPORT_DIR)
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/report_classes.tcl RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE) \
+		REPORT_DB=$(TOP_RESULTS)/$(if $(filter grt,$(CLASS_STAGE)),4_cts.odb,3_place.odb) \
+		REPORT_PARASITICS=$(if $(filter grt,$(CLASS_STAGE)),global_route,placement) \
+		REPORT_SDC=$(CURDIR)/constraints/tieke_dcg/func.sdc REPORT_OUT=$(TOP_REPORT_DIR)/classes_$(CLASS_STAGE).txt
+	test -s $(TOP_REPORT_DIR)/classes_$(CLASS_STAGE).txt

@@ -47,11 +47,10 @@ module dcg_bridge_csr (
   // edge with csr_req low, the edges during the reset and the two of the reset
   // synchronizer's delay included. It has no other reset term, so that a request
   // raised during those edges is still performed. reset_held is reset_n's inverse one
-  // edge late, and marks the first edge of a reset. Both are spare flip-flops of the
-  // register-port island, each with its reset AND rewired: the AND of reset_n and a
-  // tied input feeds reset_held's D with !reset_n, and seen_low's D with the two terms
-  // below. Their clock gate is open in reset, until reset_held has followed reset_n,
-  // and while seen_low is clear.
+  // edge late, and marks the first edge of a reset. Both power up random, so a request
+  // held high through the power-up reset is performed once or refused. Their
+  // clock gate is open in reset, until reset_held has followed reset_n, and while
+  // seen_low is clear.
   logic   seen_low;
   logic   reset_held;
   logic   first_edge;
@@ -148,9 +147,7 @@ module dcg_bridge_csr (
 
   // LEVEL AND ACKNOWLEDGE
   // The request level rises with the move to WAIT and falls once the acknowledge is
-  // seen; csr_ack rises on finish and falls in DONE. Both are written as the gates of
-  // the 1.3 layout compute them, with the refusal added, so that their next states
-  // also match that logic in state codes that never occur.
+  // seen; csr_ack rises on finish and falls in DONE.
   assign idle = (state == IDLE);
   assign waiting = (state == WAIT);
   assign done = (state == DONE);

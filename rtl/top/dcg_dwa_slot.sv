@@ -63,23 +63,32 @@ module dcg_dwa_slot
     return (&folded) ? '0 : folded;
   endfunction
 
-  // Eight operands in two compressor levels, then one end-around add.
-  function automatic residue_t sum_mod127(logic [LANES-1:0][COUNT_WIDTH-1:0] operand);
+  // Four operands: one compressor level, then the end-around add. Like add_end_around
+  // it can return 127, the second code of zero.
+  function automatic residue_t add4_end_around(residue_t x, residue_t y, residue_t z, residue_t w);
+    logic [2*COUNT_WIDTH-1:0] pair;
+    pair = compress(x, y, z, w);
+    return add_end_around(pair[COUNT_WIDTH-1:0], pair[2*COUNT_WIDTH-1:COUNT_WIDTH]);
+  endfunction
+
+  // Eight operands in two compressor levels, left in carry-save form.
+  function automatic logic [2*COUNT_WIDTH-1:0] reduce_mod127(logic [LANES-1:0][COUNT_WIDTH-1:0] operand);
     logic [2*COUNT_WIDTH-1:0] low_pair;
     logic [2*COUNT_WIDTH-1:0] high_pair;
-    logic [2*COUNT_WIDTH-1:0] final_pair;
     low_pair = compress(operand[0], operand[1], operand[2], operand[3]);
     high_pair = compress(operand[4], operand[5], operand[6], operand[7]);
-    final_pair = compress(low_pair[COUNT_WIDTH-1:0], low_pair[2*COUNT_WIDTH-1:COUNT_WIDTH],
-                          high_pair[COUNT_WIDTH-1:0], high_pair[2*COUNT_WIDTH-1:COUNT_WIDTH]);
-    return add_end_around(final_pair[COUNT_WIDTH-1:0], final_pair[2*COUNT_WIDTH-1:COUNT_WIDTH]);
+    return compress(low_pair[COUNT_WIDTH-1:0], low_pair[2*COUNT_WIDTH-1:COUNT_WIDTH],
+                    high_pair[COUNT_WIDTH-1:0], high_pair[2*COUNT_WIDTH-1:COUNT_WIDTH]);
   endfunction
 
   logic [LANES-1:0][COUNT_WIDTH-1:0] count_held;     // edge 10
-  logic [LANES-1:0][COUNT_WIDTH-1:0] prefix_next;
-  logic [LANES-1:0][COUNT_WIDTH-1:0] prefix_held;    // edge 11, lane k holds n_0 + .. + n_k, 127 allowed
   logic [LANES-1:0][COUNT_WIDTH-1:0] masked_count;
-  residue_t                          running_pointer; // edge 12
+  logic [LANES-1:0][COUNT_WIDTH-1:0] prefix_sum_next;
+  logic [LANES-1:0][COUNT_WIDTH-1:0] prefix_carry_next;
+  logic [LANES-1:0][COUNT_WIDTH-1:0] prefix_sum;     // edge 11, lane k: n_0 + .. + n_k as sum
+  logic [LANES-1:0][COUNT_WIDTH-1:0] prefix_carry;   // and carry row
+  residue_t                          group_total;    // edge 12, total of the group loaded last
+  residue_t                          running_pointer; // edge 12, totals of every earlier group
 
   logic count_clk;
   logic prefix_clk;
@@ -116,40 +125,52 @@ module dcg_dwa_slot
     end
   end
 
-  // EDGE 11, PREFIX SUMS AND TOTAL
+  // EDGE 11, PREFIX SUMS IN CARRY-SAVE FORM
   // Each prefix has its own tree with the later lanes tied to zero, which synthesis
-  // folds away. A sum of 127 is left as it is to save the compare in this stage,
-  // because the end-around add of edge 12 treats it as zero.
+  // folds away. The end-around adds wait for edge 12, so this stage holds only the
+  // two compressor levels.
   always_comb begin
     for (int last = 0; last < LANES; last++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         masked_count[lane] = (lane <= last) ? count_held[lane] : '0;
       end
-      prefix_next[last] = sum_mod127(masked_count);
+      {prefix_carry_next[last], prefix_sum_next[last]} = reduce_mod127(masked_count);
     end
   end
 
   always_ff @(posedge prefix_clk) begin
     if (!reset_n) begin
-      prefix_held <= '0;
+      prefix_sum <= '0;
+      prefix_carry <= '0;
     end else begin
-      prefix_held <= prefix_next;
+      prefix_sum <= prefix_sum_next;
+      prefix_carry <= prefix_carry_next;
     end
   end
 
   // EDGE 12, POINTER LOOP
-  // A bypassed group loads zero start pointers but still advances the running pointer,
-  // so rotation resumes from where it would have been.
+  // The running pointer lags one group: it holds the totals of every group before the
+  // one loaded last, whose total waits in group_total. The loop therefore stays a
+  // two-operand add of resolved values, and each start pointer takes group_total as an
+  // extra operand in its own feed-forward add. A bypassed group loads zero start
+  // pointers but still advances both registers, so rotation resumes from where it
+  // would have been.
+  // A start pointer of 127 is not folded to 0. The tile's rotator turns its 127-bit
+  // ring by 1 + 2 + .. + 64 = 127 places for it, which is no turn at all, so the fold
+  // would only lengthen this stage.
   always_ff @(posedge pointer_clk) begin
     if (!reset_n) begin
       lane_start <= '0;
+      group_total <= '0;
       running_pointer <= '0;
     end else begin
-      lane_start[0] <= bypass ? '0 : running_pointer;
+      lane_start[0] <= bypass ? '0 : add_end_around(running_pointer, group_total);
       for (int lane = 1; lane < LANES; lane++) begin
-        lane_start[lane] <= bypass ? '0 : add_mod127(running_pointer, prefix_held[lane-1]);
+        lane_start[lane] <= bypass ? '0 : add4_end_around(running_pointer, group_total,
+                                                           prefix_sum[lane-1], prefix_carry[lane-1]);
       end
-      running_pointer <= add_mod127(running_pointer, prefix_held[LANES-1]);
+      group_total <= add_end_around(prefix_sum[LANES-1], prefix_carry[LANES-1]);
+      running_pointer <= add_mod127(running_pointer, group_total);
     end
   end
 

@@ -9,6 +9,7 @@ module dcg_table
   input  logic [TABLE_ADDR_WIDTH-1:0] tile_addr,
   input  logic                        tile_read,
   output logic [TABLE_WORD_WIDTH-1:0] tile_coef,
+  output logic [TABLE_WORD_WIDTH-1:0] read_word,        // engine reads, one edge after the SRAM
   input  logic                        command_valid,
   input  logic                        command_select,   // this copy takes part
   input  logic                        command_write,
@@ -18,12 +19,14 @@ module dcg_table
 
   logic                        access_held;
   logic                        write_held;
+  logic                        read_held;
   logic [TABLE_ADDR_WIDTH-1:0] addr_held;
   logic [TABLE_WORD_WIDTH-1:0] wdata_held;
   logic                        selected;
 
   logic flag_clk;
   logic command_clk;
+  logic read_clk;
 
   logic [TABLE_ADDR_WIDTH-1:0] ram_addr;
   logic                        ram_enable;
@@ -35,7 +38,7 @@ module dcg_table
   // CLOCK GATES
   dcg_clock_gate u_flag_gate (
     .clk         (clk_core),
-    .enable      (command_valid | access_held | !reset_n),
+    .enable      (command_valid | access_held | read_held | !reset_n),
     .test_enable (scan_enable),
     .gated_clk   (flag_clk)
   );
@@ -47,14 +50,23 @@ module dcg_table
     .gated_clk   (command_clk)
   );
 
+  dcg_clock_gate u_read_gate (
+    .clk         (clk_core),
+    .enable      (read_held | !reset_n),
+    .test_enable (scan_enable),
+    .gated_clk   (read_clk)
+  );
+
   // LOCAL COMMAND STAGE
   always_ff @(posedge flag_clk) begin
     if (!reset_n) begin
       access_held <= 1'b0;
       write_held <= 1'b0;
+      read_held <= 1'b0;
     end else begin
       access_held <= selected;
       write_held <= command_write;
+      read_held <= access_held & !write_held;
     end
   end
 
@@ -86,5 +98,14 @@ module dcg_table
   );
 
   assign tile_coef = ram_data;
+
+  // READ REGISTER
+  always_ff @(posedge read_clk) begin
+    if (!reset_n) begin
+      read_word <= '0;
+    end else begin
+      read_word <= ram_data;
+    end
+  end
 
 endmodule

@@ -8,7 +8,7 @@ module dcg_table_engine
   input  logic                                    start,
   input  logic                                    start_write,
   input  logic [2:0]                              read_copy,
-  input  logic [LANES-1:0][TABLE_WORD_WIDTH-1:0]  copy_word,        // SRAM outputs
+  input  logic [LANES-1:0][TABLE_WORD_WIDTH-1:0]  copy_word,        // read registers of the copies
   output logic                                    command_valid,
   output logic                                    command_write,
   output logic [LANES-1:0]                        command_select,
@@ -17,9 +17,10 @@ module dcg_table_engine
 );
 
   // The command reaches the wrapper stage one edge after it leaves here and the SRAM
-  // one edge later. The read word comes straight from the SRAM outputs and is taken
-  // on the edge after that, which leaves one cycle for the wire from the far copy.
-  localparam int STEPS = 2;
+  // one edge later. Each copy registers its read word beside the SRAM on the next edge,
+  // and the word is taken here one edge after that, so the wire from the far copy
+  // starts at a register instead of the SRAM's slow output.
+  localparam int STEPS = 3;
 
   logic [STEPS:1] step;
   logic           busy;

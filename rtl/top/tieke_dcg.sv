@@ -48,6 +48,7 @@ module tieke_dcg
   logic [LANES-1:0][TABLE_ADDR_WIDTH-1:0] lane_table_addr;
   logic [LANES-1:0]                       lane_table_read;
   logic [LANES-1:0][TABLE_WORD_WIDTH-1:0] lane_coef;
+  logic [LANES-1:0][TABLE_WORD_WIDTH-1:0] lane_read_word;
   logic [LANES-1:0][COUNT_WIDTH-1:0]      lane_count_a;
   logic [LANES-1:0][COUNT_WIDTH-1:0]      lane_count_b;
   logic [LANES-1:0][COUNT_WIDTH-1:0]      lane_start_a;
@@ -271,6 +272,7 @@ module tieke_dcg
     .tile_addr      (lane_table_addr[0]),
     .tile_read      (lane_table_read[0]),
     .tile_coef      (lane_coef[0]),
+    .read_word      (lane_read_word[0]),
     .command_valid  (command_valid),
     .command_select (command_select[0]),
     .command_write  (command_write),
@@ -286,6 +288,7 @@ module tieke_dcg
     .tile_addr      (lane_table_addr[1]),
     .tile_read      (lane_table_read[1]),
     .tile_coef      (lane_coef[1]),
+    .read_word      (lane_read_word[1]),
     .command_valid  (command_valid),
     .command_select (command_select[1]),
     .command_write  (command_write),
@@ -301,6 +304,7 @@ module tieke_dcg
     .tile_addr      (lane_table_addr[2]),
     .tile_read      (lane_table_read[2]),
     .tile_coef      (lane_coef[2]),
+    .read_word      (lane_read_word[2]),
     .command_valid  (command_valid),
     .command_select (command_select[2]),
     .command_write  (command_write),
@@ -316,6 +320,7 @@ module tieke_dcg
     .tile_addr      (lane_table_addr[3]),
     .tile_read      (lane_table_read[3]),
     .tile_coef      (lane_coef[3]),
+    .read_word      (lane_read_word[3]),
     .command_valid  (command_valid),
     .command_select (command_select[3]),
     .command_write  (command_write),
@@ -331,6 +336,7 @@ module tieke_dcg
     .tile_addr      (lane_table_addr[4]),
     .tile_read      (lane_table_read[4]),
     .tile_coef      (lane_coef[4]),
+    .read_word      (lane_read_word[4]),
     .command_valid  (command_valid),
     .command_select (command_select[4]),
     .command_write  (command_write),
@@ -346,6 +352,7 @@ module tieke_dcg
     .tile_addr      (lane_table_addr[5]),
     .tile_read      (lane_table_read[5]),
     .tile_coef      (lane_coef[5]),
+    .read_word      (lane_read_word[5]),
     .command_valid  (command_valid),
     .command_select (command_select[5]),
     .command_write  (command_write),
@@ -361,6 +368,7 @@ module tieke_dcg
     .tile_addr      (lane_table_addr[6]),
     .tile_read      (lane_table_read[6]),
     .tile_coef      (lane_coef[6]),
+    .read_word      (lane_read_word[6]),
     .command_valid  (command_valid),
     .command_select (command_select[6]),
     .command_write  (command_write),
@@ -376,6 +384,7 @@ module tieke_dcg
     .tile_addr      (lane_table_addr[7]),
     .tile_read      (lane_table_read[7]),
     .tile_coef      (lane_coef[7]),
+    .read_word      (lane_read_word[7]),
     .command_valid  (command_valid),
     .command_select (command_select[7]),
     .command_write  (command_write),
@@ -571,7 +580,7 @@ module tieke_dcg
     .start             (table_start),
     .start_write       (table_start_write),
     .read_copy         (table_addr[10:8]),
-    .copy_word         (lane_coef),
+    .copy_word         (lane_read_word),
     .command_valid     (command_valid),
     .command_write     (command_write),
     .command_select    (command_select),

@@ -8,6 +8,10 @@ the nets that this reconnects) is made in a patched copy of the final database; 
 tools route the changed nets, check the wires and time the result. Their make rules are
 in `eco.mk`.
 
+Release 1.4 made its patched copy from a hand-written list of spares and connections
+with its own applier (`spare_patch.tcl`). Both left with the level `tieke_dcg_eco2` and
+can be taken from the 1.4 commit 89b297a as a start for the next change.
+
 ## Targets
 
 Every input is a make variable with a default under `build/eco`:
@@ -29,6 +33,7 @@ Every input is a make variable with a default under `build/eco`:
 
 | Target | What it does | Output in `ECO_OUT` |
 |--------|--------------|---------------------|
+| `eco-near-nets` | counts, on the patched DEF before any route, the held nets within 50 nm of the pins and obstructions of the cells in `ECO_NEW_CELLS`, for the bound on nets rerouted | `near_nets.txt`, log `logs/near_nets.log` |
 | `eco-route` | the changed nets routed in scratch sessions with every other net held as special wiring, spliced into the patched database, and the router's DRC check of the result compared with that of the base | `routed.odb`, `routed_nets.txt`, `released_nets.txt`, DRC reports `drc_*.rpt`, logs in `logs/` |
 | `eco-timing` | setup at SS (scan enable at 0) and hold at FF on parasitics extracted from `ECO_TIMING_DB` (`routed.odb` unless set) with the top's flow SDC, for the whole die, through the cells of `ECO_NEW_CELLS` and into those that are registers; stops the flow on a miss | `timing_<name>.spef`, log `flow/logs/asap7/tieke_dcg/base/timing_<name>.log` |
 
@@ -67,3 +72,19 @@ the nets that it routes. Three steps make up for that:
 Released nets are listed in `released_nets.txt`, which each session reads; six sessions
 at most. A session takes about five minutes on the top and the DRC check after it about
 one. The list of routed nets, changed and released, is `routed_nets.txt`.
+
+## Checks on the changed layout
+
+The project's own checks can be pointed at the changed top:
+
+- `make mask-report MASK_OLD_GDS=<base GDS> MASK_NEW_GDS=<changed GDS>` compares the two
+  layouts layer by layer and fails on any layer outside M1 to M9 and V1 to V9. It fails
+  when either file is not named.
+- `scripts/spare_report.py --used <list> --base <dump>` holds the used spares to their
+  master, place and chain place in the base, whose dump `flow/common/spare_dump.tcl`
+  writes, and excuses them from the tie and load rules. `spare_level` in
+  `scripts/spares.mk` passes the options.
+- `make fourstate-netlist FOURSTATE_TOP_NETLIST=<changed top> FOURSTATE_OPTIONS='--testbench <bench> --used <list>'`
+  runs the four-state simulation with the used spares watched for X only.
+- `make view-compare OLD_VIEWS=<base build>/views NEW_VIEWS=<changed views>` compares the
+  boundary timing.
