@@ -23,6 +23,7 @@
     "rtl/top/dcg_dwa_slot.sv",
     "rtl/top/dcg_feeder.sv",
     "rtl/top/dcg_mute_control.sv",
+    "rtl/top/dcg_reset_register.sv",
     "rtl/top/dcg_table.sv",
     "rtl/top/dcg_table_engine.sv",
     "rtl/top/tieke_dcg.sv"

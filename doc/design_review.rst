@@ -560,10 +560,10 @@ level. Five findings were shown, and the change was made with each fix in place.
        the ``INFO`` change together need more, and cones copied from a new synthesis come
        in cell kinds that the islands do not hold.
      - medium
-     - The patch is written by hand in the spares' kinds (``eco/spare_patch.txt``): the
-       flag takes 9 cells and the error answer 7, 10 of the 12 free gates of the port
-       island and a NAND2 of ``lane0feed``; ``INFO`` takes one AND gate and the tie-high
-       cell of the ``lane1feed`` island, 15 um from ``u_csr_regs``' read gates.
+     - The patch is written by hand in the spares' kinds (``eco/spare_patch.txt`` of
+       1.4): the flag takes 9 cells and the error answer 7, 10 of the 12 free gates of
+       the port island and a NAND2 of ``lane0feed``; ``INFO`` takes one AND gate and the
+       tie-high cell of the ``lane1feed`` island, 15 um from ``u_csr_regs``' read gates.
      - the patch's count per function in runs/027 and runs/028; ``equiv``, ``frozen`` (no cell added,
        removed, resized or moved) and the spare report on the ECO database
    * - MF-5
@@ -591,3 +591,94 @@ opens on an answer only, not in reset, so the kept answer is the one that the
 half's answer registers, and ``csr_error`` is their error flag or ``csr_ack`` with
 ``seen_low`` clear. Covered by the patched bench (``test=csr_reset``, held reads and
 writes at every offset), ``equiv`` and ``rtl`` (runs/028).
+
+Release 2.0 review
+------------------
+
+Release 2.0 is the 1.2 GHz grade of the 1.4 block. Its plan (the period, the RTL changes
+for the shorter cycle, the power split, the layout and its closure) was read against the
+requirements, the 1.4 block (specification, interface, RTL and constraints) and the run
+records of 1.1 to 1.4, for faults between the parts, before the RTL and the flow were
+changed. Five faults were shown with a failing case, and the plan was corrected for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 2.0-1
+     - The plan registers the prefix sums in carry-save form at edge 11. With the total
+       kept in that form too, the pointer loop becomes a three-operand add (rp plus a sum
+       and a carry row). With the total resolved at edge 11 instead, the tree keeps the
+       depth that fails, about -43 ps at 833.3 ps.
+     - high
+     - The loop stays a two-operand add of resolved values. The total is resolved at
+       edge 12 into ``group_total``, the running pointer lags one group, and each start
+       pointer adds ``group_total`` as a feed-forward operand (the specification,
+       "Pipeline and latency"). The latency stays 15.
+     - the top bench (latency 15, DWA against the model, the ``DWA_OFF`` runs); the
+       start registers' paths with the ``DWA_OFF`` gate timed at SS in the trial
+       placement, runs/030
+   * - 2.0-2
+     - The power split leaves the top almost nothing for its speed work. Scaled to
+       1.2 GHz, a tile draws about 12.63 mW and the top's own cells about 39.0 mW.
+       Against goals of 13.0 mW for the tile and 143.2 mW for the block, the top's own
+       cells keep 39.2 mW if every tile uses its whole goal, which leaves 0.2 mW for
+       every added register, threshold swap and hold cell. About 100 pipeline flops
+       alone draw about 0.25 mW.
+     - high
+     - Our own budget holds each tile to 12.75 mW, which gives the top's own cells about
+       2 mW over their scaled figure. The specification's goals stay figures for a whole
+       level.
+     - the power breakdown by level and by kind of cell in each 2.0 run record;
+       sign-off's ``power_mw`` goals at both levels
+   * - 2.0-3
+     - The list of paths that fail at 833.3 ps leaves out the table read-back, an 8:1
+       choice among the SRAM outputs along the 456 um column in one cycle, which starts
+       at the SRAM's slow output. It was the worst path of 1.1 (+8.8 ps) and of the
+       routed 1.3 top before repair (-12.2 ps), about -68 ps at 833.3 ps. The plan also
+       lets the SRAMs move, which stretches the lane's path from edge 3 to edge 5 that
+       the tile's budgets take as about 20 um.
+     - high
+     - Each copy registers its read word beside its SRAM, and the engine takes it one
+       step later (the specification, "Table engine"). The SRAMs stay beside their tiles.
+     - the table read runs of the top bench; the read-back path at SS in runs/030
+   * - 2.0-4
+     - The plan routes the top from a negative placement and counts on repair. In
+       runs/025 the 1.3 top fell from +15.1 ps at global route to -12.2 ps routed, and
+       reached +12.2 ps only after two repair rounds and 11 threshold swaps. Each reroute
+       of the whole die moved untouched paths by more than 10 ps. From -42 ps the same
+       loss gives about -70 ps routed.
+     - high
+     - The top is detail-routed only when its setup at SS after global route is at
+       least +15 ps. The RTL changes carry the 55.5 ps of the shorter period, and repair
+       only wins back what routing loses.
+     - the global-route and routed setup of each top attempt in its run record, runs/030
+       on
+   * - 2.0-5
+     - The plan asks for a defined power-up value of the register port's flag, which
+       cannot be built. Registers have no asynchronous reset, and ``reset_held``, which
+       marks a reset's first edge, is random at power-up. A rule that clears the flag in
+       every power-up reset must clear it at every reset edge, and then a request raised
+       during the reset synchronizer's delay edges is refused. The 1.4 bench requires
+       such a request to be performed (its MF-1 runs) and accepts either outcome at
+       power-up.
+     - medium
+     - 2.0 keeps the 1.4 rule. A request held high through the power-up reset is
+       performed once or refused, as the interface states.
+     - the top bench's MF-1 and power-up runs; the four-state simulation of the final
+       netlist
+
+Less serious points were taken into the plan as well. The one-period maximum delays, the
+views' constraints and the synthesis period follow the period. The I/Q input paths lose
+55.5 ps like every other path, so they are listed as a class of their own, and input hold
+is repaired with as few cells as possible. The tile is expected to close with its 1.3
+structure, and since it is laid out again it is held to the 10 ps flat hold aim, with a
+hold margin of 16 ps in its flow. ``INFO`` reads the same in both grades. The bench
+prints the streaming window in whole nanoseconds, which moves the power figure by less
+than 0.1%. A resolution-time figure for the synchronizers was not taken, because the kit
+gives no metastability data.

@@ -5,13 +5,17 @@ The block has a streaming sample input, a wide cell-code output, a register port
 test pins. Sample and code ports are in ``clk_core``, the register port is in
 ``clk_csr``. The function behind them is in ``spec.rst``.
 
+Release 2.0 is the 1.2 GHz grade of the block and Release 1.4 the 1.125 GHz grade. They
+have the same ports, pins, port budgets and register map. Only the ``clk_core`` period
+(833.3 ps and 888.8 ps) and the time that a table access takes differ.
+
 Top-level ports
 ---------------
 
 =====================  =====  ======  ========  ==================================================
 Port                   Dir    Width   Edge      Description
 =====================  =====  ======  ========  ==================================================
-``clk_core``           in     1       west      core clock, 888.8 ps, pin at mid height
+``clk_core``           in     1       west      core clock, 833.3 ps, pin at mid height
 ``clk_csr``            in     1       north     register-port clock, 4.0 ns, asynchronous
 ``rst_core_n``         in     1       north     core-domain reset, asynchronous, low-active
 ``rst_csr_n``          in     1       north     register-port reset, asynchronous, low-active
@@ -111,13 +115,20 @@ effect in the core domain, which is before the write is acknowledged.
 Release 1.4 on, whose register port answers a request held through ``rst_csr_n`` with
 ``csr_error`` ("Register-port reset" below). It reads 1 in Releases 1.2 and 1.3, which
 perform such a request again. In 1.0 and 1.1 it reads 0, ``CTRL`` bit 1 reads 0 and
-writes to it are ignored.
+writes to it are ignored. ``INFO`` reads 0xDC600F50 in both grades, so software cannot
+tell the 1.2 GHz part of Release 2.0 from the 1.125 GHz part of Release 1.4 by its
+registers.
 
 Writing ``TABLE_WRITE`` writes the staged 64-bit word to address ``TABLE_ADDR[7:0]`` of
 all eight table copies. The access is acknowledged after the last copy is written.
 
 Reading ``TABLE_RDATA_LO`` reads address ``TABLE_ADDR[7:0]`` of copy
 ``TABLE_ADDR[10:8]``, returns bits 31:0 and keeps bits 63:32 in ``TABLE_RDATA_HI``.
+
+From Release 2.0 each table copy registers the read word beside its SRAM and the table
+engine waits one more step for it, so every table access, read or write, takes one
+``clk_core`` cycle more than in 1.4 (the specification, "Table engine"). Register
+accesses have no fixed latency, and software waits for ``csr_ack`` in both grades.
 
 Refused accesses
 ----------------
@@ -271,7 +282,9 @@ values at the second rising edge after ``rst_core_n`` is sampled low, and leave 
 one edge after it is sampled high. A non-run sample is loaded by a stage only while
 that stage still holds a run sample, and its data and live flag are used as they are
 (a live non-run sample takes the word on ``tbl_coef``). The top sends non-run samples
-only with zero data.
+only with zero data. A start pointer of 127 turns the 127-cell ring by a whole turn, so
+it acts as 0. The top sends 127 from Release 2.0, where the start add leaves out the fold
+to 0.
 
 ==================  =====  ======  ======  ===================================================
 Port                Dir    Width   Edge    Description

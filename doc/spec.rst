@@ -2,7 +2,9 @@ Tieke-DCG specification
 =======================
 
 Tieke-DCG turns eight I/Q samples per core clock into cell codes for a multiphase
-Cartesian RF-DAC. It runs at 1.125 GHz, so it handles 9 GS/s. Eight identical tiles
+Cartesian RF-DAC. Release 2.0 runs at 1.2 GHz, so it handles 9.6 GS/s. It is a speed
+grade of Release 1.4, the 1.125 GHz (9 GS/s) part, and keeps its function, outline, pins,
+ports, port budgets, register map and latency in cycles. Eight identical tiles
 (``dcg_tile``, instances ``u_tile_0`` to ``u_tile_7``) each form one polyphase lane.
 The top (``tieke_dcg``) holds the input feeders, eight copies of the correction table
 in ``fakeram_256x64`` macros, the data-weighted-averaging (DWA) pointer logic and the
@@ -19,7 +21,8 @@ Item                         Value
 ===========================  ===========================================================
 Top level                    ``tieke_dcg``
 Hardened tile                ``dcg_tile``, 8 instances ``u_tile_0`` to ``u_tile_7``
-Core clock                   ``clk_core``, 888.8 ps (1.125 GHz) in ``func``
+Core clock                   ``clk_core``, 833.3 ps (1.2 GHz) in ``func``
+Core clock of Release 1.4    ``clk_core``, 888.8 ps (1.125 GHz) in ``func``
 Register-port clock          ``clk_csr``, 4.0 ns, asynchronous to ``clk_core``
 Modes                        ``func``, and ``shift`` with both clocks at 10 ns
 Resets                       ``rst_core_n``, ``rst_csr_n``, asynchronous, low-active
@@ -75,11 +78,11 @@ j    Test
 3    always
 ===  ==============================
 
-Because u and v are |I| and |Q| in swapped order in quadrants 1 and 3, the strictness
-of each comparison on |I| and |Q| depends on the quadrant. In hardware the three
-comparisons are made on |I| and |Q| and their products with T, and the quadrant
+Because u and v are \|I\| and \|Q\| in swapped order in quadrants 1 and 3, the strictness
+of each comparison on \|I\| and \|Q\| depends on the quadrant. In hardware the three
+comparisons are made on \|I\| and \|Q\| and their products with T, and the quadrant
 selects the strict or non-strict result. The only exact ties with the tan 22.5
-boundaries in range are at |I|, |Q| = 32768 and 13573 (in either order). I = 0 with
+boundaries in range are at \|I\|, \|Q\| = 32768 and 13573 (in either order). I = 0 with
 Q < 0 lies on vector 12 and so in sector 11.
 
 Examples that verification must reproduce:
@@ -197,7 +200,11 @@ group advances rp, forced-zero ones included, but their counts are zero. Groups 
 taken in the order in which they reach the port registers.
 
 Modulo 127 is one's-complement addition on seven bits. The hardware adds with an
-end-around carry and maps the result 127 to 0.
+end-around carry, whose result can be 127, the second code of zero. Up to Release 1.4
+the running pointer and the start pointers mapped 127 to 0. From Release 2.0 no sum is
+folded: the running pointer only feeds end-around adds, which take 127 as zero, and the
+tile's rotator turns the 127-cell ring by 1 + 2 + ... + 64 = 127 places for a start
+pointer of 127, which is no turn at all.
 
 DWA bypass
 ~~~~~~~~~~
@@ -224,23 +231,25 @@ setting.
 - Edges 1 to 11: the flag travels beside the run flags in the pointer logic, eleven
   registers on the run flags' gated clock.
 - Edge 12: the edge-11 flag of the group that the start registers load gates the D input
-  of each of the 112 start registers (8 lanes, 2 slots, 7 bits) after the modulo-127
-  add. The pointer stage's clock gate is not used, because it also clocks rp.
+  of each of the 112 start registers (8 lanes, 2 slots, 7 bits) after the start add.
+  The pointer stage's clock gate is not used, because it also clocks the running
+  pointer and, from 2.0, the group total.
 
 Release 1.0 and 1.1 have no bypass: ``CTRL`` bit 1 reads 0 and ignores writes, and
 ``INFO.REVISION`` reads 0. Release 1.2 was made as an ECO on the routed top of 1.1 (the
 tile is unchanged). From Release 1.3 the bypass is part of ``rtl/`` and is synthesized and
 laid out with the rest of the top, and ``INFO.REVISION`` still reads 1, since the register
 map is the same as in 1.2. It reads 2 from Release 1.4, whose register port refuses a
-request held through ``rst_csr_n`` ("Resets").
+request held through ``rst_csr_n`` ("Resets"), and in Release 2.0, which has the same
+register port.
 
 Pipeline and latency
 --------------------
 
 Edges are counted from the clock edge that captures a sample at the top's port
 registers (edge 0). A sample captured at edge n is on ``cell_code`` from edge n+15
-until edge n+16. The latency is 15 cycles, fixed, for every sample, whatever the data,
-mute or table state.
+until edge n+16. The latency is 15 cycles (12.5 ns at 1.2 GHz, 13.3 ns in Release 1.4),
+fixed, for every sample, whatever the data, mute or table state.
 
 =====  ========  ===================================================================
 Edge   Place     Registered result
@@ -258,9 +267,10 @@ Edge   Place     Registered result
 8      tile      final adds for A and B
 9      tile      round and saturate, counts registered at the tile's west edge
 10     top       counts of all eight lanes, registered beside the pointer logic
-11     top       prefix sums of the counts and their total, mod 127
-12     top       lane start pointers p_l (0 for a bypassed group, from 1.2) and
-                 running pointers rp
+11     top       prefix sums of the counts in carry-save form, a sum row and a carry
+                 row each (resolved mod 127 up to 1.4)
+12     top       group total (resolved), running pointer, lane start pointers p_l
+                 (0 for a bypassed group, from 1.2)
 13     tile      start pointers, thermometer decode of the held values
 14     tile      rotator levels 1 to 4
 15     tile      rotator levels 5 to 7, into the output registers at the east edge
@@ -268,9 +278,35 @@ Edge   Place     Registered result
 
 The counts travel up to about 3.5 tile pitches (about 220 um) to the pointer logic at
 mid height. A nine-operand modulo-127 add after that wire misses the period at SS, so
-the wire gets its own cycle (edge 10), the prefix sums and the total are precomputed
-(edge 11), and the loop itself is a two-operand modulo-127 add beside the rp register
-(edge 12). rp still advances every cycle by the total of that cycle's group.
+the wire gets its own cycle (edge 10), the prefix sums are precomputed (edge 11), and the
+loop itself is a two-operand modulo-127 add beside the running pointer (edge 12).
+
+Up to Release 1.4, edge 11 resolved each prefix sum and the total, with two 4:2
+compressor levels and an end-around add in one cycle. In the 1.3 layout that path
+(``u_dwa.u_slot_b.count_held`` to ``prefix_held``) had +12.2 ps at 888.8 ps after repair,
+which is about -43 ps at 833.3 ps, with 55 endpoints within 20 ps of it. From 2.0 edge 11
+registers each prefix in carry-save form (``prefix_sum`` and ``prefix_carry``, the two
+compressor levels only), and the end-around adds move to edge 12.
+
+A total left in carry-save form would make the loop a three-operand add. The total is
+therefore resolved into a register of its own, ``group_total``, and the running pointer
+lags one group: ``running_pointer`` holds the totals of every group before the one loaded
+last, whose total waits in ``group_total``. Their sum is always the rp of the function
+above. At edge 12:
+
+- ``group_total`` takes the end-around add of ``prefix_sum[7]`` and ``prefix_carry[7]``.
+- ``running_pointer`` takes the end-around add of ``running_pointer`` and
+  ``group_total``. This two-operand add of resolved values is the whole loop.
+- ``lane_start[0]`` takes ``running_pointer`` + ``group_total``.
+- ``lane_start[l]`` (l = 1 to 7) takes ``running_pointer`` + ``group_total`` +
+  ``prefix_sum[l-1]`` + ``prefix_carry[l-1]``, through one 4:2 compressor level and an
+  end-around add. This add is feed-forward and lies outside the loop.
+- A bypassed group loads 0 into its start registers and still advances both
+  ``group_total`` and ``running_pointer``.
+
+The codes and the latency are those of 1.4, and rp still advances every cycle by the
+total of that cycle's group. Only the start pointer's code differs, since 2.0 can send
+127 where 1.4 sent 0.
 
 The limit on latency is 20 cycles. We keep the other 5 cycles for repairs found in
 layout (an added wire stage). Each one used will be recorded here.
@@ -306,6 +342,47 @@ acknowledged after the last copy is written, so a later unmute can never overtak
 A table access steals the SRAM port from the tile's read. That read returns a wrong
 word, but its sample is not live, so it uses zero coefficients and the lane keeps the
 muted code.
+
+Table engine
+------------
+
+The table engine (``u_table_engine``) runs every table access from the register port in
+a fixed sequence of ``clk_core`` edges, counted from the edge that registers its command.
+A write goes to all eight copies, a read to copy ``TABLE_ADDR[10:8]``.
+
+=====  =========================================================================
+Edge   Registered result
+=====  =========================================================================
+0      command in the engine (write or read, copies selected)
+1      address, write data and write flag in each selected copy's command stage
+       beside its SRAM
+2      command taken by the SRAM, which writes the word or delivers the read word
+       218 ps later (240 ps with its derate)
+3      for a read, the word in the copy's read register ``read_word`` beside its
+       SRAM
+4      the engine's done flag, and for a read ``fetched_word``, taken from
+       ``read_word`` of the copy that the engine's ``read_select`` names
+=====  =========================================================================
+
+The read register is behind a clock gate of its own, opened by ``read_held``, which
+marks an engine read of that copy, so tile reads never load it. The word then leaves a
+register for its trip along the 456 um column to the engine, where the 8:1 choice among
+the copies is made. The choice takes its select from ``read_select``, a copy of
+``TABLE_ADDR[10:8]`` that the engine registers with the command, and not from the
+address register in the register block. Each copy also takes the core reset through a
+register of its own (``local_reset_n``), one cycle late, so that the reset net has one
+load per copy instead of every gate enable and register along the column. For the same
+reason each tile takes ``rst_core_n`` from a distribution register of its own
+(``u_tile_reset_0`` to ``u_tile_reset_7``), fed from the core reset synchronizer and placed
+in the west strip beside the tile's north-west corner, where up to 1.4 one register at
+the pointer logic served all eight tiles.
+
+Up to Release 1.4 the engine took ``fetched_word`` straight from the SRAM outputs at edge
+3, so the wire and the 8:1 choice followed the SRAM's slow output in one cycle. That path
+was the worst of 1.1 (+8.8 ps) and of the routed 1.3 top before repair (-12.2 ps at
+``fetched_word[13]``), which is about -68 ps at 833.3 ps. From 2.0 every table access,
+read or write, is done one ``clk_core`` cycle later. The SRAMs stay beside their tiles,
+and the lane's own path from its SRAM to the tile's coefficient registers is unchanged.
 
 Valid and live samples
 ----------------------
@@ -371,8 +448,9 @@ Minimum lengths, with both clocks running:
 Reset            Minimum asserted time   Reason
 ===============  ======================  ===============================================
 ``rst_core_n``   8 ``clk_core`` cycles   two-stage synchronizer, the distribution
-                                         register to the tiles and one cycle of reset
-                                         at every register, with margin
+                                         register of a tile or a table copy and
+                                         one cycle of reset at every register,
+                                         with margin
 ``rst_csr_n``    6 ``clk_csr`` cycles    two-stage synchronizer in ``clk_csr`` and one
                                          in ``clk_core``, so both halves of the bridge
                                          are in reset together for at least one
@@ -447,7 +525,7 @@ Sizes, from the first synthesis at ``COEF_WIDTH`` = 16 and the macros' LEFs:
 - SRAM. 16.72 x 42 um, mirrored (MY) so that its pins, all on one edge, face its tile,
   and centred beside it against the west core edge.
 - West strip. Between the SRAMs and the tiles an 18.6 um band holds the feeders, the
-  table command registers and the pointer logic at mid height.
+  table command and read registers and the pointer logic at mid height.
 - Cell-code pins. 2,176 pins on the east edge, each level with the tile pin that drives
   it, on M4 and M6. A strip of 5.3 um between the tiles' east edges and the die edge
   holds the port buffers.
@@ -613,9 +691,11 @@ centre) of an island with a register pair of its own clock domain.
   pair (18 islands, 383 cells). The register port island starts among the ``clk_csr``
   half of the bridge and its reset synchronizers. Its ``clk_core`` pair takes the
   bridge's reset (``rst_csr_n`` synchronized into ``clk_core``), as the core half of the
-  bridge does, because the next planned fix lies there. Each lane band splits its
-  registers into two clusters, started from the feeder and table registers of the lane
-  and from the rest (DWA slot and pointer registers), by a few rounds of nearest-centroid
+  bridge does, because the next planned fix lay there in 1.3. The pointer island starts
+  among the edge-12 registers of the pointer logic (from 2.0 the group totals and the
+  start registers of every lane with the running pointers) and its run flags. Each lane
+  band splits its other registers into two clusters, started from the feeder and table
+  registers of the lane and from the rest, by a few rounds of nearest-centroid
   assignment.
 
 From its start an island moves to the emptiest clear spot within a few microns. It keeps
@@ -638,10 +718,11 @@ are left free, because the tree builder must connect their clock pins and hold r
 pad their scan inputs. No step of the flow changes their master, and the spare report
 checks that on the routed database.
 
-Release 1.3 is the first release with spares. A later change can use them by rewiring
-in the metal layers, repairing timing by wiring spare buffers and delay cells into a path
-with the splice route (``flow/eco/``). It cannot swap a threshold, and it cannot serve a
-change that needs more cells near one place than an island holds.
+Release 1.3 is the first release with spares, and Release 1.4 used them for its register
+port fix. Release 2.0 lays both levels out again with the same islands. A later change can
+use them by rewiring in the metal layers, repairing timing by wiring spare buffers and
+delay cells into a path with the splice route (``flow/eco/``). It cannot swap a threshold,
+and it cannot serve a change that needs more cells near one place than an island holds.
 
 Threshold voltage
 -----------------
@@ -655,9 +736,9 @@ kit's delay cells (``HB1xp67`` to ``HB4xp67``) at both levels.
 RTL freeze
 ----------
 
-The RTL under ``rtl/`` is frozen as of commit c656373, its last change. The first full
+The RTL under ``rtl/`` was frozen for Release 1.1 as of commit c656373. The first full
 pass through both levels (clock trees, routing, GDS and sign-off) called for no RTL
-change: every miss it found lies in the flow or the constraints. A later change to the
+change: every miss it found lay in the flow or the constraints. A later change to the
 RTL needs a reason from a report, a review or a failing test, written in its commit.
 
 Release 1.2 changed the RTL only through a patch that was applied to a copy, and its
@@ -665,7 +746,18 @@ ECO level was signed off against the patched RTL. Release 1.3 puts the 1.2 funct
 ``rtl/``, ``model/`` and the top testbench exactly as patched, and nothing else changes in
 them. The constraints are those of 1.1.
 
-Release 1.4 changes the register port's reset behaviour and ``INFO.REVISION`` through
-patches in ``eco/`` that are applied to copies, as 1.2 did, and is made in the metal
-layers of the 1.3 top with its spare cells. ``rtl/``, ``model/``, the testbenches and the
-constraints stay 1.3's.
+Release 1.4 changed the register port's reset behaviour and ``INFO.REVISION`` through
+patches that were applied to copies, as 1.2 did, and was made in the metal layers of the
+1.3 top with its spare cells. ``rtl/``, ``model/``, the testbenches and the constraints
+stayed 1.3's.
+
+Release 2.0 puts the 1.4 register port into ``rtl/`` as ordinary logic (``seen_low``,
+``reset_held`` and the refusal in the ``clk_csr`` half, the kept answer in the core
+half), and the top and four-state testbenches are 1.4's patched ones. The ECO level of
+1.4 is retired. Two changes to the top's RTL have the reasons given above, both taken
+from the 1.1 and 1.3 reports and scaled to 833.3 ps: the carry-save prefixes with the
+lagging running pointer ("Pipeline and latency") and the read register of each table copy
+("Table engine"). The tile's RTL and ``model/`` are unchanged. Every constraint that
+stands for one core period follows it: the clock in the mode and view constraints of both
+levels, the one-period maximum delays on the reset and bridge crossings in both modes,
+and the synthesis period of both flows.

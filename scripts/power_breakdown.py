@@ -764,7 +764,7 @@ TOP_UNITS = [
     ("Register port and bridge", r"u_(csr_regs|bridge_csr|bridge_core)\.", None),
     ("Table copies (u_table_N command stage)", r"u_table_\d+\.", None),
     ("Mute control", r"u_mute_control\.", None),
-    ("Resets", r"(u_(core|csr|bridge)_reset_sync\.|u_tile_reset_gate\.|tile_reset_n\$)", None),
+    ("Resets", r"(u_(core|csr|bridge)_reset_sync\.|u_tile_reset_\d+\.)", None),
 ]
 TOP_PORT_UNITS = [
     (r"iq_[iq]\[", "Input feeders"),

@@ -49,7 +49,7 @@ TILE_UNITS = [
 TOP_UNITS = [
     ("Reset synchronizers, clk_core", ["u_core_reset_sync.*", "u_bridge_reset_sync.*"]),
     ("Reset synchronizer, clk_csr", ["u_csr_reset_sync.*"]),
-    ("Tile reset register", ["tile_reset_n"]),
+    ("Tile reset registers", ["u_tile_reset_*"]),
     ("Feeders, samples, edge 0", ["u_feeder_*.sample_i", "u_feeder_*.sample_q"]),
     ("Feeders, live and run flags", ["u_feeder_*.sample_live", "u_feeder_*.sample_run"]),
     ("Mute and flush control", ["u_mute_control.*"]),

@@ -33,7 +33,7 @@ set_input_delay {*}$outside -min 0 [get_ports {tbl_coef[*]}]
 set_input_delay {*}$outside -max 400 [get_ports {dwa_start_a[*] dwa_start_b[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {dwa_start_a[*] dwa_start_b[*]}]
 
-# Reset from the distribution register, as far away as the pointer logic
+# Reset from the top's distribution register, allowed to lie as far away as the pointer logic
 set_input_delay {*}$outside -max 400 [get_ports rst_core_n]
 set_input_delay {*}$outside -min 0 [get_ports rst_core_n]
 

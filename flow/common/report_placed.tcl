@@ -26,7 +26,7 @@ proc logic_depth {path_end} {
 
 set worst [open $report_dir/worst_paths.txt w]
 puts $worst [format "%-9s %-6s %-60s %s" slack depth startpoint endpoint]
-foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 60 -endpoint_path_count 1 -sort_by_slack] {
+foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -sort_by_slack] {
   puts $worst [format "%-9.1f %-6d %-60s %s" [get_property $path_end slack] [logic_depth $path_end] \
     [get_full_name [get_property $path_end startpoint]] [get_full_name [get_property $path_end endpoint]]]
 }

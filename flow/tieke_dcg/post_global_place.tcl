@@ -61,6 +61,24 @@ proc order_by_group {flops band_um decreasing} {
   return [lmap item $keyed {lindex $item 0}]
 }
 
+# TILE RESET REGISTERS
+# Each tile's reset register goes to the west strip beside the tile's north-west corner,
+# 4 um west of the tile, a short wire from the tile's reset pin on its north edge. Left
+# to the placer it lands in the channel beside that pin, away from every spare island.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_tile_reset_([0-9]+)\.} $name -> lane]} {
+    set tile [$block findInst u_tile_$lane]
+    set box [$tile getBBox]
+    set x [expr {[$box xMin] - [ord::microns_to_dbu 4.0] - [[$inst getMaster] getWidth]}]
+    set y [expr {[$box yMax] - [ord::microns_to_dbu 2.0]}]
+    $inst setLocation $x $y
+    puts [format "tile reset: %s beside u_tile_%d at %.1f %.1f um" $name $lane \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  }
+}
+
 # SPARE CELLS
 # Made before the chains are stitched, so the spare flops join the chains of their neighbours.
 source $::env(TOP_FLOW)/spares.tcl

@@ -79,6 +79,13 @@ foreach entry $classes {
   lappend worst_pins $name $endpoint
 }
 
+# Worst endpoints of every class together
+puts $report "worst 20 endpoints:"
+foreach path [find_timing_paths -path_delay max -group_path_count 20 -endpoint_path_count 1 -sort_by_slack] {
+  puts $report [format "  %9.1f  %-60s %s" [get_property $path slack] \
+    [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 set hold [find_timing_paths -path_delay min -corner fast -from [get_ports {iq_i* iq_q*}] -group_path_count 1]
 if {[llength $hold]} {
   puts $report [format "%-16s %9.1f %6s  %s" iq_inputs_hold [get_property [lindex $hold 0] slack] - \

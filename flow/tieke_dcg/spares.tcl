@@ -19,11 +19,11 @@ proc matching {registers pattern} {
 # The register port island starts among the clk_csr half of the bridge and the reset
 # synchronizers beside it, the pointer island among the edge-12 registers of the pointer
 # logic and its run flags. The start registers sit there too, whatever lane they serve,
-# so they count with the pointer logic and not with a lane band. Each lane band (the tile's pitch) splits its other registers into two clusters,
-# started from its feeder and table registers and from the rest, by a few rounds of
-# nearest-centroid assignment.
+# so they count with the pointer logic and not with a lane band. Each lane band (the
+# tile's pitch) splits its other registers into two clusters, started from its feeder and
+# table registers and from the rest, by a few rounds of nearest-centroid assignment.
 set port_pattern {^(u_bridge_csr|u_csr_reset_sync|u_bridge_reset_sync)\.}
-set pointer_pattern {^(u_dwa\.(run_held|dwa_off_held|u_run_gate|u_slot_[ab]\.(running_pointer|group_total|lane_start|u_))|tile_reset_n|u_tile_reset_gate)}
+set pointer_pattern {^u_dwa\.(run_held|dwa_off_held|u_run_gate|u_slot_[ab]\.(running_pointer|group_total|lane_start|u_))}
 set seeds [list [list port [spare_centroid [matching $registers $port_pattern]] {clk_csr clk_core}] \
                 [list pointer [spare_centroid [matching $registers $pointer_pattern]] clk_core]]
 
@@ -74,7 +74,7 @@ for {set lane 0} {$lane < [llength $tiles]} {incr lane} {
 # Kept clear
 estimate_parasitics -placement
 set kept [spare_mark_boxes [spare_worst_cells 50] 1.0]
-set kept [spare_mark_boxes [spare_worst_cells 64 -from [get_cells u_csr_regs.table_addr*] \
+set kept [spare_mark_boxes [spare_worst_cells 64 -from [get_cells u_table_*.read_word*] \
   -to [get_cells u_table_engine.fetched_word*]] 1.0 $kept]
 set blocked {}
 set strip_east 1e9

@@ -205,15 +205,16 @@ top-grid-study:
 	grep "^grid study:" $(TOP_LOGS)/grid_study.log
 
 # Worst setup of each class of top path (DWA stages, table read-back and commands, the
-# lane table path, I/Q inputs, cell codes) on the placed top, or with CLASS_STAGE=grt on
-# the global route of the clock-tree database.
+# lane table path, I/Q inputs, cell codes) on the placed top, with CLASS_STAGE=grt on the
+# global route of the clock-tree database, and with CLASS_STAGE=grt_repaired on that of
+# the database repaired after global route (the route gate's figures).
 CLASS_STAGE ?= place
+CLASS_DB = $(TOP_RESULTS)/$(if $(filter grt_repaired,$(CLASS_STAGE)),5_1_grt.odb,$(if $(filter grt,$(CLASS_STAGE)),4_cts.odb,3_place.odb))
 
 top-classes:
 	rm -f $(TOP_REPORT_DIR)/classes_$(CLASS_STAGE).txt
 	mkdir -p $(TOP_REPORT_DIR)
 	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/tieke_dcg/report_classes.tcl RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE) \
-		REPORT_DB=$(TOP_RESULTS)/$(if $(filter grt,$(CLASS_STAGE)),4_cts.odb,3_place.odb) \
-		REPORT_PARASITICS=$(if $(filter grt,$(CLASS_STAGE)),global_route,placement) \
+		REPORT_DB=$(CLASS_DB) REPORT_PARASITICS=$(if $(filter place,$(CLASS_STAGE)),placement,global_route) \
 		REPORT_SDC=$(CURDIR)/constraints/tieke_dcg/func.sdc REPORT_OUT=$(TOP_REPORT_DIR)/classes_$(CLASS_STAGE).txt
 	test -s $(TOP_REPORT_DIR)/classes_$(CLASS_STAGE).txt

@@ -57,12 +57,6 @@ module dcg_dwa_slot
     return propagate ^ {generate_span[COUNT_WIDTH-2:0], generate_span[COUNT_WIDTH-1]};
   endfunction
 
-  function automatic residue_t add_mod127(residue_t x, residue_t y);
-    residue_t folded;
-    folded = add_end_around(x, y);
-    return (&folded) ? '0 : folded;
-  endfunction
-
   // Four operands: one compressor level, then the end-around add. Like add_end_around
   // it can return 127, the second code of zero.
   function automatic residue_t add4_end_around(residue_t x, residue_t y, residue_t z, residue_t w);
@@ -155,9 +149,10 @@ module dcg_dwa_slot
   // extra operand in its own feed-forward add. A bypassed group loads zero start
   // pointers but still advances both registers, so rotation resumes from where it
   // would have been.
-  // A start pointer of 127 is not folded to 0. The tile's rotator turns its 127-bit
-  // ring by 1 + 2 + .. + 64 = 127 places for it, which is no turn at all, so the fold
-  // would only lengthen this stage.
+  // No sum here is folded from 127 to 0. The running pointer only feeds end-around
+  // adds, which take 127 as zero, and the tile's rotator turns its 127-bit ring by
+  // 1 + 2 + .. + 64 = 127 places for a start pointer of 127, which is no turn at all.
+  // The fold would only lengthen this stage and the loop.
   always_ff @(posedge pointer_clk) begin
     if (!reset_n) begin
       lane_start <= '0;
@@ -170,7 +165,7 @@ module dcg_dwa_slot
                                                            prefix_sum[lane-1], prefix_carry[lane-1]);
       end
       group_total <= add_end_around(prefix_sum[LANES-1], prefix_carry[LANES-1]);
-      running_pointer <= add_mod127(running_pointer, group_total);
+      running_pointer <= add_end_around(running_pointer, group_total);
     end
   end
 

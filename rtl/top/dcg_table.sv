@@ -17,6 +17,7 @@ module dcg_table
   input  logic [TABLE_WORD_WIDTH-1:0] command_wdata
 );
 
+  logic                        local_reset_n;
   logic                        access_held;
   logic                        write_held;
   logic                        read_held;
@@ -24,6 +25,7 @@ module dcg_table
   logic [TABLE_WORD_WIDTH-1:0] wdata_held;
   logic                        selected;
 
+  logic reset_clk;
   logic flag_clk;
   logic command_clk;
   logic read_clk;
@@ -35,31 +37,46 @@ module dcg_table
 
   assign selected = command_valid & command_select;
 
+  // LOCAL RESET
+  // The copies lie along the whole column, so each takes the core reset through a
+  // register of its own, one cycle late. The reset net then has one load per copy
+  // instead of every gate enable and register of it.
+  dcg_clock_gate u_reset_gate (
+    .clk         (clk_core),
+    .enable      (!reset_n | !local_reset_n),
+    .test_enable (scan_enable),
+    .gated_clk   (reset_clk)
+  );
+
+  always_ff @(posedge reset_clk) begin
+    local_reset_n <= reset_n;
+  end
+
   // CLOCK GATES
   dcg_clock_gate u_flag_gate (
     .clk         (clk_core),
-    .enable      (command_valid | access_held | read_held | !reset_n),
+    .enable      (command_valid | access_held | read_held | !local_reset_n),
     .test_enable (scan_enable),
     .gated_clk   (flag_clk)
   );
 
   dcg_clock_gate u_command_gate (
     .clk         (clk_core),
-    .enable      (selected | !reset_n),
+    .enable      (selected | !local_reset_n),
     .test_enable (scan_enable),
     .gated_clk   (command_clk)
   );
 
   dcg_clock_gate u_read_gate (
     .clk         (clk_core),
-    .enable      (read_held | !reset_n),
+    .enable      (read_held | !local_reset_n),
     .test_enable (scan_enable),
     .gated_clk   (read_clk)
   );
 
   // LOCAL COMMAND STAGE
   always_ff @(posedge flag_clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       access_held <= 1'b0;
       write_held <= 1'b0;
       read_held <= 1'b0;
@@ -71,7 +88,7 @@ module dcg_table
   end
 
   always_ff @(posedge command_clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       addr_held <= '0;
       wdata_held <= '0;
     end else begin
@@ -101,7 +118,7 @@ module dcg_table
 
   // READ REGISTER
   always_ff @(posedge read_clk) begin
-    if (!reset_n) begin
+    if (!local_reset_n) begin
       read_word <= '0;
     end else begin
       read_word <= ram_data;

@@ -19,10 +19,12 @@ module dcg_table_engine
   // The command reaches the wrapper stage one edge after it leaves here and the SRAM
   // one edge later. Each copy registers its read word beside the SRAM on the next edge,
   // and the word is taken here one edge after that, so the wire from the far copy
-  // starts at a register instead of the SRAM's slow output.
+  // starts at a register instead of the SRAM's slow output. The copy is chosen by a
+  // register of its own here, not by the address register in the register block.
   localparam int STEPS = 3;
 
   logic [STEPS:1] step;
+  logic [2:0]     read_select;
   logic           busy;
   logic           fetch;
   logic           control_clk;
@@ -52,12 +54,14 @@ module dcg_table_engine
       command_valid <= 1'b0;
       command_write <= 1'b0;
       command_select <= '0;
+      read_select <= '0;
       step <= '0;
       done <= 1'b0;
     end else begin
       command_valid <= start;
       if (start) begin
         command_write <= start_write;
+        read_select <= read_copy;
         for (int copy = 0; copy < LANES; copy++) begin
           command_select[copy] <= start_write | (read_copy == 3'(copy));
         end
@@ -72,7 +76,7 @@ module dcg_table_engine
     if (!reset_n) begin
       fetched_word <= '0;
     end else begin
-      fetched_word <= copy_word[read_copy];
+      fetched_word <= copy_word[read_select];
     end
   end
 

@@ -34,8 +34,7 @@ module tieke_dcg
   logic core_reset_n;     // rst_core_n in clk_core, for the top's core logic
   logic csr_reset_n;      // rst_csr_n in clk_csr, for the csr half of the bridge
   logic bridge_reset_n;   // rst_csr_n in clk_core, for the core half of the bridge
-  logic tile_reset_n;
-  logic tile_reset_clk;
+  logic [LANES-1:0] tile_reset_n;
 
   // LANES
   logic [LANES-1:0][SAMPLE_WIDTH-1:0]     lane_i;
@@ -110,16 +109,63 @@ module tieke_dcg
   );
 
   // TILE RESET DISTRIBUTION
-  dcg_clock_gate u_tile_reset_gate (
-    .clk         (clk_core),
-    .enable      (!core_reset_n | !tile_reset_n),
-    .test_enable (scan_enable),
-    .gated_clk   (tile_reset_clk)
+  // One register for each tile, placed beside it, so that no reset net runs from one
+  // register along the column to all eight tiles.
+  dcg_reset_register u_tile_reset_0 (
+    .clk_core    (clk_core),
+    .scan_enable (scan_enable),
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (tile_reset_n[0])
   );
 
-  always_ff @(posedge tile_reset_clk) begin
-    tile_reset_n <= core_reset_n;
-  end
+  dcg_reset_register u_tile_reset_1 (
+    .clk_core    (clk_core),
+    .scan_enable (scan_enable),
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (tile_reset_n[1])
+  );
+
+  dcg_reset_register u_tile_reset_2 (
+    .clk_core    (clk_core),
+    .scan_enable (scan_enable),
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (tile_reset_n[2])
+  );
+
+  dcg_reset_register u_tile_reset_3 (
+    .clk_core    (clk_core),
+    .scan_enable (scan_enable),
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (tile_reset_n[3])
+  );
+
+  dcg_reset_register u_tile_reset_4 (
+    .clk_core    (clk_core),
+    .scan_enable (scan_enable),
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (tile_reset_n[4])
+  );
+
+  dcg_reset_register u_tile_reset_5 (
+    .clk_core    (clk_core),
+    .scan_enable (scan_enable),
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (tile_reset_n[5])
+  );
+
+  dcg_reset_register u_tile_reset_6 (
+    .clk_core    (clk_core),
+    .scan_enable (scan_enable),
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (tile_reset_n[6])
+  );
+
+  dcg_reset_register u_tile_reset_7 (
+    .clk_core    (clk_core),
+    .scan_enable (scan_enable),
+    .reset_in_n  (core_reset_n),
+    .reset_out_n (tile_reset_n[7])
+  );
 
   // MUTE AND FLUSH
   dcg_mute_control u_mute_control (
@@ -395,7 +441,7 @@ module tieke_dcg
   // TILES
   dcg_tile u_tile_0 (
     .clk_core    (clk_core),
-    .rst_core_n  (tile_reset_n),
+    .rst_core_n  (tile_reset_n[0]),
     .scan_enable (scan_enable),
     .scan_in     (scan_in[7:0]),
     .scan_out    (tile_scan_out[0]),
@@ -415,7 +461,7 @@ module tieke_dcg
 
   dcg_tile u_tile_1 (
     .clk_core    (clk_core),
-    .rst_core_n  (tile_reset_n),
+    .rst_core_n  (tile_reset_n[1]),
     .scan_enable (scan_enable),
     .scan_in     (tile_scan_out[0]),
     .scan_out    (tile_scan_out[1]),
@@ -435,7 +481,7 @@ module tieke_dcg
 
   dcg_tile u_tile_2 (
     .clk_core    (clk_core),
-    .rst_core_n  (tile_reset_n),
+    .rst_core_n  (tile_reset_n[2]),
     .scan_enable (scan_enable),
     .scan_in     (tile_scan_out[1]),
     .scan_out    (tile_scan_out[2]),
@@ -455,7 +501,7 @@ module tieke_dcg
 
   dcg_tile u_tile_3 (
     .clk_core    (clk_core),
-    .rst_core_n  (tile_reset_n),
+    .rst_core_n  (tile_reset_n[3]),
     .scan_enable (scan_enable),
     .scan_in     (tile_scan_out[2]),
     .scan_out    (tile_scan_out[3]),
@@ -475,7 +521,7 @@ module tieke_dcg
 
   dcg_tile u_tile_4 (
     .clk_core    (clk_core),
-    .rst_core_n  (tile_reset_n),
+    .rst_core_n  (tile_reset_n[4]),
     .scan_enable (scan_enable),
     .scan_in     (tile_scan_out[3]),
     .scan_out    (tile_scan_out[4]),
@@ -495,7 +541,7 @@ module tieke_dcg
 
   dcg_tile u_tile_5 (
     .clk_core    (clk_core),
-    .rst_core_n  (tile_reset_n),
+    .rst_core_n  (tile_reset_n[5]),
     .scan_enable (scan_enable),
     .scan_in     (tile_scan_out[4]),
     .scan_out    (tile_scan_out[5]),
@@ -515,7 +561,7 @@ module tieke_dcg
 
   dcg_tile u_tile_6 (
     .clk_core    (clk_core),
-    .rst_core_n  (tile_reset_n),
+    .rst_core_n  (tile_reset_n[6]),
     .scan_enable (scan_enable),
     .scan_in     (tile_scan_out[5]),
     .scan_out    (tile_scan_out[6]),
@@ -535,7 +581,7 @@ module tieke_dcg
 
   dcg_tile u_tile_7 (
     .clk_core    (clk_core),
-    .rst_core_n  (tile_reset_n),
+    .rst_core_n  (tile_reset_n[7]),
     .scan_enable (scan_enable),
     .scan_in     (tile_scan_out[6]),
     .scan_out    (tile_scan_out[7]),

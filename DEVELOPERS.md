@@ -31,14 +31,12 @@ A release run starts from a clean clone with `build/` linked to an empty cache f
     mkdir -p /var/cache/tieke-release && ln -sfn /var/cache/tieke-release build
     make signoff
 
-`make signoff` builds the 1.3 tile, then builds the 1.3 top while the tile's sign-off
-runs, then runs the top's sign-off beside the project's own checks and the build of the
-1.4 change on the finished top (`signoff-eco-build`), then the spare report and the power
-breakdown of both levels, which read sign-off's instance power. Last it signs off the ECO
-level `tieke_dcg_eco2` beside the own checks on the ECO layout (`eco-checks`, the mask
-report and the boundary against 1.3 included), and runs its spare report and power
-breakdown (`eco-late-checks`). Their verdicts are in `build/signoff/tieke_dcg_eco2.log`,
-`build/signoff/eco_checks.txt` and `build/signoff/eco_late_checks.txt`.
+`make signoff` builds the tile, then builds the top while the tile's sign-off runs, then
+runs the top's sign-off beside the project's own checks, and last the spare report and the
+power breakdown of both levels, which read sign-off's instance power. With
+`RELEASE_1_4_VIEWS=<Release 1.4 build>/eco/views` on its command line the own checks also
+compare the top's Liberty views with those of 1.4 (`view-compare-1.4`); without it
+`checks.txt` lists that comparison as not run.
 
 `make signoff` took 3 h 14 min on 15 cores for 1.0 (runs/010), 1 h 53 min for 1.1
 (runs/014), 2 h 55 min for 1.2 (runs/022, with the ECO level) and 2 h 47 min for 1.3
@@ -56,7 +54,6 @@ folder (the lock check compares it with the project's lock):
 
     signoff run signoff/dcg_tile.toml --release --out build/release/dcg_tile
     signoff run signoff/tieke_dcg.toml --release --out build/release/tieke_dcg
-    signoff run signoff/tieke_dcg_eco2.toml --release --out build/release/tieke_dcg_eco2
 
 Give every `signoff run --only` its own `--out` too, since a run empties its folder.
 
@@ -66,11 +63,23 @@ rows are recorded by a plain `signoff run --record` of their own.
 ## Earlier releases
 
 Each release rebuilds from its own commit with `make signoff` in a clean checkout:
-1.3 is 9107135 (`make signoff RELEASE_1_2_VIEWS=<Release 1.2 build>/eco/views`, where the
-views of a 1.2 build are compared with the new ones), 1.2 is cba48e1 (the 1.1 levels, then the ECO level `tieke_dcg_eco1` on the 1.1 top),
-1.1 is a9ff2b9 and 1.0 is 1c96e4d. The lock of today does not hold 1.2's ECO limits or
-1.0's SRAM power, so their `lock` (and for 1.0 `record`) checks fail against it; nothing
-else changes (runs/011, runs/022).
+1.4 is 89b297a (the 1.3 levels, then the metal-only change on the 1.3 top and its level
+`tieke_dcg_eco2`), 1.3 is 9107135 (`make signoff RELEASE_1_2_VIEWS=<Release 1.2
+build>/eco/views`), 1.2 is cba48e1 (the 1.1 levels, then the ECO level `tieke_dcg_eco1` on
+the 1.1 top), 1.1 is a9ff2b9 and 1.0 is 1c96e4d. Release 2.0's lock holds other limits and
+a newer bench, so the `lock` check of an earlier release fails against it; compare an
+earlier release with the lock of its own commit.
+
+## Route gate and path classes
+
+`make top-route` stops after global route unless the route has no overflow and its setup
+at SS, after the repair in `post_global_route.tcl`, is at least +15 ps (`TOP_GATE_SETUP_PS`
+in `flow/tieke_dcg/top.mk`). The 1.3 top lost 27 ps from global route to the routed
+database, so repair after routing should only have to win back that loss. The tile keeps
+the floor of -20 ps. `make top-classes CLASS_STAGE=place` (or `grt`, `grt_repaired`)
+writes the worst setup of each class of top path (DWA stages, table read-back and
+commands, the lane table path, I/Q inputs, cell codes), the worst path of each in full
+and the 20 worst endpoints, to `build/flow_top/tieke_dcg/classes_*.txt`.
 
 ## ECO stage
 
@@ -95,29 +104,8 @@ swaps or removes cells by its own script must skip those names. `make spare-repo
 checks the islands on both final databases, and `make tile-spare-image` and
 `make top-spare-image` draw them.
 
-A metal-only change on the 1.3 base uses the tools in `flow/eco/` (`flow/eco/README.md`):
-the change is made in a copy of the final top database, and `make eco-route` routes the
-changed nets with every other net held and `make eco-timing` times the result.
+A metal-only change uses the tools in `flow/eco/` (`flow/eco/README.md`): the change is
+made in a copy of the final top database, and `make eco-route` routes the changed nets
+with every other net held and `make eco-timing` times the result. Release 1.4 made its
+change so; its patch applier and stages are in commit 89b297a.
 
-## Release 1.4: the metal-only change
-
-The change is `eco/spare_patch.txt`, a list of spare cells and connections written by
-hand, which `make eco-patch` applies by name to the final 1.3 top
-(`flow/eco/spare_patch.tcl`, outputs in `build/eco`). The RTL, bench and four-state
-testbench changes are the patches `eco/*.patch`, which `make eco-sources` applies to
-copies in `build/eco/src`; `make eco-synth` synthesizes the patched RTL for `equiv`. The
-stages, each from the one before:
-
-| Target | What it does |
-| --- | --- |
-| `eco-patch` | rewires the spares, writes `patched.odb`, the changed nets and the used spares |
-| `eco-near-nets` | counts the held nets near the rewired cells (the nets-rerouted bound) |
-| `eco-critical` | the setup paths within 20 ps of the worst on the 1.3 top, their endpoints and nets |
-| `eco-splice` | the splice route on M2 to M4, one pitch clear of the critical nets |
-| `eco-splice-timing` | times the spliced top and the critical endpoints again; stops on a miss |
-| `eco-final`, `eco-views` | the finished database, GDS and hand-off views in `build/eco` |
-| `eco-image` | the register port area with the change marked |
-
-The bound on nets rerouted in `signoff/tieke_dcg_eco2.toml` was set before the first
-route and is not raised after a figure is seen. A repair, where one is needed, may only
-wire spare buffers or delay cells into a path or reroute a net.
