@@ -1,21 +1,98 @@
 Tieke-DCG integration notes
 ===========================
 
-``tieke_dcg`` is delivered as one hard block. Every cycle of ``clk_core`` (888.8 ps,
-1.125 GHz) it takes eight I/Q samples on its west edge and drives the 2,176 cell-code
-lines of the DAC array from its east edge. A register port on ``clk_csr`` (4.0 ns) sits
-on the north edge. The function is described in ``spec.rst`` and the ports and registers
-in ``interface.rst``. Every figure here names its run record in ``runs/`` and the commit
-of the layout it was measured on. Where a figure does not exist yet, we say so.
+``tieke_dcg`` is delivered as one hard block. Every cycle of ``clk_core`` (833.3 ps,
+1.2 GHz, in Release 2.0) it takes eight I/Q samples on its west edge and drives the 2,176
+cell-code lines of the DAC array from its east edge. A register port on ``clk_csr``
+(4.0 ns) sits on the north edge. The function is described in ``spec.rst`` and the ports
+and registers in ``interface.rst``. Every figure here names its run record in ``runs/``
+and the commit of the layout it was measured on. Where a figure does not exist yet, we
+say so.
 
-Release 1.4 is commit 89b297a: the 1.3 tile with the 1.3 top changed in its metal layers
-(runs/028), rebuilt byte for byte from a clean checkout and released in runs/029. Its
-hand-off views come from the ECO database (``make eco-views``, ``build/eco/views``), and
-the tile's are 1.3's. Release 1.3 is commit 9107135 (runs/026), and its figures below come
-from the layouts of runs/023 (tile) and runs/025 (top), which the release build
-reproduced; its hand-off views are those of that build (``make views``).
-Release 1.2 is commit cba48e1 (runs/022), 1.1 is commit a9ff2b9 (runs/014) and 1.0 is
-commit 1c96e4d (runs/010). Figures of earlier releases are named as such.
+Release 2.0 is commit f43c14a, the 1.2 GHz grade: the layout of runs/031, which the
+release build of runs/032 rebuilt from a clean checkout. Its hand-off views come from
+that build (``make views``, ``build/views``). Release 1.4 is commit 89b297a, the 1.125 GHz part: the 1.3 tile with the 1.3
+top changed in its metal layers (runs/028), rebuilt byte for byte from a clean checkout
+and released in runs/029, with its hand-off views from the ECO database. Release 1.3 is
+commit 9107135 (runs/026), 1.2 is commit cba48e1 (runs/022), 1.1 is commit a9ff2b9
+(runs/014) and 1.0 is commit 1c96e4d (runs/010). Figures of earlier releases are named
+as such.
+
+Release 2.0
+-----------
+
+Release 2.0 drops into the slot of 1.4 with ``clk_core`` at 833.3 ps and nothing else
+changed that the SoC sees: the same outline, pins and pin order (``make pin-check``
+against 1.0), ports, port budgets in picoseconds and register map. The latency is 15
+cycles in both grades, 12.5 ns at 1.2 GHz against 13.3 ns at 1.125 GHz. ``INFO`` reads
+0xDC600F50 in both, so software cannot tell the grades apart by their registers; the
+grade is a part number of the SoC. A table access through the register port takes one
+``clk_core`` cycle more than in 1.4, and register accesses have no fixed latency in
+either grade.
+
+The locked four-state testbench runs on its own clock of 888.8 ps. It checks that no
+control output is unknown after reset, which does not depend on the period, and it runs
+on the 2.0 RTL and on the 2.0 netlists (runs/031).
+
+Boundary against 1.4
+~~~~~~~~~~~~~~~~~~~~
+
+``make view-compare-1.4`` compares the top's Liberty views of runs/031 with those of the
+1.4 release build (``build/view_compare/``). At SS, in ps (change min, mean, max by pin):
+
+=====================  ==========================  ======================  ======================
+Figure                 Ports                       1.4                     2.0
+=====================  ==========================  ======================  ======================
+Clock to output        ``cell_code``               528.9 to 589.3          542.2 to 596.4
+Clock to output        ``csr_ack``                 316.7                   258.1
+Clock to output        ``csr_error``               378.8                   292.0
+Clock to output        ``csr_rdata``               244.2 to 263.4          245.1 to 261.3
+Setup requirement      ``iq_i``                    -149.9 to 2.8           -153.4 to -99.9
+Setup requirement      ``iq_q``                    -155.0 to -38.4         -176.3 to -108.2
+Setup requirement      ``csr_req``                 333.5                   115.5
+Hold requirement       ``iq_i``                    62.5 to 196.3           142.6 to 201.0
+Hold requirement       ``iq_q``                    109.7 to 203.2          152.4 to 226.6
+Hold requirement       ``csr_req``                 -76.1                   37.8
+Clock tree path, max   ``clk_core``                186.4                   194.3
+Clock tree path, min   ``clk_core``                301.8                   161.4
+=====================  ==========================  ======================  ======================
+
+The ``cell_code`` clock to output moves by -28.0 to +56.4 ps by pin (+4.3 ps on average),
+most in lane 6 (+30.9 ps on average), against the 311 ps output budget that the SDC
+counts from the mean clock arrival. The I/Q inputs need less setup than in 1.4 and more
+hold. The 2.0 top has 293 hold buffers on input paths after one ECO round, where the 1.3
+base of 1.4 had two rounds and 2,144 hold cells in all. Every input and output meets its port
+budget in sign-off. The shortest clock tree path of the clock port is 161.4 ps, to the
+top's earliest register; it is not the insertion that the tiles see.
+
+Insertion at the output-port registers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From ``make port-insertion`` on runs/031, in ps:
+
+==============  =====  =========  ==============  ==============
+Group           Ports  Registers  SS               FF
+==============  =====  =========  ==============  ==============
+``cell_code``    2176       2176  380.7 to 417.3  211.4 to 235.8
+``csr_ack``         1          1  118.4           64.6
+``csr_error``       1          3  116.7 to 124.1  63.7 to 68.2
+``csr_rdata``      32         32  124.0 to 125.0  68.1 to 68.9
+``scan_out``        9          9  110.2 to 392.9  61.1 to 229.6
+==============  =====  =========  ==============  ==============
+
+1.4 gave 377.1 to 405.3 ps (SS) and 211.9 to 230.9 ps (FF) for ``cell_code``. Insertion
+from the pin to every flop and SRAM is at most 434.6 ps at SS and 245.2 ps at FF, skew
+76.2 and 45.1 ps, all in flat timing.
+
+Power at 1.2 GHz
+~~~~~~~~~~~~~~~~
+
+Sign-off counts 139.60 mW for the block over the workload's streaming window (at most
+143.2 mW), with each tile at 12.622 mW on its own workload (at most 13.0 mW). The
+tiles draw 100.98 mW, the SRAMs 27.34 mW by their Liberty (typical only, so an
+estimate), and the top's own cells 11.27 mW (runs/031). 1.4 drew 131.33 mW at 1.125 GHz.
+Static IR drop is 1.10% on VDD and 1.23% on VSS at the top (at most 2%) and 0.45% in
+the tile (at most 1%).
 
 Release 1.4
 -----------
@@ -245,7 +322,7 @@ a maximum of 400 ps outside the block (see `Port budgets`_).
 =========================================================  =====  =============  =====  ============  ==============================
 Ports                                                      Dir    Width          Edge   Clock         Budget outside the block
 =========================================================  =====  =============  =====  ============  ==============================
-``clk_core``                                               in     1              west                 period 888.8 ps
+``clk_core``                                               in     1              west                 period 833.3 ps (1.4: 888.8 ps)
 ``clk_csr``                                                in     1              north                period 4.0 ns, asynchronous
 ``iq_i``, ``iq_q``                                         in     128 each       west   ``clk_core``  input, 0 to 400 ps
 ``cell_code``                                              out    2176           east   ``clk_core``  output, 0 to 311 ps
@@ -384,7 +461,7 @@ The SoC must meet the following, with the maximum at SS and the minimum at FF:
   take at most 311 ps (``cell_code``), 400 ps (``scan_out[7:0]``) or 2.0 ns (``csr_*``
   outputs, ``scan_out[8]``), measured to the next edge at the reference arrival. The
   capture register's hold requirement at the pin must not exceed 0 ps.
-- The resets have no budget at the pin. Inside, each is bounded at 888.8 ps to the first
+- The resets have no budget at the pin. Inside, each is bounded at one core period (833.3 ps) to the first
   stage of its synchronizers, with no hold check.
 - In ``shift`` both clocks run at 10 ns and the port budgets are the same
   (``constraints/tieke_dcg/shift.sdc``).

@@ -388,3 +388,53 @@ the classes that stock blocks also show.
      - 0
      - 1,863.2 of cells (none added)
      - 029_release.rst
+   * - Release 2.0 trial at 833.3 ps: the tile with its 1.3 RTL and a 16 ps hold margin
+     - tile
+     - GDS; SIGNOFF PASS (27 checks, record written)
+     - +41.1
+     - 0
+     - +13.8
+     - 0
+     - 0
+     - 2,098.8 of cells
+     - 030_top_trial.rst
+   * - Release 2.0 trial: the 1.4 RTL at 833.3 ps
+     - top
+     - global route (the DWA prefix and the table read-back fail)
+     - -11.6
+     - 
+     - +10.5
+     - 
+     - 
+     - 1,585.3 of cells at placement
+     - 030_top_trial.rst
+   * - Release 2.0, first and second RTL attempts (carry-save prefixes, read registers, no fold at the start pointers)
+     - top
+     - global route; the route gate stopped the second at +14.4 ps
+     - +14.4
+     - 0
+     - +12.0
+     - 0
+     - 
+     - 1,899.5 of cells at placement
+     - 030_top_trial.rst
+   * - Release 2.0, third attempt (engine's own read select, local and per-tile reset registers, no fold in the loop)
+     - top
+     - GDS; SIGNOFF PASS (29 checks, record written) and every own check
+     - +21.9
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 2,150.6 of cells
+     - 031_top_closure.rst
+   * - Release 2.0: make signoff of 19ce003 in one piece from a clean checkout (2 h 18 min; runs/031's layout byte for byte, top record failing against 19ce003's 1.3 row), then the release bars from f43c14a
+     - tile, top
+     - GDS; SIGNOFF PASS in the release bars (tile 28, top 30 checks) with every own check passing
+     - +21.9
+     - 0
+     - +14.5
+     - 0
+     - 0
+     - 2,150.6 of cells
+     - 032_release.rst

@@ -38,10 +38,14 @@ power breakdown of both levels, which read sign-off's instance power. With
 compare the top's Liberty views with those of 1.4 (`view-compare-1.4`); without it
 `checks.txt` lists that comparison as not run.
 
+In the 2.0 development build (runs/031) the tile took about 15 minutes to its views, and
+the top 1 h 38 min from synthesis to its views with a second build of the same commit
+beside it, 38 minutes of it in detailed routing and 25 in the ECO round's reroute.
 `make signoff` took 3 h 14 min on 15 cores for 1.0 (runs/010), 1 h 53 min for 1.1
 (runs/014), 2 h 55 min for 1.2 (runs/022, with the ECO level) and 2 h 47 min for 1.3
 (runs/026, with a sign-off of the development build beside it; two top ECO rounds take
-about 70 minutes of it), and 2 h 04 min for 1.4 (runs/029, with the tile's and the top's
+about 70 minutes of it), 2 h 18 min for 2.0 (runs/032, beside a development build and a
+CI run), and 2 h 04 min for 1.4 (runs/029, with the tile's and the top's
 `--release` beside it). In 1.4's release run used memory stayed at or under 16.1 GB until
 the top build ended and peaked at 42.8 GB with the top's sign-off, the own checks, the 1.4
 change and the top's `--release` side by side. Memory was not sampled in 1.3's release run. In its development
@@ -58,7 +62,9 @@ folder (the lock check compares it with the project's lock):
 Give every `signoff run --only` its own `--out` too, since a run empties its folder.
 
 A release run compares its figures with `runs/signoff.csv` and refuses `--record`, so
-rows are recorded by a plain `signoff run --record` of their own.
+rows are recorded by a plain `signoff run --record` of their own. A `make signoff` of a commit
+whose rows are older than its layout fails its sign-off on `record` alone, as the 2.0
+release build did (runs/032): record the rows on a development build first.
 
 ## Earlier releases
 
