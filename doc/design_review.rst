@@ -123,8 +123,8 @@ Findings
        the ``clk_csr`` half clears its request, so the core half executes the stale
        request again, possibly with cleared address or data.
      - high
-     - Minimum ``rst_csr_n`` of 6 ``clk_csr`` cycles, and each half accepts a request
-       only after it has seen the other half idle.
+     - Minimum ``rst_csr_n`` of 6 ``clk_csr`` cycles and 8 ``clk_core`` cycles, and each
+       half accepts a request only after it has seen the other half idle.
      - bench minimum-length reset run (``rst_csr_n`` in each cycle of a transfer)
    * - R-4
      - At the top each tile is a macro with no stated power, so the top's IR-drop
@@ -374,7 +374,8 @@ and the change (ECO-4 on).
        the core half saw it in reset. A write taken one cycle before the reset also ends
        with ``csr_error``, because the reset ends the access before its acknowledge.
      - low
-     - Interface row corrected. ``CTRL`` reads 0x00000001 after the reset in every case.
+     - Interface row corrected. A write refused with ``csr_error`` leaves ``CTRL`` at
+       0x00000001, and one acknowledged without it may have taken effect after the reset.
      - reviewer's simulation (48 offsets), bench ``core_reset`` (core reset in each
        offset of a ``CTRL`` write)
    * - ECO-6

@@ -487,8 +487,8 @@ Both resets are asynchronous and low-active, and both clocks must run while eith
 asserted. Each reset is synchronized inside the block for every domain that it resets.
 
 - Start ``clk_core`` and ``clk_csr``.
-- Assert ``rst_core_n`` for at least 8 ``clk_core`` cycles and ``rst_csr_n`` for at least
-  6 ``clk_csr`` cycles. The two may overlap in any way.
+- Assert ``rst_core_n`` for at least 8 ``clk_core`` cycles, and ``rst_csr_n`` for at least
+  6 ``clk_csr`` cycles and at least 8 ``clk_core`` cycles. The two may overlap in any way.
 - Release both. ``spec.rst`` places no order on the releases. The first register access may
   start in the first ``clk_csr`` cycle after ``rst_csr_n`` rises, but an access that
   arrives while the core domain is still in reset, including its synchronizer cycles
@@ -518,8 +518,10 @@ Test
 capture. It also holds the SRAM chip and write enables off, so test never writes a table.
 ``scan_enable`` selects shift and is the test enable of every clock gate. Shift runs at
 100 MHz, with both clocks at 10 ns in ``shift.sdc``. Only ``func`` and ``shift`` are timed,
-and no SDC covers capture. After a test, both resets must be applied before functional
-use, since every register then holds pattern data.
+and no SDC covers capture. After a test every register holds pattern data, and the table
+engine may still hold a pattern's write command. Assert both resets for their minimum
+lengths while ``scan_mode`` is still 1, and lower ``scan_mode`` before releasing them. The
+tables then keep their contents through the test.
 
 Chains 0 to 7 enter tile 0 from the north, pass through tiles 0 to 7 in order and then
 through the top's ``clk_core`` registers, and leave at the south edge. Chain 8 holds the

@@ -74,14 +74,16 @@ rising edge of ``clk_csr``.
 
 The handshake works at any ratio of the two clocks in normal operation. Timing is closed
 with ``clk_csr`` at 4.0 ns, and the testbench also runs the port faster than the flush
-(0.75 ns), to reach its cases. After ``rst_csr_n`` the first access needs a ``clk_csr``
-period of at least 300 ps: at 150 ps the two halves of the bridge can leave reset in an
-order in which neither answers, which was seen in simulation in two of twelve clock
-phases. ``csr_req`` may be at either level during ``rst_csr_n`` ("Register-port
-reset" below).
+(0.75 ns), to reach its cases. After a ``rst_csr_n`` of the minimum length in both clocks
+(``spec.rst``, "Resets"), the first access needs a ``clk_csr`` period of at least 300 ps.
+At 150 ps the two halves of the bridge can leave reset in an order in which neither
+answers, which was seen in simulation in two of twelve clock phases. ``csr_req`` may be
+at either level during ``rst_csr_n`` ("Register-port reset" below).
 
-One access is in progress at a time. An access normally completes within 12 ``clk_csr``
-cycles of the request.
+One access is in progress at a time. Outside resets, an access completes within 5
+``clk_csr`` cycles plus 11 ``clk_core`` cycles of the request (7 ``clk_csr`` cycles with
+``clk_csr`` at 4.0 ns). Either clock may stop between accesses while neither reset is
+asserted. A request raised while ``clk_core`` is stopped is answered after it restarts.
 
 Register map
 ------------
@@ -162,10 +164,13 @@ First access after a reset
 Reset                                       First access, in the first cycle allowed
 ==========================================  ==============================================
 ``rst_core_n`` alone                        refused with ``csr_error`` while the core is
-                                            still in reset, and performed or refused
-                                            within about two ``clk_core`` cycles of its
-                                            end (``spec.rst``, "Resets"). After that
-                                            ``CTRL`` reads 0x00000001 (``DWA_OFF`` cleared)
+                                            still in reset. A request that the
+                                            ``clk_csr`` half takes one ``clk_core`` cycle
+                                            or more after ``rst_core_n`` rises is always
+                                            performed, and one taken earlier may be
+                                            performed or refused (``spec.rst``,
+                                            "Resets"). After the reset ``CTRL`` reads
+                                            0x00000001 (``DWA_OFF`` cleared)
 ``rst_csr_n`` alone                         accepted in the first ``clk_csr`` cycle after
                                             the reset. ``CTRL`` keeps its value, for
                                             example 0x00000003 if ``MUTE`` and ``DWA_OFF``
@@ -204,7 +209,10 @@ after a flush
 ``rst_core_n`` during a ``CTRL`` write                 the write is acknowledged, with ``csr_error`` if
                                                        the core half saw it while the core was in reset
                                                        or the core entered reset before the acknowledge.
-                                                       ``CTRL`` reads 0x00000001 after the reset either way
+                                                       A write refused with ``csr_error`` leaves ``CTRL``
+                                                       at 0x00000001. One acknowledged without it may have
+                                                       taken effect after the reset, so ``CTRL`` reads
+                                                       0x00000001 or the written value
 ``rst_csr_n`` during a ``CTRL`` write                  both bits of the write take effect together or
                                                        neither does, and the write is never repeated
                                                        ("Register-port reset" below)
@@ -241,13 +249,14 @@ flag is cleared
 before ``csr_req`` rises, with          answered once with ``csr_error``, no effect      not applicable
 ``csr_req`` high at every edge after
 the flag is cleared
-after ``csr_req`` rises, before         if the core half answered before the reset      dropped without acknowledge; it may or
-``csr_ack`` rises                       reached the port, that answer comes with its    may not have taken effect, and is never
-                                        data for one ``clk_csr`` cycle and the write    performed again
-                                        has taken effect. Otherwise the write may or
-                                        may not have taken effect, and the held
-                                        request is answered once with ``csr_error``
-                                        after the reset. It is never performed again
+after ``csr_req`` rises, before         if the core half answered before the reset      if the core half answered before the reset
+``csr_ack`` rises                       reached the port, that answer comes with its    reached the port, that answer still raises
+                                        data for one ``clk_csr`` cycle and the write    ``csr_ack`` for one ``clk_csr`` cycle in the
+                                        has taken effect. Otherwise the write may or    reset's first edges, with its data, and the
+                                        may not have taken effect, and the held         write has taken effect. Otherwise it is
+                                        request is answered once with ``csr_error``     dropped without acknowledge and may or may
+                                        after the reset. It is never performed again    not have taken effect. It is never
+                                                                                        performed again
 after ``csr_ack`` rises, before it      the write has taken effect. If ``csr_req`` is   the write has taken effect; no further
 falls                                   still high after the reset, it is answered      answer
                                         once more with ``csr_error``
@@ -256,8 +265,9 @@ at power-up                             performed once, or answered once with   
                                         power-up value decides
 ======================================  ==============================================  ==========================================
 
-A read behaves in the same way, with no effect in any case. A ``TABLE_WRITE`` that takes
-effect writes all eight copies. A request raised in the first ``clk_csr`` cycle after
+A read behaves in the same way. It changes no register, except that a ``TABLE_RDATA_LO``
+read that may have taken effect may have loaded ``TABLE_RDATA_HI``. A ``TABLE_WRITE``
+that takes effect writes all eight copies. A request raised in the first ``clk_csr`` cycle after
 ``rst_csr_n`` rises, or during the reset after ``csr_req`` was low at an edge, is
 performed. The flag has no reset term, so its value at power-up is not defined: a
 request held high through the power-up reset is performed once or refused, never

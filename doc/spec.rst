@@ -407,9 +407,11 @@ Each reset alone acts as follows.
 ``rst_core_n`` clears every register in the ``clk_core`` domain except the core half
 of the register-port bridge. Control registers take their reset values
 (``CTRL.MUTE`` = 1, ``CTRL.DWA_OFF`` = 0, ``STATUS.MUTED`` = 1), the staging and address registers clear,
-the pipelines clear, rp clears and the output registers load the muted code. While the
-core domain is in reset the bridge's core half answers every request with
-``csr_error`` and no effect. If the core domain enters reset while an accepted access
+the pipelines clear, rp clears and the output registers load the muted code.
+``cell_code`` shows the muted code from the fifth ``clk_core`` edge after ``rst_core_n``
+falls (the sixth if the fall meets an edge). Until then a lane may still show the code
+of an earlier sample. While the core domain is in reset the bridge's core half answers
+every request with ``csr_error`` and no effect. If the core domain enters reset while an accepted access
 is outstanding (a table write or read that has not completed), the bridge ends that
 access with ``csr_error`` and ignores any later completion. After such an error on a
 table write, the addressed table word is undefined in every copy and must be
@@ -452,18 +454,24 @@ Reset            Minimum asserted time   Reason
                                          one cycle of reset at every register,
                                          with margin
 ``rst_csr_n``    6 ``clk_csr`` cycles    two-stage synchronizer in ``clk_csr`` and one
-                                         in ``clk_core``, so both halves of the bridge
-                                         are in reset together for at least one
-                                         ``clk_csr`` cycle
+                 and 8 ``clk_core``      in ``clk_core``, so both halves of the bridge
+                 cycles                  are in reset together for at least one
+                                         ``clk_csr`` cycle. ``rst_csr_n`` does not clear
+                                         the register block or the table engine, so a
+                                         table access that the core half accepted
+                                         before the reset completes up to 6
+                                         ``clk_core`` cycles later. It must have
+                                         completed before the core half leaves reset
 ===============  ======================  ===============================================
 
 A reset released after its minimum length leaves every register of its domain in its
 reset value, from any start state. The first register access may start in the first
 ``clk_csr`` cycle after ``rst_csr_n`` rises. A request that reaches the core half while
 the core domain is in reset ends with ``csr_error`` and has no effect. The request level
-and the reset come through separate two-stage synchronizers, so a request sampled within
-about two ``clk_core`` cycles of the rise of ``rst_core_n`` may be performed or refused.
-One sampled later is always performed. Software that must not have a write performed
+and the reset come through separate two-stage synchronizers. A request that the
+``clk_csr`` half takes (at the ``clk_csr`` edge that first samples ``csr_req`` high) one
+``clk_core`` cycle or more after ``rst_core_n`` rises is always performed, and one taken
+earlier may be performed or refused. Software that must not have a write performed
 across a core reset waits for the reset to end before it starts the write.
 
 Clock-domain crossings

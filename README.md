@@ -176,7 +176,8 @@ Known weaknesses:
   placement hook, since the placer puts it beside the tile's pin, away from every island.
 - The interface states two limits of the register port that the 1.2 review found (ECO-4,
   ECO-7): a request near the end of core reset may be performed, and the first access
-  after `rst_csr_n` needs `clk_csr` no faster than 300 ps. The bench reaches `rst_csr_n`
+  after `rst_csr_n` needs `clk_csr` no faster than 300 ps, together with a `rst_csr_n` of
+  at least 6 `clk_csr` cycles and 8 `clk_core` cycles. The bench reaches `rst_csr_n`
   at every offset with `clk_csr` at 4.0 ns only, and four branches of the bridge stay
   uncovered.
 - `scan_out[8]` follows the register port's flag in functional operation, where it is
