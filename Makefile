@@ -144,3 +144,4 @@ include scripts/views.mk
 include scripts/spares.mk
 include scripts/fourstate_netlist.mk
 include scripts/mask.mk
+include scripts/mutant_proof.mk

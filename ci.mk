@@ -24,6 +24,7 @@ ci-selftests:
 	$(MAKE) --no-print-directory mask-report-selftest
 	$(MAKE) --no-print-directory port-summary-selftest
 	$(MAKE) --no-print-directory register-activity-selftest
+	$(MAKE) --no-print-directory thermometer-proof-selftest
 
 ci-tile: tile-ci
 

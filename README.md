@@ -134,7 +134,7 @@ Closed:
   levels with the output-port register report, clock-pin slew at SS and FF, the SLVT
   share, the scan enable tree, the scan shift simulation, the four-state simulations,
   the pin check against 1.0, the power breakdown, the boundary comparison of Liberty
-  views, the spare report and the mask report
+  views, the spare report, the mask report and the thermometer line proof
 - each level is built at a thread count fixed in the committed files (tile 8, top 6)
 
 Open:
@@ -147,6 +147,17 @@ Open:
   four-state simulation the flag stays unknown in that case, so the four-state runs hold
   `csr_req` low at power-up and test it high and low through later resets.
 - Dynamic drop, and test patterns with their fault coverage, are not made.
+- `signoff/pending` holds one row, `tieke_dcg:mutants:all`, a 'tool:' row. Sign-off
+  runs each mutant's proof under a CPU limit of 20 s whatever `patience` says (seen at
+  patience 4 and 8), although its help says that patience multiplies every time-out.
+  The proof of the top's mutant 28 (line 7 of a thermometer with `count_low[0]` held at
+  0) took 12.6 s of CPU on the development machine and did not finish in the CI run of
+  8aaed57, so the draw over all modules caught 25 of 30 against the bar of 26. Where the
+  proof finishes, the mutant is replaced and 26 are caught. `make thermometer-proof`
+  stands in: it proves with Yosys's SAT solver that the change leaves every line of
+  `dcg_thermometer` as it was, and its selftest sees the same change on line 6 fail. A
+  release allows no open row, so the release run needs the row removed and the proof
+  finished.
 
 Known weaknesses:
 
@@ -163,11 +174,13 @@ Known weaknesses:
   against 8,585): the 512 read registers with their reset gates, the edge-11 carry rows
   and the four-operand start adds.
 - Mutants: at the top the survivors keep a stage's run flag or clock gate open, which the
-  top cannot show because every run ends with a zero flush, or change `read_select`,
-  which no run can show because the eight copies always hold the same word (a table
-  write goes to all of them); the tile's survivors are stage run flags and gate enables
-  that only reload unchanged values. No proof was run on them, and the count depends on
-  how many of the tool's proofs finish in their time.
+  top cannot show because every run ends with a zero flush, or invert bit 2 of
+  `read_select` at the register's output. That output also feeds the register's own
+  hold path, so the bit flips on each of the three edges between the command and the
+  fetch, and the fetch still takes the copy that `TABLE_ADDR[10:8]` names. The tile's
+  survivors are stage run flags and gate enables that only reload unchanged values. No
+  proof of our own was run on these, and the top meets its bar over all modules with no
+  margin (see the 'tool:' row above).
 - The spares serve small changes only. An island holds 21 cells, so a change that needs
   more cells near one place or a threshold swap cannot be made in the metal layers
   alone, and wiring spare buffers and delay cells into a path is not scripted yet.
@@ -220,6 +233,7 @@ The project needs the `signoff` command, OpenROAD-flow-scripts with its ASAP7 pl
 | `signoff run signoff/tieke_dcg.toml --only lock,design,bench` | the testbench under sign-off |
 | `make power-breakdown` | sign-off's power of both levels by part, class or group, unit and clock gate, in `build/power/` |
 | `make register-activity` | the share of register clock edges that load unchanged data in each level's workload run |
+| `make thermometer-proof`, `thermometer-proof-selftest` | the proof that stands in for the top's mutant 28 (line 7 of a thermometer with `count_low[0]` held at 0), and its selftest on line 6 |
 | `make pin-check` | outlines and every pin of both levels against the references of 1.0 in `signoff/pins` |
 | `make hold-classes` | the hold pads of both final databases, counted by the kinds of pin at their paths' ends |
 | `make view-compare OLD_VIEWS=...` | the top's Liberty views at SS and FF against an earlier release's views, by port group, in `build/view_compare/` |
