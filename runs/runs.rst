@@ -438,3 +438,13 @@ the classes that stock blocks also show.
      - 0
      - 2,150.6 of cells
      - 032_release.rst
+   * - The top's mutant proofs against sign-off's CPU limit of 20 s (mutant 28 equivalent, proved in one run and cut in another)
+     - top
+     - mutants; a 'tool:' row and an own SAT proof of mutant 28
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 033_mutant_proofs.rst

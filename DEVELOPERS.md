@@ -61,6 +61,11 @@ folder (the lock check compares it with the project's lock):
 
 Give every `signoff run --only` its own `--out` too, since a run empties its folder.
 
+The release bars allow no open row in `signoff/pending`. Its 'tool:' row on the top's
+mutants (runs/033) must be removed first, and the top's release run then passes only
+where sign-off finishes the proof of mutant 28 within its CPU limit. Run the release
+bars of the top with no other load on the machine, and repeat `make thermometer-proof`.
+
 A release run compares its figures with `runs/signoff.csv` and refuses `--record`, so
 rows are recorded by a plain `signoff run --record` of their own. A `make signoff` of a commit
 whose rows are older than its layout fails its sign-off on `record` alone, as the 2.0

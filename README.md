@@ -151,9 +151,10 @@ Open:
   runs each mutant's proof under a CPU limit of 20 s whatever `patience` says (seen at
   patience 4 and 8), although its help says that patience multiplies every time-out.
   The proof of the top's mutant 28 (line 7 of a thermometer with `count_low[0]` held at
-  0) took 12.6 s of CPU on the development machine and did not finish in the CI run of
-  8aaed57, so the draw over all modules caught 25 of 30 against the bar of 26. Where the
-  proof finishes, the mutant is replaced and 26 are caught. `make thermometer-proof`
+  0) took 12.6 s of CPU in one run and reached the limit in another on the same machine
+  (runs/033), and it did not finish in the CI run of 8aaed57 either. The draw over all
+  modules then catches 25 of 30 against the bar of 26. Where the proof finishes, the
+  mutant is replaced and 26 are caught. `make thermometer-proof`
   stands in: it proves with Yosys's SAT solver that the change leaves every line of
   `dcg_thermometer` as it was, and its selftest sees the same change on line 6 fail. A
   release allows no open row, so the release run needs the row removed and the proof
