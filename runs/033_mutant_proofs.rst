@@ -34,8 +34,10 @@ Proof  ``--only mutants`` (26 of 30)       clean-checkout CI of 6868460 (25 of 3
 7      9.9 s, not equivalent               19.1 s, not equivalent
 =====  ==================================  ===========================================
 
-Two earlier runs on 8aaed57 (``--only lock,design,bench,coverage,mutants``, at patience
-4 and at patience 8) caught 26 of 30, with mutant 28 proved equivalent. The
+Three more runs on the development machine (``--only lock,design,bench,coverage,mutants``
+on 8aaed57 at patience 4 and at patience 8, and once with the dropped bench below)
+caught 26 of 30, with mutant 28 proved equivalent, so it was proved in four of the five
+runs there. The
 ``--only mutants`` run in the table also read a table read-back bench that was later dropped
 (below); benches do not enter the proofs.
 
