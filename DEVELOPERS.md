@@ -63,8 +63,9 @@ Give every `signoff run --only` its own `--out` too, since a run empties its fol
 
 The release bars allow no open row in `signoff/pending`. Its 'tool:' row on the top's
 mutants (runs/033) must be removed first, and the top's release run then passes only
-where sign-off finishes the proof of mutant 28 within its CPU limit, as four of the five
-runs on the development machine in runs/033 did.
+where sign-off finishes the proof of mutant 28 within its CPU limit, as four of the six
+runs on the development machine in runs/033 did. Both clean-checkout CI runs there
+cut it.
 
 A release run compares its figures with `runs/signoff.csv` and refuses `--record`, so
 rows are recorded by a plain `signoff run --record` of their own. A `make signoff` of a commit
