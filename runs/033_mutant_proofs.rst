@@ -35,12 +35,12 @@ Proof  ``--only mutants`` (26 of 30)       clean-checkout CI of 6868460 (25 of 3
 =====  ==================================  ===========================================
 
 Three more runs on the development machine (``--only lock,design,bench,coverage,mutants``
-on 8aaed57 at patience 4 and at patience 8, and once with the dropped bench below)
-caught 26 of 30, with mutant 28 proved equivalent, A second clean-checkout CI run, of ff0e754, cut it
-again (25 of 30, CI passing in 13 min 49 s), so it was proved in four of the six runs
-there and in neither clean-checkout CI run. The
-``--only mutants`` run in the table also read a table read-back bench that was later dropped
-(below); benches do not enter the proofs.
+on 8aaed57 at patience 4 and at patience 8, and one with the dropped bench below) caught
+26 of 30, with mutant 28 proved equivalent. A second clean-checkout CI run, of ff0e754,
+cut the proof again (25 of 30, CI passing in 13 min 49 s). The proof thus finished in
+four of six runs there and in neither clean-checkout CI run. The ``--only mutants`` run
+in the table also read a table read-back bench that was later dropped (below). Benches
+do not enter the proofs.
 
 Fix
 ---
